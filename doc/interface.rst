@@ -121,7 +121,7 @@ Offset    Name         Access Fields
 0x1C      BYTES_OUT    RO     Bytes returned on the decompressed stream
 ========= ============ ====== =========================================================================================
 
-The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output), and a read returns a value at most four ``clk`` cycles old. ``CORE_RESET`` reads 1 from the cycle in which ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
+The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output), and a read returns a value at most four ``clk`` cycles old. ``CORE_RESET`` reads 1 from at most four ``clk`` cycles after ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
 
 Requests that meet
 ------------------
@@ -146,14 +146,22 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously. Each reset's synchronizer is followed by two ordinary flops, so that its assertion also reaches the logic in step with the clock.
 
-========== ================== ========================================================================================================================================
-Reset      Minimum length     Effect when asserted alone
-========== ================== ========================================================================================================================================
-``rst_n``  16 ``clk`` cycles  Every stream in flight is dropped. ``s_axis_tready`` and ``m_axis_tvalid`` are low. STATUS.CORE_RESET reads 1, the counters and ERROR read 0. CONTROL keeps its value, and AXI4-Lite accesses continue
-``ctl_rst_n`` 8 ``clk`` cycles (4 ``ctl_clk`` cycles) CONTROL returns to ENABLE = 1. The AXI4-Lite port accepts nothing and has no response pending. Streams continue to decode and the core's counters keep counting
-========== ================== ========================================================================================================================================
+.. list-table::
+   :header-rows: 1
 
-Both clocks run during reset. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low and ``m_axis_tvalid`` is low from the clock edge after ``rst_n`` falls until the core has left reset, which is at most 6 ``clk`` cycles after ``rst_n`` rises, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from the ``ctl_clk`` edge after ``ctl_rst_n`` falls until at most 4 ``ctl_clk`` cycles after it rises. A transfer that was offered during reset is taken once the port leaves reset. A control write that is in flight between the clocks when either domain is reset is either completed or lost whole, never applied in part.
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every stream in flight is dropped. ``s_axis_tready`` and ``m_axis_tvalid`` are low. STATUS.CORE_RESET reads 1, the counters and ERROR read 0. CONTROL keeps its value, and AXI4-Lite accesses continue
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles (8 ``clk`` cycles)
+     - CONTROL returns to ENABLE = 1. The AXI4-Lite port accepts nothing and has no response pending. Streams continue to decode and the core's counters keep counting
+
+The minimum lengths cover the synchronizer and retiming flops (four cycles of the domain's clock), the registered reset of the lanes (two more ``clk`` cycles) and the pipelines that the reset must empty, with margin for a reset that is asserted close to a clock edge.
+
+Both clocks run during reset. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from at most three ``clk`` edges after ``rst_n`` falls until the core has left reset, which is at most 6 ``clk`` cycles after ``rst_n`` rises. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from at most three ``ctl_clk`` edges after ``ctl_rst_n`` falls until at most 4 ``ctl_clk`` cycles after it rises. A transfer taken in the cycles between the fall of a reset and its arrival at the logic is dropped with the rest of the traffic. A transfer that was offered during reset is taken once the port leaves reset. A control write that is in flight between the clocks when either domain is reset is either completed or lost whole, never applied in part.
 
 Lane partition ports
 --------------------
@@ -180,7 +188,7 @@ Port                Dir   Width   Function
 ``dsp_state_reset`` in    1       Reset the probabilities, the state and the rep distances before the chunk
 ``dsp_reach``       in    3       Chunks of the dictionary before this one (0 to 4), which bounds the distance
 ``dsp_abort``       in    1       One-cycle pulse: abandon the chunk in progress
-``dsp_rows``        in    9       Rows of the lane's current slot that its bank has reported written
+``dsp_rows``        in    9       Rows of the lane's current slot that the slot's bank has reported written, for the current chunk's tag
 ``sts_valid``       out   1       One-cycle pulse: the chunk has ended
 ``sts_code``        out   4       0 when the chunk decoded correctly, else the error code
 ``hrd_valid``       out   1       Window read request
