@@ -187,8 +187,8 @@ Port                Dir   Width   Function
 ``dsp_pb``          in    3       Position bits
 ``dsp_state_reset`` in    1       Reset the probabilities, the state and the rep distances before the chunk
 ``dsp_reach``       in    3       Chunks of the dictionary before this one (0 to 4), which bounds the distance
-``dsp_abort``       in    1       One-cycle pulse: abandon the chunk in progress
-``dsp_rows``        in    9       Rows of the lane's current slot that the slot's bank has reported written, for the current chunk's tag
+``dsp_abort``       in    1       One-cycle pulse: abandon the chunk in progress. It is sent only while the lane holds the aborted chunk (after its dispatch and before its ``sts_valid``)
+``dsp_rows``        in    9       Rows of the lane's current slot that the slot's bank has reported written, for the current chunk's tag. It is valid from the dispatch cycle on and reads 0 until the bank's reported tag equals the chunk's tag
 ``sts_valid``       out   1       One-cycle pulse: the chunk has ended
 ``sts_code``        out   4       0 when the chunk decoded correctly, else the error code
 ``hrd_valid``       out   1       Window read request
