@@ -1,0 +1,34 @@
+# Lane, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Tester clock
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its derate is doubled to cover the slow and fast corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Hold scan_en high, which selects the scan path of every scan flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival
+set outside [at_mean_arrival clk]
+set budget [expr {0.65 * $clk_period}]
+set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

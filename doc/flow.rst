@@ -1,0 +1,249 @@
+Implementation flow
+===================
+
+The lane partition ``lzd_lane`` is built from RTL to a placed database by ``make``, and every result lands in ``build/``. Synthesis maps the RTL onto the kit's slow-corner cells. The layout then runs in OpenROAD-flow-scripts, with the project's own floorplan, power grid, scan and repair scripts as its hooks. The tools that run each step, and their versions, are listed in ``tools/README.rst``. The top level ``lzd_top`` reuses the kit set-up, the constraint layout and the tool rules, and gets its own floorplan later.
+
+The lane runs through these stages:
+
+======================= =========================== ===============================================================
+Target                  Database                    What it does
+======================= =========================== ===============================================================
+``kit``                 ``build/kit/``              Cell lists, clock cell lists, layer RC table, platform copy
+``lane-synth``          ``build/lane/synth/``       Synthesis at the slow corner, cell count, SLVT share
+``lane-floorplan``      ``2_floorplan.odb``         Die, SRAMs, pins, rows and taps, grid, scan flop swap
+``lane-place``          ``3_place.odb``             Rough placement, scan chain, timing-driven placement, repair, checks
+``lane-equivalence``        ``build/lane/equivalence/`` Equivalence of the placed netlist with the RTL, scan held off
+``ci-floorplan-check``                              The floorplan and scan targets on the placed lane
+======================= =========================== ===============================================================
+
+Each stage saves its database under ``build/lane/orfs/results/asap7/lzd_lane/base/``, and make restarts from the first stage whose inputs changed. A change to a hook of the placement reruns placement only, and a change to the floorplan scripts reruns the floorplan and placement.
+
+Kit set-up
+----------
+
+The kit files are generated at build time from the installed ASAP7 platform by the scripts in ``kit/``. They only remove or tighten, and no kit file is copied into the repository. ``kit/kit.mk`` holds the settings.
+
+Cell list
+~~~~~~~~~
+
+``kit/cells.py`` reads the slow-corner Liberty files of the three thresholds in use (LVT, RVT and SLVT) and writes the kept cells to ``build/kit/cells.txt`` and the removed ones, each with its reason, to ``build/kit/removed.txt``. Of 606 cells, 399 are kept and 207 removed. The removed cells are barred in synthesis and in every repair step of the layout.
+
+========================== ======================================================================
+Removed, in each threshold Reason
+========================== ======================================================================
+``HB1xp67`` to ``HB4xp67`` Delay cells
+35 drives below x0.5       The weakest drives, listed below
+``DFFHQx4``                No scan twin, so plain flops map to ``DFFHQN`` and are swapped for ``SDFH``
+``DFFLQN*``, ``DFFLQx4``   Falling edge, which no register of the design uses
+``DHL*``, ``DLL*``         Latches, which the design has none of outside the clock gate cells
+``DFFASRHQNx1``            Instantiated by the reset synchronizer wrapper only
+``ICG*``                   Instantiated by the clock gate wrapper only
+``SDFH*``, ``SDFL*``       Put in by the scan swap after the floorplan
+========================== ======================================================================
+
+The drives below x0.5 are ``INVxp33``, ``NAND2xp33``, ``NAND3xp33``, ``NAND4xp25``, ``NAND5xp2``, ``NOR2xp33``, ``NOR3xp33``, ``NOR4xp25``, ``NOR5xp2``, ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25``, ``O2A1O1Ixp33``, and the ``xp33`` drives of ``AOI21``, ``AOI22``, ``AOI31``, ``AOI32``, ``AOI33``, ``AOI222``, ``AOI311``, ``AOI321``, ``AOI331``, ``AOI332``, ``AOI333``, ``OAI21``, ``OAI22``, ``OAI31``, ``OAI32``, ``OAI33``, ``OAI222``, ``OAI311``, ``OAI321``, ``OAI322``, ``OAI331``, ``OAI332`` and ``OAI333``.
+
+Clock cells
+~~~~~~~~~~~
+
+The clock tree is built of LVT cells only. The same script writes ``build/kit/clock_buffers.txt`` (the twelve LVT ``BUF`` cells from x2 up) and ``build/kit/clock_inverters.txt`` (the LVT ``INV`` cells from x2 up and the ten ``CKINVDC`` cells). The flow passes the buffer list to the tree builder.
+
+SLVT cap
+~~~~~~~~
+
+At most 35% of the standard cells of each level may be SLVT cells (``KIT_SLVT_CAP_PCT``). ``kit/slvt_share.py`` counts the cells of a netlist or a DEF by threshold, with taps, fill and decap cells left out, and fails when the SLVT share is above the cap. It runs on the synthesized netlist and on the placed DEF.
+
+Layer RC
+~~~~~~~~
+
+``kit/layer_rc.py`` writes the first per-layer table, ``build/kit/layer_rc.csv``, from the values of the platform's RC script. The signal wire keeps the platform's value. The clock wire takes the values of M5, because the platform's clock wire (51 ohm/um) is far above every layer that the tree is routed on. ``kit/platform.py`` then builds a run-time copy of the platform in ``build/kit/asap7/`` whose RC script is written from the table, so that every step of the flow reads the same values.
+
+================= ======= ==========================================================
+Column            Unit    Meaning
+================= ======= ==========================================================
+``layer``                 Routing layer, or ``signal`` and ``clock`` for the wire estimates
+``r_kohm_per_um`` kohm/um Wire resistance
+``c_ff_per_um``   fF/um   Wire capacitance, neighbours included
+``source``                Where the row comes from
+================= ======= ==========================================================
+
+The table is fitted to this block's extraction by ``kit/fit_layer_rc.py``. It takes one row a net, with the net's wire length on each routing layer at global route and the extracted wire resistance and capacitance, fits each layer with enough wire by least squares, and writes a table with the same columns, in which the source of a fitted row names the sample file. It prints the error of the total capacitance before and after the fit, which is the figure that the specification bounds at 5% for each level. No routed and extracted lane exists yet, so the fit has only been run on made-up samples, and the flow still uses the first table.
+
+Constraints
+-----------
+
+The constraints stand in ``constraints/`` as one file a level and mode: ``lzd_lane.func.sdc``, ``lzd_lane.shift.sdc``, ``lzd_top.func.sdc`` and ``lzd_top.shift.sdc``. They are in ps and fF, as the ASAP7 Liberty files are. Each file gives the clocks, the on-chip variation, the case analysis of ``scan_en``, the drive and load of the ports, and the port budgets, in that order.
+
+========= ================ =========== ============================================================
+Mode      Clock            Period      Notes
+========= ================ =========== ============================================================
+func      ``clk``          1,250 ps    Both levels
+func      ``ctl_clk``      2,500 ps    Top only, generated from ``clk`` divided by two at its port
+shift     ``clk``          10,000 ps   Both levels, the tester's clock
+shift     ``ctl_clk``      10,000 ps   Top only, the same tester clock, in phase with ``clk``
+========= ================ =========== ============================================================
+
+Every clock has 40 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late. The SRAM has a typical view only, so its cells are derated by 10% instead. ``scan_en`` is held at 0 in func and at 1 in shift by case analysis. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers, through the sign-off SDC helper. Before the tree is built that is the clock edge itself, and once it is built the budget refers to the register nearest the mean.
+
+The lane registers every port next to its pin and keeps 35% of the period for the path between the pin and the register. The rest, 65% of the period, is the budget outside the lane in each direction:
+
+* func: 0.65 x 1,250 ps = 812.5 ps, leaving 437.5 ps inside the lane,
+* shift: 0.65 x 10,000 ps = 6,500 ps.
+
+The least input and output delay is 0 at both levels. The lane's ``rst_n`` is a plain synchronous input, registered at the top, and has the same budget as the data ports.
+
+=========================== ============= =============== ===============
+Top ports                   Clock         func            shift
+=========================== ============= =============== ===============
+``s_axis_*``                ``clk``       500 ps          2,500 ps
+``m_axis_*``                ``clk``       560 ps          2,500 ps
+``s_axil_*``                ``ctl_clk``   1,250 ps        2,500 ps
+``scan_*``                  ``clk``       812.5 ps        2,500 ps
+``rst_n``, ``ctl_rst_n``                  625 ps bound    625 ps bound
+=========================== ============= =============== ===============
+
+At the top, ``rst_n`` and ``ctl_rst_n`` are asynchronous and reach only the reset synchronizers. They have no port budget. Their paths are bounded by ``set_max_delay -ignore_clock_latency`` to half a core cycle and have no hold check (``set_false_path -hold``). The sign-off configuration names them as a reset crossing. The scan ports of the top carry no data in func, and get the lane's budget there to stay constrained.
+
+Exceptions
+~~~~~~~~~~
+
+Each exception has its reason written above it in the SDC. There are four kinds:
+
+* the case analysis of ``scan_en`` in each mode,
+* the generated clock ``ctl_clk`` at the top,
+* the bound and the hold exclusion on the asynchronous resets at the top,
+* the 10% derate of the SRAM.
+
+The flow's own SDC is the func file, read with the case analysis of ``scan_en`` released (``flow/hooks/scan_free.tcl``). Shift paths are then timed at the func period, so that they get hold repair, and ``scan_en`` gets a buffer tree. Both sign-off modes hold ``scan_en`` constant and never time it, so in the flow it arrives at the clock edge rather than at the end of the port budget. Otherwise the placement repair works on the enable tree, as it did in run ``lane-place-1``.
+
+Synthesis
+---------
+
+Synthesis reads the slow-corner cells of the three thresholds with the removed cells barred and the SRAM's Liberty file last, and the RTL with every module found in its own file under ``rtl/``. Its settings are chosen for the checks that follow it:
+
+* registers keep their RTL names and are neither dropped nor joined when constant or equal, so that the sign-off RTL check can pair them,
+* every register stores the RTL's value, never its complement,
+* instantiated clock gates are kept, an always-enabled one too,
+* the stages of the run are written for the equivalence check.
+
+The constraint is the lane's func SDC. Flops map to ``DFFHQNx1`` to ``DFFHQNx3``, which have scan twins. Each synthesis reports its cell count against the plan's estimate of 26,000 a lane and the planned 52,000, and fails above 1.5 times the planned count.
+
+Floorplan
+---------
+
+``flow/lane/floorplan.py`` sizes the lane from the synthesized netlist and writes the die for the flow (``floorplan.mk``), the SRAM placement (``macros.tcl``), the pin placement (``pins.tcl``) and a record for the checks (``floorplan.json``), all in ``build/lane/floorplan/``. The Tcl files find the SRAMs and ports by query, so they follow the RTL's names.
+
+Core size
+~~~~~~~~~
+
+The core holds the cells and the six SRAMs at 52% utilization, with flops counted at the size of their scan twins. The generator recomputes the sizes at every synthesis. From the synthesis of run ``lane-place-2``:
+
+=============================================== ===================
+Item                                            Figure
+=============================================== ===================
+Cells as synthesized                            3,546 um2
+Cells with scan flops                           4,022 um2
+Six SRAMs of 16.72 x 84 um                      8,427 um2
+Core at 52% (12,449 / 0.52)                     23,942 um2
+Core, at the plan's aspect of 160 to 142        164.21 x 145.80 um
+Die, with a 1.08 um margin all round            166.37 x 147.96 um
+=============================================== ===================
+
+The lane is larger than the plan's 160 x 142 um because its cells take 3,546 um2 against the plan's 3,400 um2, and scan adds 476 um2.
+
+SRAMs
+~~~~~
+
+The SRAMs stand in one row along the bottom edge of the core, flush with it, so that no thin row is left below them. Their pins are on M4 along one side, so each faces a channel of logic and each channel is faced by two SRAMs:
+
+=========== ============== ============= ========================
+Slot        SRAM           Orientation   x (um)
+=========== ============== ============= ========================
+P0          probability 0  MY            1.08
+P1          probability 1  R0            39.08
+P2          probability 2  MY            55.80
+P3          probability 3  R0            93.79
+H0          history 0      MY            110.51
+H1          history 1      R0            148.57
+=========== ============== ============= ========================
+
+The three channels are 21.28 um wide, which is the width left over by the SRAMs, shared equally. The range decoder reads the four probability SRAMs from the first two channels and the band above them, and the bank logic reads the two history SRAMs from the third channel. SRAMs that stand back to back (P1 and P2, P3 and H0) abut. Rows are cut 2 um around each SRAM, which keeps cells off the SRAM pins and leaves every row piece in the channels 17.3 um wide, wide enough for its taps.
+
+Pins
+~~~~
+
+All 475 signal pins are on M5 along the top edge, which faces the spine in the R0 orientation. They are grouped by interface from left to right, each group over the logic that it serves, with the crossbar side on the right:
+
+============ ===================================================== ================ ======
+Group        Ports                                                 Span (um)        Pins
+============ ===================================================== ================ ======
+control      ``rst_n``, ``scan_*``, ``dsp_*``, ``sts_*``           1.08 to 72.52    67
+window       ``clk``, ``hrd_*``, ``hwr_*``, ``hrsp_*``             72.52 to 110.51  190
+bank         ``brd_*``, ``bwr_*``, ``brsp_*``, ``bptr_*``          110.51 to 165.29 218
+============ ===================================================== ================ ======
+
+Pins sit on M5 tracks clear of the M5 supply straps, at least 0.096 um apart.
+
+Power grid
+~~~~~~~~~~
+
+``flow/lane/pdn.tcl`` builds the grid up to M6. The M1 and M2 rails follow the rows, M5 straps run upward and M6 straps across, both at a pitch of 5.4 um, and the M6 straps are the lane's supply pins. Over each SRAM, M5 straps at a pitch of 4 um cross the SRAM's M4 supply bars, kept 1 um inside them so that every crossing gets a via. The settings stand in ``flow/lane/grid.mk``, which the pin placement reads too. Signals route on M2 to M6.
+
+Scan
+----
+
+Full scan uses ``SDFH`` flops. After the floorplan, ``flow/scan/swap.tcl`` replaces each ``DFFHQN`` by the ``SDFH`` of the same drive and threshold, under the same instance name, and joins its scan enable to ``scan_en``. It fails on any flop without a scan twin. The synchronizer flops (``DFFASRHQNx1``) are not swapped and stay out of the chain.
+
+After a first rough placement, ``flow/scan/stitch.tcl`` joins the flops into one chain from ``scan_in`` to ``scan_out``, in bands of 5.4 um that run down the left half of the core and up the right half, each band in the other direction from the one before. ``SDFH`` has an inverted output only, so the chain inverts at every flop. The RTL's own ``scan_out`` driver is then left without a load and is removed.
+
+Placement and margins
+---------------------
+
+Global placement is timing-driven at a target density of 0.6. Ports are buffered, the design is repaired for slew, capacitance and fan-out, and the cells are legalized. ``flow/hooks/place_repair.tcl`` then repairs setup to the placement margin and legalizes again.
+
+Each stage from placement on repairs setup to a margin that covers what the later stages will lose, so that sign-off still meets the period:
+
+============ ========= ===================================================================
+Stage        Margin    What it covers
+============ ========= ===================================================================
+Placement    60 ps     Clock skew once the tree is built (30 ps), 5% OCV on the part of the tree that launch and capture do not share (15 ps), and wires longer than estimated (15 ps)
+Clock tree   40 ps     Routed wire against the estimate (15 ps), and the specification's 25 ps between the worst endpoints and sign-off
+Global route 25 ps     The specification's 25 ps between the worst 100 endpoints and sign-off
+Detail route 10 ps     Extraction against the router's own estimate
+============ ========= ===================================================================
+
+So far only the placement margin is used, since the lane's flow stops after placement.
+
+Checks
+------
+
+``lane-place`` fails unless these hold on the placed lane:
+
+* ``flow/check_place.tcl``, once in each mode with the sign-off SDC: no constraint matches nothing, no endpoint is unconstrained, no register is unclocked, every macro is fixed, upright or mirrored about the y axis, inside the core and apart from the others, every supply pin is on its supply net, both grids hold together, and the placement is legal.
+* ``flow/check_floorplan.py``: utilization at the start within one point of 52% and no more than ten points higher once placed, each SRAM in its slot and orientation, no row or cell within 2 um of an SRAM, every signal pin on M5 on the top edge within its group, the supply pins on M6, routing on M2 to M6 and the grid no higher, and one chain from ``scan_in`` through every scan flop to ``scan_out``, with no plain flop left.
+* ``kit/slvt_share.py`` on the placed DEF.
+
+``lane-equivalence`` proves the placed netlist equal to the RTL with ``scan_en`` held at 0 and ``scan_out`` left out of both. The RTL leaves some values open (case statements without a default that match nothing, and reads past the end of an array), and the check lets such a value take any value. It prints the places where the RTL does so.
+
+Each of these was seen to fail once on a bad input from ``tests/cases/flow/``:
+
+============================ =============================================================== ====================================
+Input                        Check                                                           Failures seen
+============================ =============================================================== ====================================
+``lane_bad.sdc``             ``check_place.tcl``                                             A port that does not exist, an exception that matches nothing, five unconstrained outputs
+``damage_placement.tcl``     ``check_place.tcl`` on the damaged copy of ``3_place.odb``      An SRAM freed and turned R180, a cell off its supply, the grid and the placement
+``floorplan_bad.def``        ``check_floorplan.py`` with ``floorplan_bad.json``              All seven checks
+``slvt_over.v``              ``slvt_share.py``                                               An SLVT share of 66.7%
+============================ =============================================================== ====================================
+
+Runs
+----
+
+You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``ci-floorplan-check`` repeats the floorplan and scan check on the placed lane.
+
+The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-place-2``, places the lane at +109.5 ps of setup slack at SS with no negative slack, above the placement margin of 60 ps.

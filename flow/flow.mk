@@ -1,0 +1,134 @@
+# Layout flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+BUILD ?= $(ROOT)/build
+RTL_DIR := $(ROOT)/rtl
+FLOW_THREADS := 8
+PYTHON := python3
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts)
+endif
+
+include $(ROOT)/kit/kit.mk
+include $(ROOT)/tools/tools.mk
+
+# Kit
+KIT := $(BUILD)/kit
+KIT_RC_TABLE ?= $(KIT)/layer_rc.csv
+
+$(KIT)/cells.mk: $(ROOT)/kit/cells.py $(ROOT)/kit/kit.mk
+	$(PYTHON) $< --platform $(KIT_PLATFORM) --vt $(KIT_VT) --clock-vt $(KIT_CLOCK_VT) \
+	  --weakest $(KIT_WEAKEST_DRIVE) --out $(KIT)
+
+$(KIT)/layer_rc.csv: $(ROOT)/kit/layer_rc.py $(ROOT)/kit/kit.mk
+	$(PYTHON) $< --platform $(KIT_PLATFORM) --out $@
+
+$(KIT)/asap7/setRC.tcl: $(ROOT)/kit/platform.py $(KIT_RC_TABLE)
+	$(PYTHON) $< --platform $(KIT_PLATFORM) --table $(KIT_RC_TABLE) --out $(KIT)/asap7
+
+-include $(KIT)/cells.mk
+
+.PHONY: kit
+kit: $(KIT)/cells.mk $(KIT)/asap7/setRC.tcl
+
+# Lane synthesis
+LANE := $(BUILD)/lane
+LANE_TOP := lzd_lane
+LANE_RTL ?= $(RTL_DIR)/lzd_pkg.sv $(RTL_DIR)/lzd_lane.sv
+LANE_SDC := $(ROOT)/constraints/lzd_lane.func.sdc
+LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
+
+.PHONY: lane-synth
+lane-synth: $(LANE_NETLIST)
+
+$(LANE_NETLIST): $(wildcard $(RTL_DIR)/*.sv) $(LANE_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(LANE)/synth
+	$(call synthesize,$(LANE_TOP),$(LANE_RTL),$(LANE_SDC),$(LANE)/synth,,$(FLOW_THREADS))
+	$(PYTHON) $(FLOW_DIR)/cell_count.py $@ --estimate 26000 --planned 52000
+	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT)
+
+# Lane floorplan
+LANE_FLOORPLAN := $(LANE)/floorplan
+LANE_LEFS := $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_SRAM_LEF)
+LANE_SRAM_NAMES ?= --probability '*u_table*' --history '*u_bank*'
+LANE_RESULTS := $(LANE)/orfs/results/asap7/$(LANE_TOP)/base
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/lane/config.mk \
+  WORK_HOME=$(LANE)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) PLATFORM_DIR=$(KIT)/asap7 \
+  OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)"
+
+$(LANE_FLOORPLAN)/floorplan.json: $(FLOW_DIR)/lane/floorplan.py $(FLOW_DIR)/lane/grid.mk $(LANE_NETLIST)
+	$(PYTHON) $< --netlist $(LANE_NETLIST) --lef $(LANE_LEFS) --grid $(FLOW_DIR)/lane/grid.mk \
+	  $(LANE_SRAM_NAMES) --out $(LANE_FLOORPLAN)
+
+.PHONY: lane-floorplan
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_FLOORPLAN)/floorplan.json $(KIT)/asap7/setRC.tcl \
+  $(FLOW_DIR)/lane/config.mk $(FLOW_DIR)/lane/pdn.tcl $(FLOW_DIR)/lane/tapcell.tcl \
+  $(FLOW_DIR)/scan/swap.tcl $(FLOW_DIR)/hooks/scan_free.tcl
+	$(LANE_ORFS) synth
+	$(LANE_ORFS) do-floorplan
+
+# Lane placement
+LANE_PLACED := $(LANE)/place
+LANE_MODES := func shift
+LANE_CHECK_LIBS = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
+
+.PHONY: lane-place
+lane-place: $(LANE_PLACED)/checked
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/hooks/place_repair.tcl
+	$(LANE_ORFS) do-place
+
+$(LANE_PLACED)/$(LANE_TOP).def: $(LANE_RESULTS)/3_place.odb $(FLOW_DIR)/export.tcl
+	mkdir -p $(LANE_PLACED)
+	EXPORT_DB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(LANE_PLACED)/$(LANE_TOP).v \
+	  $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/export.tcl > $(LANE_PLACED)/export.log 2>&1
+
+$(LANE_PLACED)/checked: $(LANE_RESULTS)/3_place.odb $(LANE_PLACED)/$(LANE_TOP).def $(FLOW_DIR)/check_place.tcl \
+  $(FLOW_DIR)/check_floorplan.py
+	@for mode in $(LANE_MODES); do \
+	  CHECK_LIBS="$(LANE_CHECK_LIBS)" CHECK_DB=$< CHECK_SDC=$(ROOT)/constraints/$(LANE_TOP).$$mode.sdc \
+	  CHECK_RC=$(KIT)/asap7/setRC.tcl $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl \
+	    > $(LANE_PLACED)/check_$$mode.log 2>&1 || { grep "check place" $(LANE_PLACED)/check_$$mode.log; exit 1; }; \
+	  grep "check place" $(LANE_PLACED)/check_$$mode.log; \
+	done
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LANE_PLACED)/$(LANE_TOP).def \
+	  --floorplan $(LANE_FLOORPLAN)/floorplan.json --config $(FLOW_DIR)/lane/config.mk \
+	  --lef $(LANE_LEFS)
+	$(PYTHON) $(ROOT)/kit/slvt_share.py $(LANE_PLACED)/$(LANE_TOP).def --cap $(KIT_SLVT_CAP_PCT)
+	touch $@
+
+# Lane equivalence
+.PHONY: lane-equivalence
+lane-equivalence: $(LANE)/equivalence/passed
+
+$(LANE)/equivalence/passed: $(LANE_PLACED)/$(LANE_TOP).def $(wildcard $(RTL_DIR)/*.sv)
+	$(call equivalence,$(LANE_TOP),$(LANE_RTL),$(LANE_PLACED)/$(LANE_TOP).v,$(LANE)/equivalence,$(LANE)/synth/stages)
+	touch $@
+
+# Top synthesis, with the lane as a black box
+TOP := $(BUILD)/top
+TOP_NAME := lzd_top
+TOP_RTL ?= $(RTL_DIR)/lzd_pkg.sv $(RTL_DIR)/lzd_top.sv
+TOP_SDC := $(ROOT)/constraints/lzd_top.func.sdc
+TOP_NETLIST := $(TOP)/synth/$(TOP_NAME).v
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(wildcard $(RTL_DIR)/*.sv) $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(TOP)/synth
+	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(LANE_TOP),$(FLOW_THREADS))
+	$(PYTHON) $(FLOW_DIR)/cell_count.py $@ --estimate 17000 --planned 34000
+	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT)
+
+# Floorplan and scan targets, for CI
+.PHONY: ci-floorplan-check
+ci-floorplan-check: lane-place
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LANE_PLACED)/$(LANE_TOP).def \
+	  --floorplan $(LANE_FLOORPLAN)/floorplan.json --config $(FLOW_DIR)/lane/config.mk \
+	  --lef $(LANE_LEFS)

@@ -1,0 +1,56 @@
+# Lane layout settings
+
+include $(LZD_ROOT)/kit/kit.mk
+include $(LZD_BUILD)/kit/cells.mk
+include $(LZD_ROOT)/flow/lane/grid.mk
+-include $(LZD_BUILD)/lane/floorplan/floorplan.mk
+
+# Design
+export DESIGN_NAME = lzd_lane
+export DESIGN_NICKNAME = lzd_lane
+export PLATFORM = asap7
+export ASAP7_USE_VT = $(KIT_VT)
+export SYNTH_NETLIST_FILES = $(LZD_BUILD)/lane/synth/lzd_lane.v
+export SDC_FILE = $(LZD_ROOT)/constraints/lzd_lane.func.sdc
+export ADDITIONAL_LEFS = $(KIT_SRAM_LEF)
+export ADDITIONAL_LIBS = $(KIT_SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
+export FAST_LIB_FILES = $(KIT_LIBS_FF) $(KIT_SRAM_LIB)
+
+# Floorplan
+export DIE_AREA = $(LANE_DIE_AREA)
+export CORE_AREA = $(LANE_CORE_AREA)
+export FOOTPRINT_TCL = $(LZD_BUILD)/lane/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LZD_BUILD)/lane/floorplan/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(LZD_ROOT)/flow/lane/tapcell.tcl
+export LANE_TAP_DISTANCE = 25
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(LZD_ROOT)/flow/hooks/scan_free.tcl
+export POST_FLOORPLAN_TCL = $(LZD_ROOT)/flow/scan/swap.tcl
+
+# Power grid
+export PDN_TCL = $(LZD_ROOT)/flow/lane/pdn.tcl
+export LANE_GRID_RAIL_PITCH LANE_GRID_M5_WIDTH LANE_GRID_M5_SPACING LANE_GRID_M5_PITCH LANE_GRID_M5_OFFSET
+export LANE_GRID_M6_WIDTH LANE_GRID_M6_SPACING LANE_GRID_M6_PITCH LANE_GRID_M6_OFFSET
+export LANE_GRID_SRAM_PITCH LANE_GRID_SRAM_OFFSET
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_BAND_UM = 5.4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LZD_ROOT)/flow/scan/stitch.tcl
+export LZD_PLACE_MARGIN = 60
+export POST_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/hooks/place_repair.tcl
+
+# Clock tree
+export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)

@@ -1,0 +1,9 @@
+# Kit settings
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_VT := LVT RVT SLVT
+KIT_CLOCK_VT := LVT
+KIT_WEAKEST_DRIVE := 0.5
+KIT_SLVT_CAP_PCT := 35
+KIT_SRAM_LIB := $(KIT_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+KIT_SRAM_LEF := $(KIT_PLATFORM)/lef/fakeram_256x128.lef

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Run-time copy of the platform"""
+
+import argparse
+import csv
+import os
+from pathlib import Path
+
+GENERATED = {"setRC.tcl"}
+
+
+def rc_script(table):
+    """Return the set_layer_rc and set_wire_rc lines of a layer RC table."""
+    lines = []
+    with table.open() as stream:
+        for row in csv.DictReader(stream):
+            layer = row["layer"]
+            values = f"-resistance {float(row['r_kohm_per_um']):.6g} -capacitance {max(float(row['c_ff_per_um']), 1e-10):.6g}"
+            lines.append(f"# {layer}: {row['source']}")
+            if layer in ("signal", "clock"):
+                lines.append(f"set_wire_rc -{layer} {values}")
+            else:
+                lines.append(f"set_layer_rc -layer {layer} {values}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--table", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    # link every entry of the installed platform but the generated ones
+    args.out.mkdir(parents=True, exist_ok=True)
+    for entry in sorted(args.platform.iterdir()):
+        link = args.out / entry.name
+        if entry.name in GENERATED:
+            continue
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        os.symlink(entry, link)
+
+    # keep the platform's via resistances, which the table does not fit
+    vias = [line for line in (args.platform / "setRC.tcl").read_text().splitlines() if line.startswith("set_layer_rc -via")]
+
+    # write the wire values of the table
+    text = "# Layer RC from " + str(args.table) + "\n" + rc_script(args.table) + "\n".join(vias) + "\n"
+    (args.out / "setRC.tcl").write_text(text)
+    print(f"kit: platform copy in {args.out}, RC from {args.table.name}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,27 @@
+# Lane partition sign-off
+
+include = "signoff/lzd_lane.limits.toml"
+design = "designs/lzd_lane.json"
+
+[files]
+synth = "build/lane/synth/lzd_lane.v"
+def = "build/lane/final/lzd_lane.def"
+gds = "build/lane/final/lzd_lane.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
