@@ -25,3 +25,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# The lane keeps 35% of the period between pin and register, so the
+# outside gets the other 65% each way (specification, Timing budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.8125]
+output_ns = [0.0, 0.8125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
