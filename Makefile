@@ -12,6 +12,7 @@ export ROOT BUILD
 -include flow/flow.mk
 -include flow/top/top.mk
 -include tb/bench.mk
+-include checks/checks.mk
 -include model/murphi/model.mk
 -include tests/unit/decoder/decoder.mk
 -include tests/unit/lane/lane.mk

@@ -15,5 +15,6 @@ Piopio-LZD is an eight-lane LZMA2 decompression engine on ASAP7 at 800 MHz, buil
    top
    flow
    verification
+   checks
    integration
    design_review
