@@ -32,3 +32,22 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 unit: unit-decoder unit-lane unit-top
+
+# Landing checks
+CI := $(BUILD)/ci
+SIGNOFF := signoff
+SIGNOFF_JOBS := 8
+CI_FUNCTION_CHECKS := lock,design,bench
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/top-function
+	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/lane-function
+
+ci-layout: lane-place ci-floorplan-check lane-equivalence
+
+ci-early: lane-place top-synth
+	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(CI)/top-early

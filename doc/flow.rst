@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-The lane partition ``lzd_lane`` is built from RTL to a placed database by ``make``, and every result lands in ``build/``. Synthesis maps the RTL onto the kit's slow-corner cells. The layout then runs in OpenROAD-flow-scripts, with the project's own floorplan, power grid, scan and repair scripts as its hooks. The tools that run each step, and their versions, are listed in ``tools/README.rst``. The top level ``lzd_top`` reuses the kit set-up, the constraint layout and the tool rules, and gets its own floorplan later.
+The lane partition ``lzd_lane`` is built from RTL to GDS, with its views for the top, by ``make``, and every result lands in ``build/``. Synthesis maps the RTL onto the kit's slow-corner cells. The layout then runs in OpenROAD-flow-scripts, with the project's own floorplan, power grid, scan and repair scripts as its hooks. The tools that run each step, and their versions, are listed in ``tools/README.rst``. The top level ``lzd_top`` reuses the kit set-up, the constraint layout and the tool rules, and gets its own floorplan later.
 
 The lane runs through these stages:
 
@@ -12,11 +12,16 @@ Target                  Database                    What it does
 ``lane-synth``          ``build/lane/synth/``       Synthesis at the slow corner, cell count, SLVT share
 ``lane-floorplan``      ``2_floorplan.odb``         Die, SRAMs, pins, rows and taps, grid, scan flop swap
 ``lane-place``          ``3_place.odb``             Rough placement, scan chain, timing-driven placement, repair, checks
-``lane-equivalence``        ``build/lane/equivalence/`` Equivalence of the placed netlist with the RTL, scan held off
+``lane-cts``            ``4_cts.odb``               Clock tree, SRAM clocks on the register tree, setup and hold repair
+``lane-grt``            ``5_1_grt.odb``             Global route, repair on its wires
+``lane-route``          ``5_route.odb``             Detailed route, antenna check, fill cells
+``lane-final``          ``build/lane/final/``       Extraction, final DEF, netlist, GDS and a picture
+``lane-views``          ``build/lane/views/``       Abstract LEF and a timing model for each corner, for the top
+``lane-equivalence``    ``build/lane/equivalence/`` Equivalence of the placed netlist with the RTL, scan held off
 ``ci-floorplan-check``                              The floorplan and scan targets on the placed lane
 ======================= =========================== ===============================================================
 
-Each stage saves its database under ``build/lane/orfs/results/asap7/lzd_lane/base/``, and make restarts from the first stage whose inputs changed. A change to a hook of the placement reruns placement only, and a change to the floorplan scripts reruns the floorplan and placement.
+Each stage saves its database under ``build/lane/orfs/results/asap7/lzd_lane/base/``, and make restarts from the first stage whose inputs changed. A change to a hook reruns its stage and those after it, and a change to the floorplan scripts, to the RTL or to ``flow/lane/config.mk`` reruns everything from the floorplan on.
 
 Kit set-up
 ----------
@@ -217,7 +222,67 @@ Global route 25 ps     The specification's 25 ps between the worst 100 endpoints
 Detail route 10 ps     Extraction against the router's own estimate
 ============ ========= ===================================================================
 
-So far only the placement margin is used, since the lane's flow stops after placement.
+The clock tree and global route stages repair setup to their own margins, ``LZD_CTS_MARGIN`` and ``LZD_GRT_MARGIN``. Nothing is repaired after detailed routing, so ``LZD_ROUTE_MARGIN`` only bounds what the routed lane's slack, as the flow extracts it, may lose to sign-off. All four margins stand in ``flow/lane/config.mk``, where the stage slack check reads them.
+
+Clock tree
+----------
+
+The tree is built on the placed lane from the kit's twelve LVT buffers (``CTS_BUF_LIST``), with an LVT ``BUFx12`` at its root. Clock wires are estimated with the values of M5, as the kit set-up explains. The stage has two hooks, ``flow/hooks/cts_prepare.tcl`` before the tree and ``flow/hooks/cts_repair.tcl`` after it.
+
+Before the tree is built, the six SRAM clock pins are taken off the clock net. The tree builder would otherwise give the SRAMs a tree of their own, clocked well ahead of the registers, and hold repair would pay for the difference. Once the register tree stands, each SRAM gets an LVT ``BUFx12`` of its own, placed 2.5 um above its clock pin and fed from the input net of the leaf buffer nearest to that pin. The SRAM is then clocked with the registers around it, and its clock pin, which alone loads the buffer with 25 fF, gets a slew like theirs. Only leaves outside the clock gate, with the clock upright, are taken.
+
+The repair hook then refuses any buffer or inverter on the clock network that is not on the kit's clock lists. It reads the func constraints again with the tree counted as built, so that the port budgets count from the registers' mean arrival, and releases ``scan_en`` as in placement. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together, and the cells are legalized. The stage record is written again at the end, so that it holds the repaired slack rather than that from before the repair.
+
+The hold margin of 20 ps covers what extraction takes from the flow's estimate. In run ``lane-final-2`` the flow kept 20.0 ps at global route, its own extraction read 15.7 ps, and sign-off 15.3 ps at FF. What is left also serves the top, whose flat timing of hold inside the lane has not been measured yet.
+
+The tree of run ``lane-final-2``, with sign-off's figures unless marked:
+
+=============================================== ====================================================================
+Figure                                          Value
+=============================================== ====================================================================
+Tree buffers                                    331 in up to five levels, 312 of them leaves, and six at the SRAMs
+Registers                                       6,545, of which 139 are behind the clock gate
+Mean insertion delay                            186 ps at SS, 135 ps at TT, 108 ps at FF
+Skew between registers                          8.9 ps
+Port registers from the mean                    5.4 ps at most, over 588 registers
+Clock-pin slew at TT                            25.9 ps at most, against sign-off's 60 ps
+Clock slew at SS                                54 ps at most on the tree and 38 ps at the SRAMs, by the flow's extraction
+Hold buffers                                    1,579 after the tree, and 192 more at global route
+=============================================== ====================================================================
+
+Routing
+-------
+
+Global routing uses M2 to M6 for signals and M4 to M6 for clocks, with the platform's 25% cut of every layer's capacity. On the wires that it estimates from the global route, the flow repairs setup to ``LZD_GRT_MARGIN`` (set by ``flow/hooks/grt_prepare.tcl``) and hold to the hold margin, and routes the changed nets again. You judge the lane here, before detailed routing: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make lane-grt`` stops at this stage. In run ``lane-final-2``, 8 edges were one track over the cut capacity, all of them with tracks left, and setup stood at +73.5 ps.
+
+The detailed router then finishes every net. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing to repair. Every free site is filled with the platform's filler and decap cells (53,814 cells). There is no metal density fill, since the platform gives no fill rules and the lane's sign-off does not ask for the density rules.
+
+Final layout
+------------
+
+The final step extracts the routed lane with the platform's rules and writes the DEF, before extraction, and the netlist without physical cells. Its slack, at SS with both corners' repair behind it, is the route stage's figure for the stage slack check. The GDS is merged by KLayout from that DEF and the cells' layouts of the three thresholds. The platform has no SRAM layout, so each SRAM stays an empty cell, and sign-off takes it as a black box with its LEF pins. Pins are written on the platform's pin datatype (251), with their labels on datatype 2, and sign-off's LVS finds every port there, so no pin shapes are copied to another datatype.
+
+``lane-final`` copies the DEF, the netlist and the GDS to ``build/lane/final/``, which sign-off reads, and draws ``lzd_lane.png`` from the DEF at 0.4 um a pixel.
+
+The flow's own power grid analysis, with the flow's default switching activity and the SRAMs' Liberty power, reads a drop of 0.47% on VDD and 0.46% on VSS. It is an estimate only. Sign-off's drop needs the workload, which the lane's sign-off does not have yet.
+
+Views for the top
+-----------------
+
+``lane-views`` writes what the top needs to place and time the lane into ``build/lane/views/``. Each timing model is written in a session of its own, with that corner's cells and the SRAM's typical view, because a session with several corners gives every model the slow clock-to-output. The constraints are the func file without its ``set_driving_cell`` lines, since the model would count the clock port's driver into every arc, and with ``scan_en`` released, so that the scan paths keep their arcs. The wires are extracted afresh in each session.
+
+======================== ==================================================================================
+File                     Contents
+======================== ==================================================================================
+``lzd_lane.lef``         Abstract: the 475 signal pins on M5 along the top edge, VDD and VSS on the M6 straps, every used layer blocked over the die
+``lzd_lane.slow.lib``    Timing model at SS, 0.63 V, 100 C
+``lzd_lane.typical.lib`` Timing model at TT
+``lzd_lane.fast.lib``    Timing model at FF
+``lzd_lane.CORNER.spef`` The extracted wires that each model was written from
+``lzd_lane.views.sdc``   The constraints of the models
+======================== ==================================================================================
+
+The models keep the lane's 5% on-chip variation in their arcs. A top that derates the lane's arcs again counts it twice.
 
 Checks
 ------
@@ -230,7 +295,7 @@ Checks
 
 ``lane-equivalence`` proves the placed netlist equal to the RTL with ``scan_en`` held at 0 and ``scan_out`` left out of both. The RTL leaves some values open (case statements without a default that match nothing, and reads past the end of an array), and the check lets such a value take any value. It prints the places where the RTL does so.
 
-Each of these was seen to fail once on a bad input from ``tests/cases/flow/``:
+The clock tree stage also refuses a buffer or inverter on the clock network that is not an LVT clock cell. Each of these checks was seen to fail once on a bad input, from ``tests/cases/flow/`` or a setting given on make's command line to a copy of the flow's folder:
 
 ============================ =============================================================== ====================================
 Input                        Check                                                           Failures seen
@@ -239,11 +304,25 @@ Input                        Check                                              
 ``damage_placement.tcl``     ``check_place.tcl`` on the damaged copy of ``3_place.odb``      An SRAM freed and turned R180, a cell off its supply, the grid and the placement
 ``floorplan_bad.def``        ``check_floorplan.py`` with ``floorplan_bad.json``              All seven checks
 ``slvt_over.v``              ``slvt_share.py``                                               An SLVT share of 66.7%
+``LZD_CLOCK_ROOT_BUFFER``    ``cts_repair.tcl``, with ``BUFx12_ASAP7_75t_R`` at the root     The root buffer, an RVT cell
 ============================ =============================================================== ====================================
+
+Sign-off of the lane
+--------------------
+
+``signoff/lzd_lane.toml`` points sign-off at the synthesized netlist and at the final DEF and GDS in ``build/lane/final/``. Between layouts you time the lane alone, which takes about four minutes on eight cores::
+
+    signoff run signoff/lzd_lane.toml --only slack,electrical,clocks --out build/signoff/lane_timing -j 8
+
+Once the layout is clean, you run every group but the function checks, in about six minutes::
+
+    signoff run signoff/lzd_lane.toml --only layout,timing,logic,decks --out build/signoff/lane_full -j 8
+
+The function checks are left out because the lane's design file names no bench yet. For the same reason the ``power`` and ``ir`` checks of the layout group cannot run, and fail. The project's own checks in ``checks/checks.mk`` read sign-off's results from ``build/signoff/lzd_lane/``, the command's default folder, unless ``CHECK_SIGNOFF_LANE`` names another.
 
 Runs
 ----
 
-You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``ci-floorplan-check`` repeats the floorplan and scan check on the placed lane.
+You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``ci-floorplan-check`` repeats the floorplan and scan check on the placed lane. ``make lane-final lane-views`` goes on to the GDS and the views for the top. From a clean build folder, synthesis included, that takes about a minute and a half, and two such builds gave the same final DEF.
 
-The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-place-2``, places the lane at +109.5 ps of setup slack at SS with no negative slack, above the placement margin of 60 ps.
+The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-final-2``, takes the lane to GDS with sign-off's setup slack at +91.6 ps at SS and hold slack at +15.3 ps at FF, and a clean layout. Its open items are listed in its record.

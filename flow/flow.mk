@@ -102,6 +102,83 @@ $(LANE_PLACED)/checked: $(LANE_RESULTS)/3_place.odb $(LANE_PLACED)/$(LANE_TOP).d
 	$(PYTHON) $(ROOT)/kit/slvt_share.py $(LANE_PLACED)/$(LANE_TOP).def --cap $(KIT_SLVT_CAP_PCT)
 	touch $@
 
+# Lane clock tree
+LANE_HOOKS := $(FLOW_DIR)/hooks
+
+.PHONY: lane-cts
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_HOOKS)/cts_prepare.tcl $(LANE_HOOKS)/cts_repair.tcl \
+  $(LANE_HOOKS)/scan_free.tcl $(LANE_SDC)
+	$(LANE_ORFS) do-cts
+
+# Lane global route
+.PHONY: lane-grt
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_HOOKS)/grt_prepare.tcl
+	$(LANE_ORFS) do-grt
+
+# Lane detailed route and fill
+.PHONY: lane-route
+lane-route: $(LANE_RESULTS)/5_route.odb
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_ORFS) do-route
+
+# Lane final layout, netlist and GDS
+LANE_FINAL := $(LANE)/final
+LANE_FINAL_FILES := $(addprefix $(LANE_FINAL)/$(LANE_TOP),.def .v .gds)
+LANE_TECH_LEF := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: lane-final
+lane-final: $(LANE_FINAL_FILES) $(LANE_FINAL)/$(LANE_TOP).png
+
+$(LANE_RESULTS)/6_final.def: $(LANE_RESULTS)/5_route.odb
+	$(LANE_ORFS) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
+	$(LANE_ORFS) do-gds
+
+$(LANE_FINAL_FILES) &: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/$(LANE_TOP).def
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL)/$(LANE_TOP).v
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL)/$(LANE_TOP).gds
+
+$(LANE_FINAL)/$(LANE_TOP).png: $(LANE_FINAL)/$(LANE_TOP).def $(FLOW_DIR)/picture.tcl
+	PICTURE_LEFS="$(LANE_TECH_LEF) $(LANE_LEFS)" PICTURE_DEF=$< PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2 $(FLOW_DIR)/picture.tcl > $(LANE_FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(LANE_FINAL)/picture.log; exit 1; }
+
+# Lane views for the top, one corner a session
+LANE_VIEWS := $(LANE)/views
+LANE_VIEW_CORNERS := slow typical fast
+LANE_VIEW_LIBS_slow = $(KIT_LIBS_SS) $(KIT_SRAM_LIB)
+LANE_VIEW_LIBS_typical = $(KIT_LIBS_TT) $(KIT_SRAM_LIB)
+LANE_VIEW_LIBS_fast = $(KIT_LIBS_FF) $(KIT_SRAM_LIB)
+
+.PHONY: lane-views
+lane-views: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/$(LANE_TOP).$(corner).lib) $(LANE_VIEWS)/$(LANE_TOP).lef
+
+# The views' SDC drops set_driving_cell, which the timing model would otherwise count into every arc
+$(LANE_VIEWS)/$(LANE_TOP).views.sdc: $(LANE_SDC)
+	mkdir -p $(LANE_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+# The slow session writes the abstract too
+$(LANE_VIEWS)/$(LANE_TOP).lef: $(LANE_VIEWS)/$(LANE_TOP).slow.lib
+	@test -f $@ || { echo "lane views: $@ is missing, remove $< to write both again"; exit 1; }
+
+$(LANE_VIEWS)/$(LANE_TOP).%.lib: $(LANE_RESULTS)/6_final.def $(LANE_VIEWS)/$(LANE_TOP).views.sdc $(FLOW_DIR)/lane/views.tcl \
+  $(LANE_HOOKS)/scan_free.tcl
+	VIEWS_DB=$(LANE_RESULTS)/6_final.odb VIEWS_SDC=$(LANE_VIEWS)/$(LANE_TOP).views.sdc VIEWS_CORNER=$* \
+	VIEWS_LIBS="$(LANE_VIEW_LIBS_$*)" VIEWS_SCAN_FREE=$(LANE_HOOKS)/scan_free.tcl \
+	VIEWS_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules VIEWS_OUT=$(LANE_VIEWS) \
+	  $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/lane/views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(LANE_VIEWS)/$*.log; exit 1; }
+	grep "lane views" $(LANE_VIEWS)/$*.log
+
 # Lane equivalence
 .PHONY: lane-equivalence
 lane-equivalence: $(LANE)/equivalence/passed
@@ -109,22 +186,6 @@ lane-equivalence: $(LANE)/equivalence/passed
 $(LANE)/equivalence/passed: $(LANE_PLACED)/$(LANE_TOP).def $(wildcard $(RTL_DIR)/*.sv)
 	$(call equivalence,$(LANE_TOP),$(LANE_RTL),$(LANE_PLACED)/$(LANE_TOP).v,$(LANE)/equivalence,$(LANE)/synth/stages)
 	touch $@
-
-# Top synthesis, with the lane as a black box
-TOP := $(BUILD)/top
-TOP_NAME := lzd_top
-TOP_RTL ?= $(RTL_DIR)/lzd_pkg.sv $(RTL_DIR)/lzd_top.sv
-TOP_SDC := $(ROOT)/constraints/lzd_top.func.sdc
-TOP_NETLIST := $(TOP)/synth/$(TOP_NAME).v
-
-.PHONY: top-synth
-top-synth: $(TOP_NETLIST)
-
-$(TOP_NETLIST): $(wildcard $(RTL_DIR)/*.sv) $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
-	mkdir -p $(TOP)/synth
-	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(LANE_TOP),$(FLOW_THREADS))
-	$(PYTHON) $(FLOW_DIR)/cell_count.py $@ --estimate 17000 --planned 34000
-	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT)
 
 # Floorplan and scan targets, for CI
 .PHONY: ci-floorplan-check

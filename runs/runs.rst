@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one run of the lane that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in the func mode, with the sign-off SDC, ideal clocks and parasitics estimated from the placement. Area is the core and the placed cells with the SRAMs.
+Each row is one run of the lane that decided something. For the placement runs, slack is at the slow corner (SS, 0.63 V, 100 C) in the func mode, with the sign-off SDC, ideal clocks and parasitics estimated from the placement. For the runs that reach the GDS, slack is sign-off's, with propagated clocks and extracted parasitics: setup at SS and hold at the worst corner, in either mode. Area is the core and the placed cells, taps and SRAMs, without fill. Cells are the synthesized count for the placement runs, and the placed cells without taps and fill for the others.
 
-=================== ============ ========== ========= ====================== ========== ======= ===================================
-Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Overflow   DRC     Area (um2)
-=================== ============ ========== ========= ====================== ========== ======= ===================================
-``lane-place-1``    Placement    +93.3      0         +20.7 SS               0.099      not run 24,102 core, 12,845 placed (53.4%)
-``lane-place-2``    Placement    +109.5     0         +20.8 SS, -3.2 FF      0.099      not run 23,942 core, 12,736 placed (53.2%)
-=================== ============ ========== ========= ====================== ========== ======= ===================================
+=================== ============ ========== ========= ====================== ========== ======= =================================== ========
+Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Overflow   DRC     Area (um2)                          Cells
+=================== ============ ========== ========= ====================== ========== ======= =================================== ========
+``lane-place-1``    Placement    +93.3      0         +20.7 SS               0.099      not run 24,102 core, 12,845 placed (53.4%)  26,257
+``lane-place-2``    Placement    +109.5     0         +20.8 SS, -3.2 FF      0.099      not run 23,942 core, 12,736 placed (53.2%)  25,732
+``lane-final-1``    Sign-off     +76.2      0         +14.5 FF               0          0       23,942 core, 12,934 placed (54.0%)  29,932
+``lane-final-2``    Sign-off     +91.6      0         +15.3 FF               0          0       23,942 core, 12,926 placed (54.0%)  29,941
+=================== ============ ========== ========= ====================== ========== ======= =================================== ========
 
-Overflow is that of the final global placement. Nothing has been routed, so there is no router overflow or DRC count yet.
+Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too.

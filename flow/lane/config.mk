@@ -54,3 +54,20 @@ export POST_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/hooks/place_repair.tcl
 
 # Clock tree
 export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+export LZD_CLOCK_INVERTERS = $(KIT_CLOCK_INVERTERS)
+export LZD_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export LZD_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LZD_ROOT)/flow/hooks/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LZD_ROOT)/flow/hooks/cts_repair.tcl
+export LZD_SDC = $(SDC_FILE)
+export LZD_CTS_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/hooks/grt_prepare.tcl
+export LZD_GRT_MARGIN = 25
+
+# Detailed route
+# The routed lane is not repaired again, so this margin only bounds what its slack may lose to sign-off.
+export LZD_ROUTE_MARGIN = 10

@@ -1,0 +1,5 @@
+# Top rows and taps
+
+# Cut the rows around each lane and place taps, at both ends of every row piece too
+tapcell -distance $::env(TOP_TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)

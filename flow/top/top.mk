@@ -1,0 +1,124 @@
+# Top layout flow
+
+TOP_FLOW := $(ROOT)/flow/top
+TOP := $(BUILD)/top
+TOP_NAME := lzd_top
+TOP_THREADS := 8
+TOP_RTL ?= $(RTL_DIR)/lzd_pkg.sv $(RTL_DIR)/lzd_top.sv
+TOP_BLACKBOXES ?= lzd_lane
+TOP_SDC := $(ROOT)/constraints/lzd_top.func.sdc
+TOP_MODES := func shift
+
+# Top synthesis, with the lanes as black boxes
+TOP_NETLIST ?= $(TOP)/synth/$(TOP_NAME).v
+
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP)/synth/$(TOP_NAME).v: $(wildcard $(RTL_DIR)/*.sv) $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(TOP)/synth
+	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(TOP_BLACKBOXES),$(TOP_THREADS))
+	$(PYTHON) $(ROOT)/flow/cell_count.py $@ --estimate 17000 --planned 34000
+	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT)
+
+# Lane views for the top, from the lane's floorplan until its routed views exist
+TOP_VIEWS := $(TOP)/lane_views
+TOP_LANE_DB ?= $(LANE_RESULTS)/2_floorplan.odb
+TOP_LANE_LEF ?= $(TOP_VIEWS)/lzd_lane.lef
+TOP_LANE_LIB_SLOW ?= $(TOP_VIEWS)/lzd_lane.slow.lib
+TOP_LANE_LIB_FAST ?= $(TOP_VIEWS)/lzd_lane.fast.lib
+
+.PHONY: top-lane-views
+top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
+
+$(TOP_VIEWS)/lzd_lane.views.sdc: $(ROOT)/constraints/lzd_lane.func.sdc
+	mkdir -p $(TOP_VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TOP_VIEWS)/lzd_lane.lef $(TOP_VIEWS)/lzd_lane.slow.lib: $(TOP_LANE_DB) $(TOP_VIEWS)/lzd_lane.views.sdc $(TOP_FLOW)/lane_views.tcl
+	VIEWS_DB=$(TOP_LANE_DB) VIEWS_SDC=$(TOP_VIEWS)/lzd_lane.views.sdc VIEWS_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" \
+	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_CORNER=slow VIEWS_OUT=$(TOP_VIEWS) \
+	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/lane_views.tcl > $(TOP_VIEWS)/slow.log 2>&1 || { tail -20 $(TOP_VIEWS)/slow.log; exit 1; }
+
+$(TOP_VIEWS)/lzd_lane.fast.lib: $(TOP_LANE_DB) $(TOP_VIEWS)/lzd_lane.views.sdc $(TOP_FLOW)/lane_views.tcl
+	VIEWS_DB=$(TOP_LANE_DB) VIEWS_SDC=$(TOP_VIEWS)/lzd_lane.views.sdc VIEWS_LIBS="$(KIT_LIBS_FF) $(KIT_SRAM_LIB)" \
+	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_CORNER=fast VIEWS_OUT=$(TOP_VIEWS) \
+	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/lane_views.tcl > $(TOP_VIEWS)/fast.log 2>&1 || { tail -20 $(TOP_VIEWS)/fast.log; exit 1; }
+
+# Top floorplan
+TOP_FLOORPLAN_DIR := $(TOP)/floorplan
+TOP_CELL_LEFS := $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_RESULTS := $(TOP)/orfs/results/asap7/$(TOP_NAME)/base
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(TOP)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) PLATFORM_DIR=$(KIT)/asap7 \
+  OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)" \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) \
+  TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
+TOP_FLOORPLAN_CHECK = $(PYTHON) $(TOP_FLOW)/check_top_floorplan.py --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json \
+  --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)
+
+$(TOP_FLOORPLAN_DIR)/floorplan.json: $(TOP_FLOW)/floorplan.py $(TOP_NETLIST) $(TOP_LANE_LEF)
+	$(PYTHON) $< --netlist $(TOP_NETLIST) --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF) --out $(TOP_FLOORPLAN_DIR)
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP)/floorplan/checked
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_DIR)/floorplan.json $(KIT)/asap7/setRC.tcl $(TOP_LANE_LIB_SLOW) \
+  $(TOP_LANE_LIB_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOW)/grid.mk $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/tapcell.tcl \
+  $(TOP_FLOW)/floorplan.tcl $(ROOT)/flow/scan/swap.tcl $(ROOT)/flow/hooks/scan_free.tcl
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) do-floorplan
+
+$(TOP)/floorplan/$(TOP_NAME).def: $(TOP_RESULTS)/2_floorplan.odb $(ROOT)/flow/export.tcl
+	EXPORT_DB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP)/floorplan/$(TOP_NAME).v \
+	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(ROOT)/flow/export.tcl > $(TOP)/floorplan/export.log 2>&1
+
+$(TOP)/floorplan/checked: $(TOP)/floorplan/$(TOP_NAME).def $(TOP_FLOW)/check_top_floorplan.py $(TOP_FLOW)/bumps.py $(TOP_FLOW)/image.tcl
+	$(TOP_FLOORPLAN_CHECK) --def $<
+	$(PYTHON) $(TOP_FLOW)/bumps.py --def $< --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json --grid $(TOP_FLOW)/grid.mk \
+	  --out $(TOP_FLOORPLAN_DIR)/power_sources.toml
+	IMAGE_DEF=$< IMAGE_LEFS="$(KIT)/asap7/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)" \
+	IMAGE_OUT=$(TOP)/floorplan QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP)/floorplan/image.log 2>&1
+	touch $@
+
+# Top placement
+TOP_PLACED := $(TOP)/place
+
+.PHONY: top-place
+top-place: $(TOP_PLACED)/checked
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/scan_chain.tcl $(ROOT)/flow/hooks/place_repair.tcl
+	$(TOP_ORFS) do-place
+
+$(TOP_PLACED)/$(TOP_NAME).def: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/export.tcl
+	mkdir -p $(TOP_PLACED)
+	EXPORT_DB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(TOP_PLACED)/$(TOP_NAME).v \
+	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(ROOT)/flow/export.tcl > $(TOP_PLACED)/export.log 2>&1
+
+$(TOP_PLACED)/checked: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/$(TOP_NAME).def $(TOP_FLOW)/report_place.tcl \
+  $(TOP_FLOW)/check_top_floorplan.py
+	$(TOP_FLOORPLAN_CHECK) --def $(TOP_PLACED)/$(TOP_NAME).def --placed
+	for mode in $(TOP_MODES); do \
+	  REPORT_LIBS="$(KIT_LIBS_SS) $(TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB)" REPORT_DB=$< \
+	  REPORT_SDC=$(ROOT)/constraints/$(TOP_NAME).$$mode.sdc REPORT_RC=$(KIT)/asap7/setRC.tcl \
+	    $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/report_place.tcl > $(TOP_PLACED)/report_$$mode.log 2>&1 \
+	    || { grep "report place" $(TOP_PLACED)/report_$$mode.log; exit 1; }; \
+	  grep "report place" $(TOP_PLACED)/report_$$mode.log; \
+	done
+	IMAGE_DEF=$(TOP_PLACED)/$(TOP_NAME).def IMAGE_LEFS="$(KIT)/asap7/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)" \
+	IMAGE_OUT=$(TOP_PLACED) QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_PLACED)/image.log 2>&1
+	touch $@
+
+# Top global route trial, on the placed database before the clock tree
+.PHONY: top-groute
+top-groute: $(TOP)/groute/routed
+
+$(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
+	mkdir -p $(TOP)/groute
+	ROUTE_LIBS="$(KIT_LIBS_SS) $(TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB)" ROUTE_DB=$< ROUTE_SDC=$(TOP_SDC) \
+	ROUTE_RC=$(KIT)/asap7/setRC.tcl ROUTE_OUT=$(TOP)/groute \
+	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/global_route.tcl > $(TOP)/groute/route.log 2>&1 \
+	  || { tail -20 $(TOP)/groute/route.log; exit 1; }
+	grep -E "overflow|global route:" $(TOP)/groute/route.log | tail -5
+	touch $@
