@@ -37,7 +37,7 @@ The storage format's encoder therefore follows a profile for parallel decoding:
 * Every copy source, including rep distances and the byte after a match, lies in the chunk's own bytes or in an earlier chunk at or before the current offset.
 * A chunk whose output could overwrite packed bytes that are still unread is written uncompressed (see `In-place decoding`_).
 
-In steady state with eight lanes, each chunk starts about 4,096 / 8 = 512 bytes behind the one before it, so a read that follows the profile is seldom held. The engine decodes every valid stream correctly, and a stream outside the profile only runs slower. The throughput goal is specified on a workload that follows the profile. The bench also reports the throughput of a stream written with lc = 3 and no distance rule, and the runs table gives that figure.
+Once the lanes are in steady state, each chunk starts about 4,096 / 8 = 512 bytes behind the one before it, so a read that follows the profile is seldom held. The first eight chunks of a stream start only a few hundred cycles apart, and their copies into the chunk before are held more often; the cycle model counts these waits (:doc:`model`). The engine decodes every valid stream correctly, and a stream outside the profile only runs slower. The throughput goal is specified on a workload that follows the profile. The bench also reports the throughput of a stream written with lc = 3 and no distance rule, and the runs table gives that figure.
 
 Window ordering
 ---------------
@@ -101,7 +101,7 @@ In-place decoding
 
 A chunk's output overwrites its own packed bytes in the slot. The output may overwrite only packed bytes that the lane has read, and a packed byte counts as read only once its response has returned, because reads and writes travel on separate channels and a write can reach the bank ahead of an earlier read. The bank writes whole 16-byte rows, so the output may enter a row only when every packed byte in that row has been read. If a write would reach an unread byte while the 64-byte FIFO is full, the lane stops the chunk with IN_PLACE.
 
-The rule holds when no suffix of a chunk's packed bytes is longer than the output that it decodes to by more than 64 bytes less the row rounding. The rounding can take up to 15 bytes, so a suffix that is at most 49 bytes longer is safe at every row phase. Ordinary LZMA output grows by about 1% at worst (a random literal costs about 8.05 bits), which is 41 bytes over a 4,096-byte chunk, plus the range coder's five bytes, or 46 bytes (estimate). The storage format's encoder checks the rule and writes any chunk that could break it uncompressed. The engine reports IN_PLACE for any other stream that breaks it.
+The rule holds when no suffix of a chunk's packed bytes is longer than the output that it decodes to by more than 64 bytes less the row rounding. The rounding can take up to 15 bytes, so a suffix that is at most 49 bytes longer is safe at every row phase. Typical LZMA output grows by about 1% on data that does not compress (a random literal costs about 8.05 bits), which is 41 bytes over a 4,096-byte chunk, plus the range coder's five bytes, or 46 bytes (estimate). This is not a bound: literals that take the less likely branch at every decision cost about 8.4 bits a byte, and the reference model's in-place case holds a valid chunk that breaks the rule. The storage format's encoder therefore checks the rule on every chunk and writes any chunk that could break it uncompressed. The engine reports IN_PLACE for any other stream that breaks it.
 
 Lane
 ----
