@@ -161,7 +161,9 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   logic [12:0] next_index_q [2];
   go_t next_go_q [2];
   logic [3:0] next_error_q [2];
-  logic next_emit_q [2];
+  // Keep the emit flags packed, so that bit i is outcome i in the RTL and the netlist
+  // alike. Assigned whole, an unpacked array of bits is read as one word with outcome 0 on top.
+  logic [1:0] next_emit_q;
 
   // range decoder and table
   logic rc_ready;
@@ -209,7 +211,7 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   logic [12:0] candidate_index [2];
   go_t candidate_go [2];
   logic [3:0] candidate_error [2];
-  logic candidate_emit [2];
+  logic [1:0] candidate_emit;
   go_t go_now;
   logic [3:0] fault_now;
   logic emit_now;
