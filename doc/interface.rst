@@ -129,7 +129,7 @@ Requests that meet
 =========================================================== =====================================================================================================
 Case                                                        Outcome
 =========================================================== =====================================================================================================
-Two lanes read or write one bank in one cycle               The bank serves them in a free order. Each source's requests to one bank are served in issue order, and none waits for ever
+Two lanes read or write one bank in one cycle               The bank serves them in a free order. Each source's requests of one class (fetch reads, copy reads or writes) to one bank are served in issue order, a fetch read may pass a held copy read, and none waits for ever
 A copy read and the output write it waits for               The read is granted only after the bank reports the row written, and returns the written bytes
 A lane reads its own chunk's recent bytes                   The lane takes them from its own tail buffer and sends no window read
 Staging of a slot and the drain of its old chunk            Staging for chunk k + 2·LANES starts only after chunk k is drained and chunks k + 1 to k + 4 are complete or aborted

@@ -81,7 +81,18 @@ LANES       2·LANES       D + LANES - 1    Margin in chunks
 
 No chunk waits for a younger chunk or for itself. A read of an older chunk waits for that chunk's output, a read of the chunk's own recent bytes is served by the lane's tail buffer, dispatch is in order, the reuse rule waits for older chunks only, and the crossbar lets no source wait for ever. The oldest chunk in flight therefore always progresses, and by induction every chunk ends or is aborted. The only outside wait is back-pressure on the decompressed stream, which stops slot reuse and then the input, but never a chunk that is already staged.
 
-The ordering protocol (dispatch, staging, progress, read grant, abort and slot reuse) is model-checked in Murphi before the crossbar and arbiter RTL are written. One model covers the messages and one the crossbar input pipeline, at three lanes, six slots and D = 2, which meets the reuse condition (6 > 4). The models have not yet been run against this page. :doc:`model` describes them and what the cut leaves out.
+The ordering protocol (dispatch, staging, progress, read grant, abort and slot reuse) is model-checked in Murphi before the crossbar and arbiter RTL are written. One model covers the messages and one the crossbar input pipeline, at three lanes, six slots and D = 2, which meets the reuse condition (6 > 4). Both models pass (``make model``), and :doc:`protocol` gives their state counts, what the cut leaves out and the bench cases that their counterexamples became. Writing them settled these rules, which the RTL follows:
+
+* A held read is released by a flag of the requesting lane, set in the cycle of its abort and cleared when the lane raises ``dsp_ready``. A release taken from the slot table deadlocks.
+* The data of a released read is undefined, and the top ignores the status of an aborted chunk.
+* ``dsp_abort`` and ``dsp_valid`` pass the same register stages, so a lane never sees an abort ahead of the dispatch that it cancels.
+* A slot is restaged only after the dispatcher has passed its old chunk.
+* Every input packet ends at a slot table entry: a parser error outside a payload takes a slot as an aborted entry with no rows, and a packet without a chunk takes one as an empty entry, so at most 2·LANES packets are in flight.
+* The drain leaves a chunk only when it is complete or aborted, and closes a packet only after its end byte, so a late range-coder error still sets the error flag.
+* Issue order holds for each requester, bank and class. A fetch may pass a held copy read, and responses are matched by their request tag.
+* A lane keeps no more copy reads open than its crossbar copy queue holds, so that a waiting copy never blocks the fetches behind it in the shared request port.
+* A write to the row in a bank's read buffer updates the buffer.
+* Copy and fetch queue heads take turns, and each SRAM alternates between a waiting read and a waiting write.
 
 Errors and aborts
 -----------------
