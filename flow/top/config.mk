@@ -28,7 +28,9 @@ export TOP_FLOORPLAN_DIR
 export FOOTPRINT_TCL = $(TOP_FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1.08
+# Rows beside a lane are cut across the whole side channel, because repair buffers legalized into the
+# channels between columns overflowed them at global route.
+export MACRO_ROWS_HALO_X = $(TOP_ROWS_HALO_X)
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(LZD_ROOT)/flow/top/tapcell.tcl
 export TOP_TAP_DISTANCE = 25

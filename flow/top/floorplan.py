@@ -127,7 +127,7 @@ def main():
     parser.add_argument("--channel", type=float, default=10.0, help="channel beside each lane in um")
     parser.add_argument("--spine", type=float, default=60.48, help="spine height left of the notch's inner corner in um")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core in um")
-    parser.add_argument("--region-density", type=float, default=0.25, help="cell area over region area of each unit")
+    parser.add_argument("--region-density", type=float, default=0.12, help="cell area over region area of each unit")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -202,7 +202,6 @@ def main():
     # measure the units' cells, and size a region for each at the region density
     areas = Counter()
     counts = Counter()
-    unit_of = {}
     for master, name in instances:
         if master == LANE:
             continue
@@ -210,32 +209,35 @@ def main():
             if matches(name, patterns):
                 areas[unit] += macros[master][0] * macros[master][1]
                 counts[unit] += 1
-                unit_of[name] = unit
                 break
     cell_area = sum(macros[m][0] * macros[m][1] for m, _ in instances if m != LANE)
     lane_area = len(lanes) * lane_width * lane_height
 
-    # crossbar: around the inner corner, full spine height on the left and the lower half under the notch
+    # size a region's width for its unit's cells at the region density
     def width_for(unit, height, least=10.0):
         return max(least, areas[unit] / args.region_density / height)
 
+    # control registers: the spine's left end
     spine_height = spine_top - spine_bottom
+    csr_width = snap(width_for("csr", spine_height), SITE_WIDTH)
+    regions = {"csr": [[margin, spine_bottom, margin + csr_width, spine_top]]}
+
+    # crossbar: around the inner corner, full spine height on the left and the lower half under the notch
+    drain_group = next(g for g in PIN_GROUPS if g[0] == "decompressed stream")
+    drain_pins = len(members_of[drain_group[0]]) * drain_group[5] * TRACK_PITCH + 4.0
     xbar_width = snap(width_for("xbar", 1.5 * spine_height), SITE_WIDTH)
-    regions = {
-        "xbar": [[notch_x - xbar_width, spine_bottom, notch_x, spine_top],
-                 [notch_x, spine_bottom, notch_x + xbar_width, middle]],
-    }
+    widest = snap(min(notch_x - margin - csr_width - channel, right - notch_x - drain_pins), SITE_WIDTH)
+    if xbar_width > widest:
+        print(f"floorplan: the crossbar's region is held to {widest:g} um on each side of the corner, "
+              f"so its density is {areas['xbar'] / (1.5 * spine_height * widest):.2f}")
+        xbar_width = widest
+    regions["xbar"] = [[notch_x - xbar_width, spine_bottom, notch_x, spine_top],
+                       [notch_x, spine_bottom, notch_x + xbar_width, middle]]
 
     # drain: under the notch's bottom edge, right of the crossbar, and as wide as its pins
     drain_x = notch_x + xbar_width
-    drain_group = next(g for g in PIN_GROUPS if g[0] == "decompressed stream")
-    drain_pins = len(members_of[drain_group[0]]) * drain_group[5] * TRACK_PITCH + 4.0
     drain_width = snap(max(width_for("drain", half_spine), drain_pins), SITE_WIDTH)
     regions["drain"] = [[drain_x, spine_bottom, min(drain_x + drain_width, right), middle]]
-
-    # control registers: the spine's left end
-    csr_width = snap(width_for("csr", spine_height), SITE_WIDTH)
-    regions["csr"] = [[margin, spine_bottom, margin + csr_width, spine_top]]
 
     # parser: the strip between the upper lanes and the notch's left edge, from the spine up
     strip_x = column_x[0] + lane_width + channel
@@ -280,9 +282,14 @@ def main():
 
     # write the die and core for the flow
     polygon = " ".join(f"{x:g} {y:g}" for x, y in core)
+    # cut the rows beside each lane across the widest side channel, so that no buffer is legalized into one
+    side_channels = [column_x[0], column_x[1] - column_x[0] - lane_width, column_x[2] - column_x[1] - lane_width,
+                     die_width - column_x[2] - lane_width]
+    rows_halo = snap_up(max(side_channels) + ROW_HEIGHT, SITE_WIDTH)
     (args.out / "floorplan.mk").write_text(
         f"TOP_DIE_AREA := 0 0 {die_width:g} 0 {die_width:g} {die_height:g} 0 {die_height:g}\n"
-        f"TOP_CORE_AREA := {polygon}\n")
+        f"TOP_CORE_AREA := {polygon}\n"
+        f"TOP_ROWS_HALO_X := {rows_halo:g}\n")
 
     # write the lane placement, which finds the lanes by name and master
     lines = ["# Lane placement", "", "set block [ord::get_db_block]", ""]
@@ -321,6 +328,23 @@ def main():
              "}", ""]
     (args.out / "keepout.tcl").write_text("\n".join(lines))
 
+    # write the soft blockages of the channels between a far and a near lane, where the pins of both meet
+    channels = []
+    boxes = {name: [p["x"], p["y"], p["x"] + lane_width, p["y"] + lane_height] for name, p in slots.items()}
+    names = sorted(boxes, key=natural)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if min(a[2], b[2]) - max(a[0], b[0]) > 1.0 and 0 < max(b[1] - a[3], a[1] - b[3]) <= 2 * channel:
+                y0, y1 = sorted([a[3], b[1]] if b[1] > a[3] else [b[3], a[1]])
+                channels.append([round(v, 4) for v in (max(a[0], b[0]), y0, min(a[2], b[2]), y1)])
+    lines = ["# Channel blockages", "",
+             "# Keep placement out of the channels between stacked lanes, because the pins of both lanes need their tracks.",
+             "# The blockages are soft, so the taps there stay legal and legalization may still use the rows."]
+    for box in channels:
+        lines.append(f"create_blockage -region {{{' '.join(f'{v:g}' for v in box)}}} -soft")
+    (args.out / "channels.tcl").write_text("\n".join(lines) + "\n")
+
     # write the unit regions, which find their members by name
     lines = ["# Unit regions", "", "set block [ord::get_db_block]", "set scale [$block getDbUnitsPerMicron]", ""]
     for unit, boxes in regions.items():
@@ -351,7 +375,7 @@ def main():
         "spine": {"bottom": spine_bottom, "middle": middle, "top": spine_top,
                   "boxes": [[0.0, spine_bottom, notch_x, spine_top], [notch_x, spine_bottom, die_width, middle]]},
         "strip": [strip_x, spine_top, notch_x, die_height],
-        "regions": regions, "units": {u: {"cells": counts[u], "area": round(areas[u], 2), "patterns": UNITS[u]} for u in UNITS},
+        "regions": regions, "channel_blockages": channels, "rows_halo_x": rows_halo, "units": {u: {"cells": counts[u], "area": round(areas[u], 2), "patterns": UNITS[u]} for u in UNITS},
         "pin_groups": groups,
         "cell_area": round(cell_area, 2), "lane_area": round(lane_area, 2),
         "l_area": round(l_area, 2), "core_area": round(core_area, 2),

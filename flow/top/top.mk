@@ -47,6 +47,7 @@ $(TOP_VIEWS)/lzd_lane.fast.lib: $(TOP_LANE_DB) $(TOP_VIEWS)/lzd_lane.views.sdc $
 
 # Top floorplan
 TOP_FLOORPLAN_DIR := $(TOP)/floorplan
+TOP_FLOORPLAN_ARGS ?=
 TOP_CELL_LEFS := $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_RESULTS := $(TOP)/orfs/results/asap7/$(TOP_NAME)/base
@@ -59,7 +60,7 @@ TOP_FLOORPLAN_CHECK = $(PYTHON) $(TOP_FLOW)/check_top_floorplan.py --floorplan $
   --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)
 
 $(TOP_FLOORPLAN_DIR)/floorplan.json: $(TOP_FLOW)/floorplan.py $(TOP_NETLIST) $(TOP_LANE_LEF)
-	$(PYTHON) $< --netlist $(TOP_NETLIST) --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF) --out $(TOP_FLOORPLAN_DIR)
+	$(PYTHON) $< --netlist $(TOP_NETLIST) --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF) $(TOP_FLOORPLAN_ARGS) --out $(TOP_FLOORPLAN_DIR)
 
 .PHONY: top-floorplan
 top-floorplan: $(TOP)/floorplan/checked
@@ -88,7 +89,7 @@ TOP_PLACED := $(TOP)/place
 .PHONY: top-place
 top-place: $(TOP_PLACED)/checked
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/scan_chain.tcl $(ROOT)/flow/hooks/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/checked $(TOP_FLOW)/scan_chain.tcl $(ROOT)/flow/hooks/place_repair.tcl
 	$(TOP_ORFS) do-place
 
 $(TOP_PLACED)/$(TOP_NAME).def: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/export.tcl

@@ -1,0 +1,214 @@
+Top floorplan
+=============
+
+The top ``lzd_top`` is an L around the DMA engine. Its die is the bounding box, and the DMA engine takes the box's upper-right quarter, which the block keeps free of cells, pins, wires and supply straps. The eight lanes are hardened macros of one size. Six of them stand in two rows of three below a horizontal spine at mid-height, and two stand in two rows of one above it on the left. The spine carries the horizontal traffic and holds the crossbar, the drain and the control registers, and the chunk parser sits in the strip between the upper lanes and the notch. The plan behind this layout is in the Floorplan section of :doc:`specification`. This page gives the sizes that follow from the lane's real outline, the scripts that build the floorplan and what they produced.
+
+``make top-floorplan`` and ``make top-place`` draw the layout to ``build/top/floorplan/lzd_top.png`` and ``build/top/place/lzd_top.png``, and the grid above the lanes to the same names with ``_grid``.
+
+Outline
+-------
+
+The die follows from the lane's outline and the channel width. Every lane side faces another lane, the spine, the parser's strip or the die edge across one channel of 10 um, which stays under the specification's limit of 12 um once positions are snapped to the grids. Lane x positions are rounded up to multiples of 0.432 um (8 sites, 9 M5 tracks) and y positions to multiples of 0.54 um (two rows), so every lane pin stands on an M5 track and every lane starts on a row pair.
+
+The lane's outline is read from its LEF, so the top follows the lane's own floorplan. With the lane at 166.428 by 147.96 um, as in the runs below, the top is sized as follows.
+
+=============================== ================================================================= ========================
+Figure                          Derivation                                                        Value
+=============================== ================================================================= ========================
+Column x                        10, then each x + 166.428 + 10, rounded up to 0.432               10.368, 187.056, 363.744 um
+Die width                       363.744 + 166.428 + 10, rounded up to 0.108                       540.216 um
+Row y below the spine           10, then 10.26 + 147.96 + 10, rounded up to 0.54                  10.26, 168.48 um
+Spine bottom                    168.48 + 147.96 + 10, rounded up to 0.54                          326.70 um
+Mid-line, notch bottom edge     326.70 + 30.24, half the spine                                    356.94 um
+Spine top left of the corner    356.94 + 30.24                                                    387.18 um
+Row y above the spine           387.18 + 10 and then + 157.96, each rounded up to 0.54            397.44, 555.66 um
+Die height                      Twice the mid-line                                                713.88 um
+Notch's inner corner            Half the width, half the height                                   (270.108, 356.94) um
+DMA quarter                     270.108 by 356.94 um                                              96,412 um²
+Area of the L                   540.216 x 713.88 less the quarter                                 289,237 um²
+=============================== ================================================================= ========================
+
+The spine is 60.48 um high left of the inner corner, which is the specification's 60 um rounded to whole row pairs, and 30.24 um under the notch, so both halves of the die hold two lanes and three channels. The die is larger than the specification's estimate of 520 by 690 um because the lane is larger than 160 by 142 um.
+
+The core is the L itself, 1.08 um inside the die's edges and the notch's edges, so rows exist only on the L. The die stays the bounding box, as the specification and the integration notes have it.
+
+Lanes
+-----
+
+============ =========== ================= ============= =============================================
+Lane         Slot        Origin (um)       Orientation   Ports face
+============ =========== ================= ============= =============================================
+``u_lane_0`` near 0      10.368, 168.48    R0            The spine's left part
+``u_lane_1`` near 1      187.056, 168.48   R0            The spine under the crossbar
+``u_lane_2`` near 2      363.744, 168.48   R0            The spine under the notch
+``u_lane_3`` far 0       10.368, 10.26     R0            ``u_lane_0``, and reach the spine on M7 over it
+``u_lane_4`` far 1       187.056, 10.26    R0            ``u_lane_1``, and reach the spine on M7 over it
+``u_lane_5`` far 2       363.744, 10.26    R0            ``u_lane_2``, and reach the spine on M7 over it
+``u_lane_6`` upper near  10.368, 397.44    MX            The spine from above
+``u_lane_7`` upper far   10.368, 555.66    MX            ``u_lane_6``, and reach the spine on M7 over it
+============ =========== ================= ============= =============================================
+
+The lane has its signal pins on M5 along its top edge, so a lane below the spine is placed R0 and a lane above it MX, which puts the pins on its bottom edge. The generator reads the pin edge from the lane's LEF and refuses a lane whose pins are not on one edge. ``place_macro`` moves a lane by up to one M7 track (16 nm) so that its pins land on the top's tracks. The lanes are then fixed.
+
+Channels
+~~~~~~~~
+
+Rows beside a lane are cut across the whole side channel (``MACRO_ROWS_HALO_X``, which the generator sets to the widest side channel plus a row height, 10.64 um). The channels between columns and along the die's left and right edges therefore hold no cells and serve as routing only. Without the cut, repair buffers of the long nets from the far lanes were legalized into the channels between columns, and global routing overflowed there (see `Results`_).
+
+The channel between a far lane and a near lane has rows, for taps and for the buffers of the far lane's pins, and a soft placement blockage, so that global placement leaves its tracks to the two rows of pins that meet there. Taps stay legal under a soft blockage, which a partial blockage did not allow.
+
+Spine and units
+---------------
+
+The units of ``lzd_top`` are found by their instance names and kept in regions. Each region is sized for its cells at a density of 0.12 and is at least 10 um wide, because the spine's tracks are mostly taken by routes that pass through it:
+
+============ ================================ =====================================================================
+Unit         Instances                        Region
+============ ================================ =====================================================================
+Crossbar     ``u_xbar.*``, ``u_arbiter.*``    Around the inner corner: the full spine height left of it, the lower half right of it, equally wide
+Drain        ``u_drain.*``                    Under the notch's bottom edge, right of the crossbar, as wide as the decompressed stream's pins
+Registers    ``u_csr.*``                      The spine's left end, beside the AXI4-Lite pins
+Parser       ``u_parser.*``                   The strip between the upper lanes and the notch, from the spine's top up, beside the compressed stream's pins
+============ ================================ =====================================================================
+
+The ordering arbiter shares the crossbar's region, because it registers a copy of its state next to every lane's crossbar port. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. Buffers that placement and repair add join no region. The scan swap replaces each flop by a new instance, so the regions are made after the swap, or the swapped flops would fall out of them.
+
+Pins
+----
+
+The stream pins stand on the notch's inner edges. Those edges lie inside the die, because the die is the bounding box, so these pins are placed at a fixed place and size and are not pushed to the die boundary. Each ends exactly on its notch edge and lies wholly on the L, so the DMA engine reaches it across the edge. The other pins are on the die's left edge.
+
+========================== ======================= ======== ============== ==================================
+Group                      Edge                    Layer    Pitch          Span
+========================== ======================= ======== ============== ==================================
+``clk``                    Notch's bottom edge     M5                      2 um right of the inner corner
+``m_axis_*`` (148 pins)    Notch's bottom edge     M5       0.96 um        Over the drain's region
+``s_axis_*`` (147 pins)    Notch's left edge       M4       0.48 um        From 2 um above the spine's top upwards
+``s_axil_*`` (98 pins)     Die's left edge         M4       0.48 um        Centred on the mid-line, with the next group
+``ctl_clk``, resets, scan  Die's left edge         M4       0.48 um        Above the AXI4-Lite pins
+========================== ======================= ======== ============== ==================================
+
+Pins are 0.2 um long on the notch edges and take the router's default length on the die edge. A pin that abuts the quarter's routing blockage routed without a violation in a small trial of the detailed router (one pin on each notch edge, on M4 and M5).
+
+A rectilinear die is accepted by ``initialize_floorplan``, but the specification, the integration notes and the abstract view all take the die as the bounding box, and sign-off judges pins and wires against the die. The L is therefore made of the core polygon and the blockages, and the die stays a rectangle.
+
+DMA quarter
+-----------
+
+``keepout.tcl`` puts a hard placement blockage and a routing blockage on every routing layer (M1 to M9) over the quarter. The core polygon leaves the quarter without rows, so it gets no taps either. The grid generator stops every strap at the blockages, and no pin lies in the quarter.
+
+Power grid
+----------
+
+Signals use M2 to M7, so M8 and M9 carry power only and M7 is shared between signals and straps.
+
+========== ============ ============ ============ ============== ============================================
+Layer      Direction    Width (um)   Pitch (um)   Pair spacing   Role
+========== ============ ============ ============ ============== ============================================
+M1, M2     Horizontal   0.018        0.54                        Rails along the rows
+M7         Vertical     0.544        10.8         0.576          Straps over cells and lanes, joined to M2 and to the lanes' M6 pins
+M8         Horizontal   1.6          6.4          1.6            Straps
+M9         Vertical     1.6          6.4          1.6            Straps under the bumps
+========== ============ ============ ============ ============== ============================================
+
+A VDD and a VSS strap of M7 take about 20 of the 169 M7 tracks in each 10.8 um, which leaves 88% of M7 for the far lanes' signals over the near lanes. A lane has 475 signal pins on 166 um, which is 2,600 M7 tracks, so its far row needs about a fifth of what is left.
+
+The lanes have their grid up to M6, with their supply pins on M6. A macro grid joins each lane's M6 pins to the M7 straps above it with ``add_pdn_connect`` alone. The vias from M6 and from M2 to M7 are spread to a cut pitch of 0.078 um, because the stock via array puts the V6 cuts 34 nm apart against a rule of 45 nm. The vias from M8 to M9 use a cut pitch of 0.114 um, or the stream-out of the wires fails. The settings stand in ``flow/top/grid.mk``.
+
+The specification shares the 3% static IR-drop limit as 1% in the lane and 2% at the top, with 1.5 mW for each SRAM. The bumps are 16 um pads, 50 um apart for each rail, and the two rails' arrays are offset by 25 um in both directions. Each bump is centred on the nearest M9 strap of its rail, and every strap of the rail under the pad gets a source point every 4 um. ``flow/top/bumps.py`` reads the straps from the floorplan's DEF and writes the points as sign-off's ``[power]`` table to ``build/top/floorplan/power_sources.toml`` (108 VDD and 105 VSS bumps).
+
+No power figure of the lane exists yet, so the drop has only been estimated, with OpenROAD's ``analyze_power_grid`` on the placed database of the results below. It took its own bump pattern (16 um bumps every 50 um, ``-source_type BUMPS``), 40 mW for each lane, the top's cells at the default activity, 0.7 V at the typical corner, and M8 and M9 at 8.4 and 8.9 mohm/um. Every lane pin stayed within 1.0% of the supply. The worst drop, 2.85% on VDD and 2.86% on VSS for 346 mW in all, is at 43 cells below 0.69 V, which are clusters of repair buffers where a channel between a far and a near lane meets the end of a channel between columns. These figures are estimates, and sign-off's run with ``power_sources.toml`` and the lane's own power replaces them.
+
+Scan
+----
+
+The RTL puts one flop behind ``scan_in`` and the eight lanes in series behind it, and drives ``scan_out`` from the last lane's scan output through an AND with ``scan_en``, so that it is low in functional operation. After the scan swap and a first rough placement, ``flow/top/scan_chain.tcl`` splices the top's own scan flops between the last lane and that gate. They are taken in bands of 5.4 um from the top of the die down, each band in the other direction, starting with the flop nearest the last lane's scan output and ending with the flop nearest ``scan_out``. The RTL's first flop (``TOP_SCAN_HEAD``) keeps its place, and its scan input joins its data input, which is ``scan_in``. The synchronizer flops are not swapped and stay out of the chain.
+
+Building it
+-----------
+
+================== ================================================ ===========================================================
+Target             Result                                           What it does
+================== ================================================ ===========================================================
+``top-synth``      ``build/top/synth/lzd_top.v``                    Synthesis at the slow corner with the lanes as black boxes, cell count, SLVT share
+``top-lane-views`` ``build/top/lane_views/``                        The lane's abstract LEF, and its Liberty model at the slow and at the fast corner, each in a session of its own
+``top-floorplan``  ``2_floorplan.odb``, ``build/top/floorplan/``    Floorplan generator, die and core, pins, lanes, keep-out, regions, channel blockages, scan swap, rows and taps, grid, then the check, the bumps and the pictures
+``top-place``      ``3_place.odb``, ``build/top/place/``            Rough placement, scan chain, timing-driven placement, repair, the check with regions, then timing of both modes at the slow corner
+``top-groute``     ``build/top/groute/``                            Global route of the placed database before the clock tree, overflow and timing
+================== ================================================ ===========================================================
+
+The layout runs in OpenROAD-flow-scripts with ``flow/top/config.mk`` and the hooks in ``flow/top/``, under ``build/top/orfs/``. The tools that run each step are named in ``tools/README.rst``. ``flow/top/floorplan.py`` reads the synthesized netlist and the lane's LEF and writes, to ``build/top/floorplan/``:
+
+=================== ==============================================================
+File                Content
+=================== ==============================================================
+``floorplan.mk``    The die (a rectangle), the core (the L) and the row cut beside the lanes
+``macros.tcl``      The lane placement, lanes found by name and master
+``pins.tcl``        The pin placement
+``keepout.tcl``     The DMA quarter's placement and routing blockages
+``regions.tcl``     The unit regions, members found by instance name
+``channels.tcl``    The soft blockages between far and near lanes
+``floorplan.json``  The record that the check, the bumps and this page use
+=================== ==============================================================
+
+You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.25``). The lane's views are built by default from the lane's floorplan database (``TOP_LANE_DB``), with the lane's func SDC less its ``set_driving_cell`` lines, because the timing model would otherwise count the clock port's driver into every arc. Until the lane is routed its views carry no clock tree and no routed wire, so every top figure on this page that crosses a lane pin is an estimate.
+
+Check
+-----
+
+``flow/top/check_top_floorplan.py`` holds a floorplanned or placed DEF to the record and fails on any miss:
+
+* the die and the quarter are those of the record, and the quarter is the die's upper-right quarter,
+* there are eight fixed lanes, R0 below the spine and MX above it, none reaching into the spine,
+* in front of every side of every lane, the nearest lane, spine, strip, quarter or die edge is at most 12 um away,
+* the quarter has a placement blockage and a blockage on every routing layer, and no cell, pin, supply wire or via lies in it,
+* every pin group is on its edge and layer, ``clk`` is within 10 um of the inner corner, no pin is above M7, and every signal pin is in a group,
+* with ``--placed``, every cell of a unit lies inside its region.
+
+It also prints the cells, their area and the utilization on the L. It was seen to fail on a copy of the floorplan's DEF with ``u_lane_6`` turned R0, ``u_lane_5`` moved 6.26 um down and ``clk`` moved into the quarter. The lanes, channels, DMA quarter and pins checks failed (a 16.52 um channel between ``u_lane_2`` and ``u_lane_5``), with exit code 1.
+
+Results
+-------
+
+The RTL of the crossbar and of the ordering arbiter was not written yet when the floorplan was first run. For these runs each was synthesized from a stand-in of the same ports in which every output is a register fed by three of the inputs, which gives the crossbar's region its share of the lanes' nets but not the crossbar's own logic. The rest of ``lzd_top`` is its RTL, and the lane views came from the lane's floorplan database. All figures here are therefore estimates, and they are repeated on the real crossbar once it exists.
+
+``make top-synth`` (with ``TOP_RTL`` naming the stand-ins beside ``lzd_pkg.sv`` and ``lzd_top.sv``), ``make top-place`` and ``make top-groute``, at the slow corner with scan, clock gates, OCV and the uncertainty of the func constraints, gave:
+
+========================================= =================================================
+Figure                                    Value
+========================================= =================================================
+Synthesized cells (lanes as black boxes)  18,904 cells, 3,018 um²
+Placed cells, taps left out               32,257 cells, 4,824 um²
+Of those, buffers (repair, ports, wires)  13,218
+Utilization of the L, lanes included      69.9% of 289,237 um²
+func WNS and TNS at SS, placed            +140.1 ps, 0 ps
+shift WNS and TNS at SS, placed           +589.0 ps, 0 ps
+func WNS and TNS at SS, global route      +2.6 ps, 0 ps
+Global-route overflow                     2,498 gcell edges, 0.1% of the die above capacity
+========================================= =================================================
+
+Most buffers serve the nets between the lanes and the crossbar, which run up to 400 um. Placed cells are about twice the synthesized count.
+
+The floorplan settings were chosen on these runs, each judged at global route:
+
+============================================================ ============== ============== =====================
+Run                                                          Placed WNS     Routed WNS     Overflowed edges
+============================================================ ============== ============== =====================
+Regions at density 0.5, drain sized by its cells             +193 ps        -543 ps        132,738
+Regions at density 0.25, drain under its pins                +160 ps        -21 ps         57,349
+The same, with soft blockages in every channel               +176 ps        -126 ps        56,345
+The same, spine of 72.36 um in place of 60.48 um                            -50 ps         50,501
+Regions at density 0.12, soft blockages in every channel     +181 ps        -94 ps         33,497
+Density 0.12, rows cut across the side channels              +169 ps        +30 ps         1,826
+============================================================ ============== ============== =====================
+
+The first run overflowed worst (801% of capacity) in the drain's region, which sat in the path of every signal of the right column's lanes. The runs that followed showed overflow piling up around the crossbar's region, and then in the channels between columns, where repair buffers of the far lanes' nets were legalized in a line and their wires ran along the channel. Cutting the rows there moved those buffers into the channels between far and near lanes and into the spine. A taller spine helped less than a sparser crossbar region.
+
+Open items
+----------
+
+* The crossbar and the ordering arbiter are stand-ins in every run above, and their region is sized from the stand-ins' cells.
+* The IR drop rests on an assumed lane power of 40 mW and the analyzer's own bump pattern, and the clusters of repair buffers at the channel ends reach 2.85% against the share of 2%. Sign-off has not yet judged the grid with ``power_sources.toml``.
+* The lane views carry no clock tree, so the top's timing across lane pins leaves out the lane's insertion delay.
+* Placed cells, at 32,257 without the real crossbar, are close to the planned 34,000 for the top, because of the buffers on the long nets.
+* Detailed routing of the top has not been run.
