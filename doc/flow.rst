@@ -61,18 +61,84 @@ At most 35% of the standard cells of each level may be SLVT cells (``KIT_SLVT_CA
 Layer RC
 ~~~~~~~~
 
-``kit/layer_rc.py`` writes the first per-layer table, ``build/kit/layer_rc.csv``, from the values of the platform's RC script. The signal wire keeps the platform's value. The clock wire takes the values of M5, because the platform's clock wire (51 ohm/um) is far above every layer that the tree is routed on. ``kit/platform.py`` then builds a run-time copy of the platform in ``build/kit/asap7/`` whose RC script is written from the table, so that every step of the flow reads the same values.
+Every estimate of wire resistance and capacitance in the flow reads the layer RC table that ``KIT_RC_TABLE`` in ``kit/kit.mk`` names. By default that is ``kit/layer_rc_fitted.csv``, which is fitted to the lane's own extraction and committed with its generator. ``kit/platform.py`` builds a run-time copy of the platform in ``build/kit/asap7/`` whose RC script is written from the table, so that every step of the flow and the correlation checks read the same values. The via resistances stay the platform's. ``kit/layer_rc.py`` writes the platform's own values as a first table, ``build/kit/layer_rc.csv``, and the fit takes the rows that it cannot fit from there.
 
 ================= ======= ==========================================================
 Column            Unit    Meaning
 ================= ======= ==========================================================
-``layer``                 Routing layer, or ``signal`` and ``clock`` for the wire estimates
+``layer``                 Routing layer, or ``signal`` and ``clock`` for the wire estimates at placement
 ``r_kohm_per_um`` kohm/um Wire resistance
 ``c_ff_per_um``   fF/um   Wire capacitance, neighbours included
 ``source``                Where the row comes from
 ================= ======= ==========================================================
 
-The table is fitted to this block's extraction by ``kit/fit_layer_rc.py``. It takes one row a net, with the net's wire length on each routing layer at global route and the extracted wire resistance and capacitance, fits each layer with enough wire by least squares, and writes a table with the same columns, in which the source of a fitted row names the sample file. It prints the error of the total capacitance before and after the fit, which is the figure that the specification bounds at 5% for each level. No routed and extracted lane exists yet, so the fit has only been run on made-up samples, and the flow still uses the first table.
+The table in use was fitted to run ``lane-rc-2``:
+
+========= =========== ========= ==========================================================
+Row       kohm/um     fF/um     Source
+========= =========== ========= ==========================================================
+M1        0.0704      0         Platform, since the lane has no wire on M1 at global route
+M2        0.0204      0.148     Fitted
+M3        0.0195      0.138     Fitted
+M4        0.0144      0.155     Fitted
+M5        0.0159      0.140     Fitted
+M6        0.0096      0.142     Fitted
+M7        0.0125      0.147     Platform, since the lane routes no signal on M7
+signal    0.0323      0.173     Platform
+clock     0.0317      0.188     Fitted to the clock nets at placement
+========= =========== ========= ==========================================================
+
+How the table is fitted
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make kit-rc-fit`` refits the table from a routed lane and its sign-off extraction at SS. It runs ``kit/layer_rc_samples.tcl`` twice on the global-route database, with ``kit/fit_layer_rc.py`` after each session:
+
+#. The first session estimates every net from its global route once for each layer, with only that layer priced at 1 fF/um and 1 kohm/um. Each net's capacitance in that estimate is its length on the layer, measured exactly as the estimate measures it. The session also estimates the wires at placement and lists the clock nets and the input capacitance of every cell pin.
+#. The capacitance of every layer with at least 2,000 um of wire is fitted to each net's extracted capacitance, coupling included, by least squares with each net weighted by the inverse of its capacitance. The weight takes a net's error to grow with its length. Without it the longest nets set the fit, and in run ``lane-rc-2`` the short nets on the critical paths came out about 10% high, which failed the endpoint check.
+#. The second session estimates the wires again at the fitted capacitance, once with only the vias resisting and once with each fitted layer alone at 1 kohm/um.
+#. The resistance of each layer is fitted in the same way to each net's summed extracted resistance, less the resistance of the estimate's own vias. The estimate puts that resistance into a different tree from the router's, which reaches the pins through short branches and via stacks, so equal sums still gave 15% more Elmore delay at the load pins. One factor for all fitted layers (0.713) is therefore fitted to the Elmore delay of every load pin. The table's resistance is an effective value for the global-route estimate, below the routed wires' own resistance per um.
+#. The clock row takes the clock nets' extracted capacitance and their wire resistance, without vias, over their length at placement, the only estimate that uses it. Global routing prices clock wires by their layers.
+
+You refit from a signed-off lane by naming its sign-off folder and its run, for example::
+
+    make kit-rc-fit KIT_RC_SIGNOFF=build/signoff/lane_rc KIT_RC_RUN=lane-rc-3
+
+=================== ========================================================= ================================================
+Variable            Meaning                                                   Default
+=================== ========================================================= ================================================
+``KIT_RC_RUN``      Run named in the table's header and sources               none, required
+``KIT_RC_SIGNOFF``  Sign-off folder whose ``parasitics/SS.spef`` is fitted    ``build/signoff/lzd_lane``
+``KIT_RC_DB``       Global-route database of the same layout                  the lane's ``5_1_grt.odb``
+``KIT_RC_LEVEL``    Level, which also picks the func SDC                      ``lzd_lane``
+``KIT_RC_LIBS``     Slow-corner Liberty files of the level                    the kit's cells and the SRAM
+``KIT_RC_SAMPLES``  Folder for the samples and the two sessions' logs         ``build/kit/rc_samples``
+``KIT_RC_OUT``      Table written                                             ``kit/layer_rc_fitted.csv``
+=================== ========================================================= ================================================
+
+The global-route database and the extraction must come from the same layout, and the fit stops when more than 0.1% of the nets are found on one side only. A new table changes the RC script, so the next make rebuilds each level from its floorplan. The sessions and the fit take about 50 s.
+
+Correlation
+^^^^^^^^^^^
+
+The correlation checks (``check-wire-cap-lane`` and ``check-endpoints-lane`` in ``checks/checks.mk``) compare the estimate from the lane's global route with sign-off's extraction and timing at SS. The platform's table failed both, and the fitted table passes both on a lane rebuilt with it:
+
+======================================================== ====================== ====================== ==========
+Figure                                                   Platform's table       Fitted table           Limit
+                                                         (``lane-final-2``)     (``lane-rc-3``)
+======================================================== ====================== ====================== ==========
+Wire capacitance at global route against extraction      +16.3%                 -2.5%                  5%
+Endpoints more than 25 ps from sign-off                  46 of 146              0 of 115               0
+Largest endpoint difference                              53.1 ps                19.5 ps                25 ps
+Mean endpoint difference                                 not recorded           5.7 ps
+Setup WNS at global route, estimated as the check does   +73.5 ps               +72.9 ps
+Setup WNS at sign-off (func, SS)                         +91.6 ps               +72.5 ps
+======================================================== ====================== ====================== ==========
+
+The platform's table made every estimate pessimistic, so repair gave the lane slack that sign-off did not need. With the fitted table, global route and sign-off agree within 0.4 ps on the worst slack, and every stage still keeps its margin.
+
+The fit of run ``lane-rc-2`` leaves 0.34 fF rms on a net's capacitance, with the error of nets above 1 fF at -11.5%, -3.6% and +4.6% at the quartiles, and 1.7 ps rms on a pin's wire delay. A refit from run ``lane-rc-3``, which was built with the table, moves no capacitance by more than 2% and no resistance by more than 5%.
+
+The table is fitted to the lane alone. The top also routes on M7, which keeps the platform's value, and the top's correlation has not been measured with this table. The signal row, which only the placement estimate uses, keeps the platform's value, and in run ``lane-rc-2`` it put the wire capacitance at placement 11% above extraction.
 
 Constraints
 -----------
@@ -227,7 +293,7 @@ The clock tree and global route stages repair setup to their own margins, ``LZD_
 Clock tree
 ----------
 
-The tree is built on the placed lane from the kit's twelve LVT buffers (``CTS_BUF_LIST``), with an LVT ``BUFx12`` at its root. Clock wires are estimated with the values of M5, as the kit set-up explains. The stage has two hooks, ``flow/hooks/cts_prepare.tcl`` before the tree and ``flow/hooks/cts_repair.tcl`` after it.
+The tree is built on the placed lane from the kit's twelve LVT buffers (``CTS_BUF_LIST``), with an LVT ``BUFx12`` at its root. Clock wires are estimated with the clock row of the layer RC table, as the kit set-up explains. The stage has two hooks, ``flow/hooks/cts_prepare.tcl`` before the tree and ``flow/hooks/cts_repair.tcl`` after it.
 
 Before the tree is built, the six SRAM clock pins are taken off the clock net. The tree builder would otherwise give the SRAMs a tree of their own, clocked well ahead of the registers, and hold repair would pay for the difference. Once the register tree stands, each SRAM gets an LVT ``BUFx12`` of its own, placed 2.5 um above its clock pin and fed from the input net of the leaf buffer nearest to that pin. The SRAM is then clocked with the registers around it, and its clock pin, which alone loads the buffer with 25 fF, gets a slew like theirs. Only leaves outside the clock gate, with the clock upright, are taken.
 

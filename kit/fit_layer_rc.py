@@ -4,80 +4,291 @@
 import argparse
 import csv
 import sys
+from collections import deque
 from pathlib import Path
 
 import numpy as np
 
-COLUMNS = ["layer", "r_kohm_per_um", "c_ff_per_um", "source"]
+from layer_rc import COLUMNS, first_table
+
+UNITS = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "OHM": 1.0, "KOHM": 1e3}
 
 
-def read_table(path):
-    with path.open() as stream:
-        return {row["layer"]: row for row in csv.DictReader(stream)}
+class Network:
+    """One net of a SPEF file: its pins, node capacitance (fF, coupling counted to ground) and resistors (ohm)."""
+    __slots__ = ("total", "pins", "caps", "resistors")
+
+    def __init__(self, total):
+        self.total = total
+        self.pins = []
+        self.caps = {}
+        self.resistors = []
 
 
-def read_samples(path, layers):
-    lengths, capacitance, resistance = [], [], []
-    with path.open() as stream:
-        for row in csv.DictReader(stream):
-            lengths.append([float(row.get(f"length_{layer}", 0) or 0) for layer in layers])
-            capacitance.append(float(row["c_ff"]))
-            resistance.append(float(row["r_kohm"]))
-    return np.array(lengths), np.array(capacitance), np.array(resistance)
+def read_spef(path):
+    """Return the network of every net of a SPEF file, by net name."""
+    names, networks = {}, {}
+    capacitance_unit = resistance_unit = None
+    section = network = None
+
+    def node(token):
+        token = token.replace("\\", "")
+        if not token.startswith("*"):
+            return token
+        prefix, colon, suffix = token.partition(":")
+        return names.get(prefix, prefix) + colon + suffix
+
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if section == "*NAME_MAP" and key.startswith("*") and len(words) == 2 and key[1:].isdigit():
+                names[key] = words[1].replace("\\", "")
+                continue
+            if key.startswith("*") and not key[1:2].isdigit():
+                if key == "*C_UNIT":
+                    capacitance_unit = float(words[1]) * UNITS[words[2].upper()] / 1e-15
+                elif key == "*R_UNIT":
+                    resistance_unit = float(words[1]) * UNITS[words[2].upper()]
+                elif key == "*D_NET":
+                    network = Network(float(words[2]) * capacitance_unit)
+                    networks[node(words[1])] = network
+                    section = None
+                elif key in ("*I", "*P") and section == "*CONN":
+                    cell = words[words.index("*D") + 1] if "*D" in words else None
+                    network.pins.append((node(words[1]), key, words[2], cell))
+                else:
+                    section = key
+                continue
+            if section == "*CAP":
+                first = node(words[1])
+                network.caps[first] = network.caps.get(first, 0.0) + float(words[-1]) * capacitance_unit
+            elif section == "*RES":
+                network.resistors.append((node(words[1]), node(words[2]), float(words[3]) * resistance_unit))
+    if capacitance_unit is None or resistance_unit is None or not networks:
+        sys.exit(f"error: {path} has no *C_UNIT, no *R_UNIT or no net")
+    return networks
 
 
-def fit(lengths, values, first):
-    """Least squares per layer, held at or above a tenth of the first value."""
-    solution, *_ = np.linalg.lstsq(lengths, values, rcond=None)
+def summed(network):
+    return sum(ohms for _, _, ohms in network.resistors)
+
+
+def read_pin_caps(path):
+    caps = {}
+    for line in path.read_text().splitlines():
+        cell, pin, value = line.split()
+        caps[(cell, pin)] = float(value)
+    return caps
+
+
+def tree(network):
+    """Order the nodes from the driver; return the order and each node's parent and resistance, or None."""
+    drivers = [pin for pin, kind, direction, _ in network.pins if (kind, direction) in (("*I", "O"), ("*P", "I"))]
+    if len(drivers) != 1:
+        return None
+    neighbours = {}
+    for first, second, ohms in network.resistors:
+        neighbours.setdefault(first, []).append((second, ohms))
+        neighbours.setdefault(second, []).append((first, ohms))
+    order, parent = [drivers[0]], {drivers[0]: (None, 0.0)}
+    queue = deque(order)
+    while queue:
+        current = queue.popleft()
+        for other, ohms in neighbours.get(current, []):
+            if other not in parent:
+                parent[other] = (current, ohms)
+                order.append(other)
+                queue.append(other)
+    return order, parent
+
+
+def loads(network, pin_caps):
+    """Return the load pins and their input capacitance (fF); ports count as no load."""
+    return {pin: pin_caps.get((cell, pin.rpartition(":")[2]), 0.0) if kind == "*I" else 0.0
+            for pin, kind, direction, cell in network.pins if (kind, direction) in (("*I", "I"), ("*P", "O"))}
+
+
+def wire_delays(networks, pin_caps):
+    """Return the Elmore delay (ps) from the driver to every load pin of every net, by net and pin."""
+    delays = {}
+    for name, network in networks.items():
+        shape = tree(network)
+        if shape is None:
+            continue
+        order, parent = shape
+        pins = loads(network, pin_caps)
+        downstream = {node: network.caps.get(node, 0.0) + pins.get(node, 0.0) for node in order}
+        for node in reversed(order[1:]):
+            downstream[parent[node][0]] += downstream[node]
+        arrival = {order[0]: 0.0}
+        for node in order[1:]:
+            above, ohms = parent[node]
+            arrival[node] = arrival[above] + 1e-3 * ohms * downstream[node]
+        for pin in pins:
+            if pin in arrival:
+                delays[(name, pin)] = arrival[pin]
+    return delays
+
+
+def fit(columns, values, first, sizes):
+    """Least squares per layer, held at or above a tenth of the first value.
+
+    Each sample's error is taken to grow with the square root of its size, as a sum of independent errors along the wire
+    would. Without that weight the longest nets set the fit, and the short nets that make up most timing paths come out
+    about 10% high.
+    """
+    weight = 1.0 / np.sqrt(np.maximum(sizes, 1e-3 * sizes.max()))
+    solution, *_ = np.linalg.lstsq(columns * weight[:, None], values * weight, rcond=None)
     return np.maximum(solution, 0.1 * first)
 
 
-def mismatch(lengths, values, per_um):
-    """Relative error of the total, the figure that the specification bounds."""
-    return float((lengths @ per_um).sum() / values.sum() - 1.0)
+def describe(label, estimate, extracted, least, unit):
+    total = estimate.sum() / extracted.sum() - 1.0
+    chosen = extracted >= least
+    quartiles = np.percentile(estimate[chosen] / extracted[chosen] - 1.0, [25, 50, 75])
+    rms = np.sqrt(np.mean((estimate - extracted) ** 2))
+    print(f"fit: {label}: total {estimate.sum():.1f} against {extracted.sum():.1f} {unit} extracted, {100 * total:+.2f}%, "
+          f"residual {rms:.3g} {unit} rms, quartiles {' '.join(f'{100 * q:+.1f}%' for q in quartiles)}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--first", type=Path, required=True, help="the table to start from")
-    parser.add_argument("--samples", type=Path, required=True, help="a row a net: net, length_M1 to length_M7 in um from the global route, "
-                        "and the extracted wire c_ff and r_kohm without pins")
-    parser.add_argument("--least-length", type=float, default=2000.0, help="um of wire that a layer needs to be fitted")
-    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--step", choices=["capacitance", "table"], required=True,
+                        help="fit the capacitance for the delay samples, or fit the whole table from both samples")
+    parser.add_argument("--platform", type=Path, required=True, help="the installed platform, for the rows that are not fitted")
+    parser.add_argument("--samples", type=Path, required=True, help="the folder that layer_rc_samples.tcl wrote")
+    parser.add_argument("--extracted", type=Path, required=True, help="sign-off's SPEF of the same layout")
+    parser.add_argument("--run", help="the run whose layout and extraction are fitted")
+    parser.add_argument("--level")
+    parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6", "M7"])
+    parser.add_argument("--clock-layer", default="M5")
+    parser.add_argument("--least-length", type=float, default=2000.0, help="um of wire that a row needs to be fitted")
+    parser.add_argument("--record", type=Path, help="CSV of the samples, a row a net")
+    parser.add_argument("--out", type=Path)
     args = parser.parse_args()
+    layers = args.layers
+    if args.step == "table" and not (args.run and args.level and args.out):
+        parser.error("the table needs --run, --level and --out")
 
-    # read the first table and the samples
-    table = read_table(args.first)
-    layers = [name for name in table if name.startswith("M")]
-    lengths, capacitance, resistance = read_samples(args.samples, layers)
-    if not len(capacitance):
-        sys.exit(f"error: {args.samples} holds no nets")
+    # read the extraction
+    print(f"fit: reading {args.extracted}", flush=True)
+    extracted = read_spef(args.extracted)
 
-    # fit only the layers with enough wire, and hold the others at the first table
-    used = lengths.sum(axis=0) >= args.least_length
-    first_c = np.array([float(table[name]["c_ff_per_um"]) for name in layers])
-    first_r = np.array([float(table[name]["r_kohm_per_um"]) for name in layers])
+    # Read the estimates that price one layer at 1 fF/um, so that each net's capacitance there is its length on that layer
+    print(f"fit: reading the lengths in {args.samples}", flush=True)
+    vias = read_spef(args.samples / "global_route.vias.spef")
+    nets = sorted(name for name in vias if name in extracted)
+    print(f"fit: {len(nets)} nets in both, {len(vias) - len(nets)} only at global route, "
+          f"{len(extracted) - len(nets)} only extracted")
+    if len(nets) < 0.999 * max(len(vias), len(extracted)):
+        sys.exit("error: the global route and the extraction are not of the same layout")
+    length_c = np.zeros((len(nets), len(layers)))
+    length_r = np.zeros((len(nets), len(layers)))
+    for column, layer in enumerate(layers):
+        priced = read_spef(args.samples / f"global_route.{layer}.spef")
+        length_c[:, column] = [priced[name].total - vias[name].total for name in nets]
+        length_r[:, column] = [(summed(priced[name]) - summed(vias[name])) / 1e3 for name in nets]
+    capacitance = np.array([extracted[name].total for name in nets])
+    resistance = np.array([summed(extracted[name]) for name in nets])
+    via_resistance = np.array([summed(vias[name]) for name in nets])
+
+    # fit the capacitance of the layers with enough wire, and keep the platform's values for the others
+    first = {row["layer"]: row for row in first_table(args.platform, layers, args.clock_layer)}
+    first_c = np.array([float(first[name]["c_ff_per_um"]) for name in layers])
+    first_r = np.array([float(first[name]["r_kohm_per_um"]) for name in layers])
+    used = length_c.sum(axis=0) >= args.least_length
     fitted_c, fitted_r = first_c.copy(), first_r.copy()
-    fixed_c = lengths[:, ~used] @ first_c[~used]
-    fixed_r = lengths[:, ~used] @ first_r[~used]
-    fitted_c[used] = fit(lengths[:, used], capacitance - fixed_c, first_c[used])
-    fitted_r[used] = fit(lengths[:, used], resistance - fixed_r, first_r[used])
+    fitted_c[used] = fit(length_c[:, used], capacitance - length_c[:, ~used] @ first_c[~used], first_c[used], capacitance)
+    wire = dict(zip(layers, length_c.sum(axis=0)))
+    print("fit: global route wire " + ", ".join(f"{name} {wire[name]:.0f} um" for name in layers))
+    print(f"fit: layers fitted: {' '.join(n for n, u in zip(layers, used) if u)}")
+    describe("capacitance before", length_c @ first_c, capacitance, 1.0, "fF")
+    describe("capacitance after", length_c @ fitted_c, capacitance, 1.0, "fF")
 
-    # report the correlation before and after
-    print(f"fit: {len(capacitance)} nets, layers fitted: {' '.join(n for n, u in zip(layers, used) if u)}")
-    print(f"fit: total capacitance off by {100 * mismatch(lengths, capacitance, first_c):+.1f}% before, "
-          f"{100 * mismatch(lengths, capacitance, fitted_c):+.1f}% after")
-    print(f"fit: total resistance off by {100 * mismatch(lengths, resistance, first_r):+.1f}% before, "
-          f"{100 * mismatch(lengths, resistance, fitted_r):+.1f}% after")
+    # hand the fitted capacitance to the delay samples
+    if args.step == "capacitance":
+        values = " ".join(f"{name} {value:.6g}" for name, value in zip(layers, fitted_c))
+        fitted = " ".join(name for name, flag in zip(layers, used) if flag)
+        (args.samples / "capacitance.tcl").write_text(f"set fitted_capacitance [dict create {values}]\nset fitted_layers {{{fitted}}}\n")
+        print(f"fit: capacitance for the delay samples in {args.samples / 'capacitance.tcl'}")
+        return
 
-    # write the fitted table
+    # fit the resistance of each layer to the summed resistance of the nets, less the estimate's own vias
+    fitted_r[used] = fit(length_r[:, used], (resistance - via_resistance) / 1e3 - length_r[:, ~used] @ first_r[~used], first_r[used],
+                         resistance)
+    describe("summed resistance before", 1e3 * length_r @ first_r + via_resistance, resistance, 100.0, "ohm")
+    describe("summed resistance after", 1e3 * length_r @ fitted_r + via_resistance, resistance, 100.0, "ohm")
+
+    # Scale the resistance of every fitted layer by one factor, fitted to the wire delays at the load pins. The router
+    # reaches the pins with short branches and via stacks that the estimate places elsewhere in its tree, so equal
+    # sums of resistance still give unequal delays. One factor keeps the layers in the proportions that the sums give.
+    print("fit: wire delays at every load pin", flush=True)
+    pin_caps = read_pin_caps(args.samples / "pin_caps.txt")
+    routed = wire_delays(extracted, pin_caps)
+    base = wire_delays(read_spef(args.samples / "delay.vias.spef"), pin_caps)
+    pins = [key for key in base if key in routed]
+    by_layer = np.zeros((len(pins), len(layers)))
+    for column, layer in enumerate(layers):
+        if used[column]:
+            priced = wire_delays(read_spef(args.samples / f"delay.{layer}.spef"), pin_caps)
+            by_layer[:, column] = [priced[key] - base[key] for key in pins]
+    via_delay = np.array([base[key] for key in pins])
+    targets = np.array([routed[key] for key in pins])
+    factor = fit((by_layer @ fitted_r)[:, None], targets - via_delay, np.ones(1), targets)[0]
+    print(f"fit: {len(pins)} load pins, resistance factor {factor:.3f}")
+    describe("wire delay at the platform resistance", by_layer @ first_r + via_delay, targets, 0.5, "ps")
+    describe("wire delay at the summed resistance", by_layer @ fitted_r + via_delay, targets, 0.5, "ps")
+    fitted_r[used] *= factor
+    describe("wire delay after", by_layer @ fitted_r + via_delay, targets, 0.5, "ps")
+
+    # Fit the clock row to the clock nets at placement, the only estimate that takes it, by their totals. Vias are left
+    # out of the resistance because they stand mostly at the pins, where a resistance spread along the wire would
+    # overstate the delay.
+    placement = read_spef(args.samples / "placement.spef")
+    clocks = set((args.samples / "clock_nets.txt").read_text().split())
+    clock_nets = [name for name in nets if name in clocks and name in placement]
+    if not clock_nets:
+        sys.exit("error: no clock net is both estimated at placement and extracted")
+    clock_length_c = np.array([placement[name].total for name in clock_nets])
+    clock_length_r = np.array([summed(placement[name]) / 1e3 for name in clock_nets])
+    clock_c = np.array([extracted[name].total for name in clock_nets])
+    clock_r = np.array([summed(extracted[name]) - summed(vias[name]) for name in clock_nets])
+    clock_row = {"r_kohm_per_um": clock_r.sum() / clock_length_r.sum() / 1e3, "c_ff_per_um": clock_c.sum() / clock_length_c.sum()}
+    print(f"fit: {len(clock_nets)} clock nets, {clock_length_c.sum():.0f} um at placement")
+    describe("clock capacitance before", clock_length_c * float(first["clock"]["c_ff_per_um"]), clock_c, 1.0, "fF")
+    describe("clock capacitance after", clock_length_c * clock_row["c_ff_per_um"], clock_c, 1.0, "fF")
+
+    # show the signal wire at placement, which keeps the platform's row
+    signal_nets = [name for name in nets if name not in clocks and name in placement]
+    signal_length = np.array([placement[name].total for name in signal_nets])
+    signal_c = np.array([extracted[name].total for name in signal_nets])
+    describe("signal capacitance at placement", signal_length * float(first["signal"]["c_ff_per_um"]), signal_c, 1.0, "fF")
+
+    # keep the samples
+    if args.record:
+        with args.record.open("w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["net", "clock"] + [f"length_{name}" for name in layers] + ["c_ff"])
+            for index, name in enumerate(nets):
+                writer.writerow([name, int(name in clocks)] + [f"{value:.3f}" for value in length_c[index]]
+                                + [f"{capacitance[index]:.4f}"])
+
+    # write the table
     rows = []
     for index, name in enumerate(layers):
-        source = f"fitted to {len(capacitance)} nets of {args.samples.name}" if used[index] else table[name]["source"]
-        rows.append({"layer": name, "r_kohm_per_um": f"{fitted_r[index]:.6g}",
-                     "c_ff_per_um": f"{fitted_c[index]:.6g}", "source": source})
-    rows += [table[name] for name in table if not name.startswith("M")]
+        source = f"fitted to {len(nets)} nets and {len(pins)} load pins of {args.run}"
+        rows.append({"layer": name, "r_kohm_per_um": f"{fitted_r[index]:.6g}", "c_ff_per_um": f"{fitted_c[index]:.6g}",
+                     "source": source if used[index] else f"{first[name]['source']}, {wire[name]:.0f} um in {args.run}"})
+    rows.append(first["signal"])
+    rows.append({"layer": "clock", "r_kohm_per_um": f"{clock_row['r_kohm_per_um']:.6g}",
+                 "c_ff_per_um": f"{clock_row['c_ff_per_um']:.6g}",
+                 "source": f"fitted to {len(clock_nets)} clock nets of {args.run} at placement"})
     with args.out.open("w", newline="") as stream:
+        stream.write(f"# Generated by kit/fit_layer_rc.py (make kit-rc-fit) from the global route and the sign-off extraction "
+                     f"of {args.level} in run {args.run}. Do not edit.\n")
         writer = csv.DictWriter(stream, COLUMNS)
         writer.writeheader()
         writer.writerows(rows)

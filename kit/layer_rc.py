@@ -30,6 +30,20 @@ def read_platform(path):
     return rows
 
 
+def first_table(platform, layers, clock_layer):
+    """Return the platform's rows for the routing layers and the signal wire, and the clock row from the clock layer."""
+    rows = [row for row in read_platform(platform / "setRC.tcl") if row["layer"] in layers + ["signal"]]
+    found = {row["layer"] for row in rows}
+    missing = [name for name in layers + ["signal"] if name not in found]
+    if missing:
+        raise SystemExit(f"error: the platform gives no RC for {' '.join(missing)}")
+
+    # The platform's clock wire (51 ohm/um) is far above every layer that the tree is routed on, so the clock takes the clock layer's values.
+    clock = next(row for row in rows if row["layer"] == clock_layer)
+    rows.append({**clock, "layer": "clock", "source": f"{clock['source']}, layer {clock_layer}"})
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", type=Path, required=True)
@@ -39,15 +53,7 @@ def main():
     args = parser.parse_args()
 
     # take the routing layers and the signal wire from the platform
-    rows = [row for row in read_platform(args.platform / "setRC.tcl") if row["layer"] in args.layers + ["signal"]]
-    found = {row["layer"] for row in rows}
-    missing = [name for name in args.layers + ["signal"] if name not in found]
-    if missing:
-        raise SystemExit(f"error: the platform gives no RC for {' '.join(missing)}")
-
-    # The platform's clock wire (51 ohm/um) is far above every layer that the tree is routed on, so the clock takes the clock layer's values.
-    clock = next(row for row in rows if row["layer"] == args.clock_layer)
-    rows.append({**clock, "layer": "clock", "source": f"{clock['source']}, layer {args.clock_layer}"})
+    rows = first_table(args.platform, args.layers, args.clock_layer)
 
     # write the table
     args.out.parent.mkdir(parents=True, exist_ok=True)

@@ -13,7 +13,7 @@ def rc_script(table):
     """Return the set_layer_rc and set_wire_rc lines of a layer RC table."""
     lines = []
     with table.open() as stream:
-        for row in csv.DictReader(stream):
+        for row in csv.DictReader(line for line in stream if not line.startswith("#")):
             layer = row["layer"]
             values = f"-resistance {float(row['r_kohm_per_um']):.6g} -capacitance {max(float(row['c_ff_per_um']), 1e-10):.6g}"
             lines.append(f"# {layer}: {row['source']}")

@@ -10,6 +10,9 @@ Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Ove
 ``lane-place-2``    Placement    +109.5     0         +20.8 SS, -3.2 FF      0.099      not run 23,942 core, 12,736 placed (53.2%)  25,732
 ``lane-final-1``    Sign-off     +76.2      0         +14.5 FF               0          0       23,942 core, 12,934 placed (54.0%)  29,932
 ``lane-final-2``    Sign-off     +91.6      0         +15.3 FF               0          0       23,942 core, 12,926 placed (54.0%)  29,941
+``lane-rc-1``       Sign-off     +78.8      0         +15.1 FF               0          0       23,942 core, 12,967 placed (54.2%)  30,379
+``lane-rc-2``       Sign-off     +84.7      0         +17.7 FF               0          0       23,942 core, 12,944 placed (54.1%)  30,005
+``lane-rc-3``       Sign-off     +72.5      0         +17.7 FF               0          0       23,942 core, 12,940 placed (54.0%)  30,136
 =================== ============ ========== ========= ====================== ========== ======= =================================== ========
 
-Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too.
+Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
