@@ -14,14 +14,73 @@
     "rtl/lzd_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lzd_tb",
+    "files": [
+      "rtl/lzd_reset_sync.sv",
+      "rtl/lzd_chunk_parser.sv",
+      "rtl/lzd_order_arbiter.sv",
+      "rtl/lzd_xbar.sv",
+      "rtl/lzd_drain.sv",
+      "rtl/lzd_csr.sv",
+      "rtl/lzd_top.sv",
+      "tb/lzd_tb_pkg.sv",
+      "tb/lzd_stream_source.sv",
+      "tb/lzd_stream_sink.sv",
+      "tb/lzd_axil_master.sv",
+      "tb/lzd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=basic",
+      "+test=chunk_types",
+      "+test=errors",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=5",
+      "+test=resets +seed=7",
+      "+test=reset_lengths +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=cross_clock +seed=11",
+      "+test=review_cases +seed=13",
+      "+test=protocol +seed=17",
+      "+test=workload",
+      "+test=free_profile"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/lzma2.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/lzd_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/lzd_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,97 @@
+{
+  "top": "lzd_top",
+  "files": [
+    "rtl/lzd_pkg.sv",
+    "rtl/lzd_sram_256x128.sv",
+    "rtl/lzd_clock_gate.sv",
+    "rtl/lzd_reset_sync.sv",
+    "rtl/lzd_pipe.sv",
+    "rtl/lzd_prob_table.sv",
+    "rtl/lzd_range_decoder.sv",
+    "rtl/lzd_symbol_decoder.sv",
+    "rtl/lzd_input_fetch.sv",
+    "rtl/lzd_copy_unit.sv",
+    "rtl/lzd_bank.sv",
+    "rtl/lzd_lane.sv",
+    "rtl/lzd_chunk_parser.sv",
+    "rtl/lzd_order_arbiter.sv",
+    "rtl/lzd_xbar.sv",
+    "rtl/lzd_drain.sv",
+    "rtl/lzd_csr.sv",
+    "rtl/lzd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lzd_tb",
+    "files": [
+      "tb/lzd_tb_pkg.sv",
+      "tb/lzd_stream_source.sv",
+      "tb/lzd_stream_sink.sv",
+      "tb/lzd_axil_master.sv",
+      "tb/lzd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic",
+      "+test=chunk_types",
+      "+test=errors",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=5",
+      "+test=resets +seed=7",
+      "+test=reset_lengths +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=cross_clock +seed=11",
+      "+test=review_cases +seed=13",
+      "+test=protocol +seed=17",
+      "+test=workload",
+      "+test=free_profile"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lzma2.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/lzd_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

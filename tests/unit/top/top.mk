@@ -1,0 +1,65 @@
+# Unit benches of the top-level units
+
+TOP_UNIT_BUILD := build/top/unit
+TOP_UNIT_DIR := tests/unit/top
+TOP_CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/DFFASRHQNx1_ASAP7_75t_R.v
+TOP_WRAPPERS := rtl/lzd_pkg.sv rtl/lzd_clock_gate.sv rtl/lzd_reset_sync.sv rtl/lzd_pipe.sv
+TOP_UNITS := rtl/lzd_chunk_parser.sv rtl/lzd_order_arbiter.sv rtl/lzd_xbar.sv rtl/lzd_drain.sv rtl/lzd_csr.sv \
+	rtl/lzd_top.sv
+TOP_LANE := $(filter-out $(TOP_WRAPPERS) $(TOP_UNITS),$(wildcard rtl/*.sv)) tb/models/fakeram_256x128.v
+TOP_LINT := verilator --lint-only -Wall $(TOP_UNIT_DIR)/lint.vlt $(TOP_CELL_MODELS) $(TOP_WRAPPERS)
+
+# Run one bench and require its PASS line, since a bench that stops early can exit 0.
+define top_unit_run
+	@echo "unit-top: $(1)"
+	@mkdir -p $(TOP_UNIT_BUILD)
+	@poppy sim $(2) --seed $(3) > $(TOP_UNIT_BUILD)/$(1).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)|^ERROR" $(TOP_UNIT_BUILD)/$(1).log; \
+	  test $$status -eq 0 && grep -q "^PASS" $(TOP_UNIT_BUILD)/$(1).log
+endef
+
+.PHONY: unit-top unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke
+
+unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke
+
+unit-top-lint:
+	@echo "unit-top: lint"
+	@mkdir -p $(TOP_UNIT_BUILD)
+	@$(TOP_LINT) rtl/lzd_chunk_parser.sv --top-module lzd_chunk_parser
+	@$(TOP_LINT) rtl/lzd_drain.sv --top-module lzd_drain
+	@$(TOP_LINT) rtl/lzd_csr.sv --top-module lzd_csr
+	@$(TOP_LINT) rtl/lzd_order_arbiter.sv --top-module lzd_order_arbiter
+	@$(TOP_LINT) rtl/lzd_xbar.sv --top-module lzd_xbar
+	@$(TOP_LINT) $(TOP_LANE) $(TOP_UNITS) --top-module lzd_top
+	@yosys -q -l $(TOP_UNIT_BUILD)/slang.log -p "read_slang $(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) \
+	  $(TOP_UNITS) --top lzd_top" > /dev/null
+	@! grep -i "warning" $(TOP_UNIT_BUILD)/slang.log | grep -v "tb/models"
+
+unit-top-parser:
+	$(call top_unit_run,parser_8,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv \
+	  $(TOP_UNIT_DIR)/tb_parser.sv --top tb_parser -G LANE_COUNT=8,1)
+	$(call top_unit_run,parser_6,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv \
+	  $(TOP_UNIT_DIR)/tb_parser.sv --top tb_parser -G LANE_COUNT=6,2)
+
+	@for index in $(wildcard tests/cases/*.idx.hex); do \
+	  name=$${index%.idx.hex}; echo "unit-top: parser on $$name"; \
+	  poppy sim $(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv $(TOP_UNIT_DIR)/tb_parser.sv \
+	    --top tb_parser -G CASE=\"$$name\" --seed 1 > $(TOP_UNIT_BUILD)/parser_case.log 2>&1 \
+	    && grep -q "^PASS" $(TOP_UNIT_BUILD)/parser_case.log || { grep -E "^FAIL|^ERROR" $(TOP_UNIT_BUILD)/parser_case.log; exit 1; }; \
+	done
+
+unit-top-drain:
+	$(call top_unit_run,drain_8,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_drain.sv \
+	  $(TOP_UNIT_DIR)/tb_drain.sv --top tb_drain -G LANE_COUNT=8,1)
+	$(call top_unit_run,drain_6,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_drain.sv \
+	  $(TOP_UNIT_DIR)/tb_drain.sv --top tb_drain -G LANE_COUNT=6 -G PACKETS=60,2)
+
+unit-top-csr:
+	$(call top_unit_run,csr,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_csr.sv $(TOP_UNIT_DIR)/tb_csr.sv \
+	  --top tb_csr,1)
+	$(call top_unit_run,csr_random_start,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_csr.sv \
+	  $(TOP_UNIT_DIR)/tb_csr.sv --top tb_csr --two-state=random:7 --two-state-module lzd_csr,7)
+
+unit-top-smoke:
+	$(call top_unit_run,top_smoke,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
+	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3,1)
