@@ -4,7 +4,11 @@ ifndef TOOLS_DIR
 SYNTHESIS := gatesyn
 PLACE_ROUTE := /usr/local/bin/laypnr
 EQUIVALENCE := eqcheck
+SIMULATE := poppy sim
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Router settings that the top's floorplan hook reads
+PLACE_ROUTE_TOP_SETTINGS := $(TOOLS_DIR)/top_settings.tcl
 
 # synthesize(top, files, sdc, out, black boxes, threads)
 define synthesize
