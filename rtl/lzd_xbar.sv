@@ -97,6 +97,44 @@ module lzd_xbar
     return slot >= SLOT_W'(LANES);
   endfunction
 
+  // Round robin: the lowest requester at or above the turn, else the lowest one.
+  function automatic logic [SOURCE_W-1:0] pick_source(input logic [SOURCES-1:0] request,
+                                                      input logic [SOURCE_W-1:0] turn);
+    logic [SOURCES-1:0] upper;
+    logic [SOURCE_W-1:0] choice;
+    upper = request & ~((SOURCES'(1) << turn) - SOURCES'(1));
+    choice = '0;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (request[source]) begin
+        choice = SOURCE_W'(source);
+      end
+    end
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (upper[source]) begin
+        choice = SOURCE_W'(source);
+      end
+    end
+    return choice;
+  endfunction
+
+  function automatic logic [BANK_W-1:0] pick_bank(input logic [LANES-1:0] request, input logic [BANK_W-1:0] turn);
+    logic [LANES-1:0] upper;
+    logic [BANK_W-1:0] choice;
+    upper = request & ~((LANES'(1) << turn) - LANES'(1));
+    choice = '0;
+    for (int bank = LANES - 1; bank >= 0; bank--) begin
+      if (request[bank]) begin
+        choice = BANK_W'(bank);
+      end
+    end
+    for (int bank = LANES - 1; bank >= 0; bank--) begin
+      if (upper[bank]) begin
+        choice = BANK_W'(bank);
+      end
+    end
+    return choice;
+  endfunction
+
   // ===========================================================================
   // read requests: each lane's input queues and ordering check
 
@@ -107,10 +145,16 @@ module lzd_xbar
     logic [RTAG_W-2:0] tag;
   } read_entry_t;
 
-  read_entry_t copy_queue_q [LANES][COPY_DEPTH];
+  // Each copy queue is a head register and a FIFO behind it, so that the
+  // check starts from flops.
+  localparam int STORE_DEPTH = COPY_DEPTH - 1;
+
+  read_entry_t copy_store_q [LANES][STORE_DEPTH];
   logic [COPY_PTR_W-1:0] copy_read_q [LANES];
   logic [COPY_PTR_W-1:0] copy_write_q [LANES];
-  logic [COPY_PTR_W:0] copy_count_q [LANES];
+  logic [COPY_PTR_W-1:0] copy_stored_q [LANES];
+  logic [LANES-1:0] copy_head_valid_q;
+  read_entry_t copy_head [LANES];
   read_entry_t fetch_queue_q [LANES][FETCH_DEPTH];
   logic [LANES-1:0] fetch_read_q;
   logic [LANES-1:0] fetch_write_q;
@@ -118,7 +162,6 @@ module lzd_xbar
   logic [LANES-1:0] hrd_ready_q;
   logic [LANES-1:0] fetch_first_q;
 
-  read_entry_t copy_head [LANES];
   read_entry_t fetch_head [LANES];
   logic [LANES-1:0] copy_ok;
   logic [LANES-1:0] fetch_ok;
@@ -126,17 +169,18 @@ module lzd_xbar
   logic [LANES-1:0] lane_request_copy;
   read_entry_t lane_entry [LANES];
   logic [LANES-1:0] lane_granted;
+  read_entry_t pin_entry [LANES];
 
   assign hrd_ready = hrd_ready_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      copy_head[lane] = copy_queue_q[lane][copy_read_q[lane]];
+      pin_entry[lane] = {hrd_slot[lane], hrd_chunk[lane], hrd_word[lane], hrd_tag[lane][RTAG_W-2:0]};
       fetch_head[lane] = fetch_queue_q[lane][fetch_read_q[lane]];
 
       // A copy waits for its slot's tag and rows, a fetch for the staged flag.
       // Every read of a released lane passes.
-      copy_ok[lane] = copy_count_q[lane] != '0
+      copy_ok[lane] = copy_head_valid_q[lane]
                       && (grant_release[lane]
                           || (grant_tag[lane][copy_head[lane].slot*TAG_W +: TAG_W] == copy_head[lane].chunk
                               && {1'b0, copy_head[lane].word[WORD_W-1:1]}
@@ -159,24 +203,35 @@ module lzd_xbar
       automatic logic push_fetch = push && hrd_class[lane] == CLASS_FETCH;
       automatic logic pop_copy = lane_granted[lane] && lane_request_copy[lane];
       automatic logic pop_fetch = lane_granted[lane] && !lane_request_copy[lane];
+      automatic logic stored_any = copy_stored_q[lane] != '0;
+      automatic logic head_from_store = pop_copy && stored_any;
+      automatic logic head_from_pin = push_copy && (!copy_head_valid_q[lane] || (pop_copy && !stored_any));
+      automatic logic store_push = push_copy && !head_from_pin;
       automatic logic [1:0] fetch_next = fetch_count_q[lane] + {1'b0, push_fetch} - {1'b0, pop_fetch};
       if (!rst_n) begin
         copy_read_q[lane] <= '0;
         copy_write_q[lane] <= '0;
-        copy_count_q[lane] <= '0;
+        copy_stored_q[lane] <= '0;
+        copy_head_valid_q[lane] <= 1'b0;
         fetch_read_q[lane] <= 1'b0;
         fetch_write_q[lane] <= 1'b0;
         fetch_count_q[lane] <= '0;
         hrd_ready_q[lane] <= 1'b0;
         fetch_first_q[lane] <= 1'b0;
       end else begin
-        if (push_copy) begin
-          copy_write_q[lane] <= copy_write_q[lane] + 1'b1;
+        if (store_push) begin
+          copy_write_q[lane] <= (copy_write_q[lane] == COPY_PTR_W'(STORE_DEPTH - 1)) ? '0 : copy_write_q[lane] + 1'b1;
         end
-        if (pop_copy) begin
-          copy_read_q[lane] <= copy_read_q[lane] + 1'b1;
+        if (head_from_store) begin
+          copy_read_q[lane] <= (copy_read_q[lane] == COPY_PTR_W'(STORE_DEPTH - 1)) ? '0 : copy_read_q[lane] + 1'b1;
         end
-        copy_count_q[lane] <= copy_count_q[lane] + {{COPY_PTR_W{1'b0}}, push_copy} - {{COPY_PTR_W{1'b0}}, pop_copy};
+        copy_stored_q[lane] <= copy_stored_q[lane] + {{(COPY_PTR_W - 1){1'b0}}, store_push}
+                               - {{(COPY_PTR_W - 1){1'b0}}, head_from_store};
+        if (head_from_store || head_from_pin) begin
+          copy_head_valid_q[lane] <= 1'b1;
+        end else if (pop_copy) begin
+          copy_head_valid_q[lane] <= 1'b0;
+        end
         if (push_fetch) begin
           fetch_write_q[lane] <= !fetch_write_q[lane];
         end
@@ -194,14 +249,20 @@ module lzd_xbar
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (hrd_valid[lane] && hrd_ready_q[lane]) begin
-        if (hrd_class[lane] == CLASS_COPY) begin
-          copy_queue_q[lane][copy_write_q[lane]] <= {hrd_slot[lane], hrd_chunk[lane], hrd_word[lane],
-                                                     hrd_tag[lane][RTAG_W-2:0]};
-        end else begin
-          fetch_queue_q[lane][fetch_write_q[lane]] <= {hrd_slot[lane], hrd_chunk[lane], hrd_word[lane],
-                                                       hrd_tag[lane][RTAG_W-2:0]};
-        end
+      automatic logic push = hrd_valid[lane] && hrd_ready_q[lane];
+      automatic logic push_copy = push && hrd_class[lane] == CLASS_COPY;
+      automatic logic pop_copy = lane_granted[lane] && lane_request_copy[lane];
+      automatic logic stored_any = copy_stored_q[lane] != '0;
+      if (pop_copy && stored_any) begin
+        copy_head[lane] <= copy_store_q[lane][copy_read_q[lane]];
+      end else if (push_copy && (!copy_head_valid_q[lane] || pop_copy)) begin
+        copy_head[lane] <= pin_entry[lane];
+      end
+      if (push_copy && copy_head_valid_q[lane] && !(pop_copy && !stored_any)) begin
+        copy_store_q[lane][copy_write_q[lane]] <= pin_entry[lane];
+      end
+      if (push && hrd_class[lane] == CLASS_FETCH) begin
+        fetch_queue_q[lane][fetch_write_q[lane]] <= pin_entry[lane];
       end
     end
   end
@@ -211,10 +272,10 @@ module lzd_xbar
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read_checks
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        own_chunk_never_held: assert (!(copy_count_q[lane] != '0 && !copy_ok[lane] && lane_busy[lane]
+        own_chunk_never_held: assert (!(copy_head_valid_q[lane] && !copy_ok[lane] && lane_busy[lane]
                                         && copy_head[lane].slot == lane_slot[lane]
                                         && copy_head[lane].chunk == lane_chunk[lane]));
-        copy_queue_bounded: assert (!(copy_count_q[lane] == (COPY_PTR_W + 1)'(COPY_DEPTH) && hrd_valid[lane]
+        copy_queue_bounded: assert (!(copy_stored_q[lane] == COPY_PTR_W'(STORE_DEPTH) && hrd_valid[lane]
                                       && hrd_ready_q[lane] && hrd_class[lane] == CLASS_COPY));
       end
     end
@@ -234,21 +295,13 @@ module lzd_xbar
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
-      read_win_valid[bank] = 1'b0;
-      read_win[bank] = '0;
-      for (int step = SOURCES - 1; step >= 0; step--) begin
-        automatic int source = (int'(read_turn_q[bank]) + step) % SOURCES;
-        automatic logic wants;
-        if (source == LANES) begin
-          wants = drain_read_valid && bank_of(drain_read_slot) == BANK_W'(bank);
-        end else begin
-          wants = lane_request[source] && bank_of(lane_entry[source].slot) == BANK_W'(bank);
-        end
-        if (wants) begin
-          read_win_valid[bank] = 1'b1;
-          read_win[bank] = SOURCE_W'(source);
-        end
+      automatic logic [SOURCES-1:0] wants;
+      for (int lane = 0; lane < LANES; lane++) begin
+        wants[lane] = lane_request[lane] && bank_of(lane_entry[lane].slot) == BANK_W'(bank);
       end
+      wants[LANES] = drain_read_valid && bank_of(drain_read_slot) == BANK_W'(bank);
+      read_win_valid[bank] = wants != '0;
+      read_win[bank] = pick_source(wants, read_turn_q[bank]);
     end
   end
 
@@ -375,21 +428,13 @@ module lzd_xbar
 
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
-      write_win_valid[bank] = 1'b0;
-      write_win[bank] = '0;
-      for (int step = SOURCES - 1; step >= 0; step--) begin
-        automatic int source = (int'(write_turn_q[bank]) + step) % SOURCES;
-        automatic logic wants;
-        if (source == LANES) begin
-          wants = stage_valid && bank_of(stage_slot) == BANK_W'(bank);
-        end else begin
-          wants = write_count_q[source] != 2'd0 && bank_of(write_head[source].slot) == BANK_W'(bank);
-        end
-        if (wants) begin
-          write_win_valid[bank] = 1'b1;
-          write_win[bank] = SOURCE_W'(source);
-        end
+      automatic logic [SOURCES-1:0] wants;
+      for (int lane = 0; lane < LANES; lane++) begin
+        wants[lane] = write_count_q[lane] != 2'd0 && bank_of(write_head[lane].slot) == BANK_W'(bank);
       end
+      wants[LANES] = stage_valid && bank_of(stage_slot) == BANK_W'(bank);
+      write_win_valid[bank] = wants != '0;
+      write_win[bank] = pick_source(wants, write_turn_q[bank]);
     end
   end
 
@@ -510,15 +555,12 @@ module lzd_xbar
   always_comb begin
     response_taken = '0;
     for (int destination = 0; destination < SOURCES; destination++) begin
-      response_win_valid[destination] = 1'b0;
-      response_win[destination] = '0;
-      for (int step = LANES - 1; step >= 0; step--) begin
-        automatic logic [BANK_W-1:0] bank = BANK_W'((int'(response_turn_q[destination]) + step) % LANES);
-        if (response_count_q[bank] != 2'd0 && response_head[bank].source == SRC_W'(destination)) begin
-          response_win_valid[destination] = 1'b1;
-          response_win[destination] = bank;
-        end
+      automatic logic [LANES-1:0] offers;
+      for (int bank = 0; bank < LANES; bank++) begin
+        offers[bank] = response_count_q[bank] != 2'd0 && response_head[bank].source == SRC_W'(destination);
       end
+      response_win_valid[destination] = offers != '0;
+      response_win[destination] = pick_bank(offers, response_turn_q[destination]);
       if (response_win_valid[destination]) begin
         response_taken[response_win[destination]] = 1'b1;
       end

@@ -230,6 +230,12 @@ module tb_top_smoke
     ctl_rst_n = 1'b1;
     repeat (300) @(posedge clk);
 
+    // no control output is unknown once the core and control domains are out of reset
+    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tkeep, m_axis_tlast, m_axis_tuser, scan_out, s_axil_awready,
+                    s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp, s_axil_rvalid, s_axil_rresp})) begin
+      fail_check("a control output is unknown after reset");
+    end
+
     fork
       send_all();
       take_all();

@@ -7,13 +7,15 @@ TOP_WRAPPERS := rtl/lzd_pkg.sv rtl/lzd_clock_gate.sv rtl/lzd_reset_sync.sv rtl/l
 TOP_UNITS := rtl/lzd_chunk_parser.sv rtl/lzd_order_arbiter.sv rtl/lzd_xbar.sv rtl/lzd_drain.sv rtl/lzd_csr.sv \
 	rtl/lzd_top.sv
 TOP_LANE := $(filter-out $(TOP_WRAPPERS) $(TOP_UNITS),$(wildcard rtl/*.sv)) tb/models/fakeram_256x128.v
+# The kit's Liberty gives the synchronizer flop and the clock gate as black boxes.
+TOP_CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 TOP_LINT := verilator --lint-only -Wall $(TOP_UNIT_DIR)/lint.vlt $(TOP_CELL_MODELS) $(TOP_WRAPPERS)
 
 # Run one bench and require its PASS line, since a bench that stops early can exit 0.
 define top_unit_run
 	@echo "unit-top: $(1)"
 	@mkdir -p $(TOP_UNIT_BUILD)
-	@poppy sim $(2) --seed $(3) > $(TOP_UNIT_BUILD)/$(1).log 2>&1; status=$$?; \
+	@$(SIMULATE) $(2) --seed $(3) > $(TOP_UNIT_BUILD)/$(1).log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL)|^ERROR" $(TOP_UNIT_BUILD)/$(1).log; \
 	  test $$status -eq 0 && grep -q "^PASS" $(TOP_UNIT_BUILD)/$(1).log
 endef
@@ -24,16 +26,17 @@ unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smo
 
 unit-top-lint:
 	@echo "unit-top: lint"
+	@test -n "$(FLOW_HOME)" || { echo "unit-top: FLOW_HOME is not set, and the lint reads the kit's Liberty"; exit 1; }
 	@mkdir -p $(TOP_UNIT_BUILD)
-	@$(TOP_LINT) rtl/lzd_chunk_parser.sv --top-module lzd_chunk_parser
-	@$(TOP_LINT) rtl/lzd_drain.sv --top-module lzd_drain
-	@$(TOP_LINT) rtl/lzd_csr.sv --top-module lzd_csr
-	@$(TOP_LINT) rtl/lzd_order_arbiter.sv --top-module lzd_order_arbiter
-	@$(TOP_LINT) rtl/lzd_xbar.sv --top-module lzd_xbar
-	@$(TOP_LINT) $(TOP_LANE) $(TOP_UNITS) --top-module lzd_top
-	@yosys -q -l $(TOP_UNIT_BUILD)/slang.log -p "read_slang $(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) \
-	  $(TOP_UNITS) --top lzd_top" > /dev/null
-	@! grep -i "warning" $(TOP_UNIT_BUILD)/slang.log | grep -v "tb/models"
+	@$(TOP_LINT) rtl/lzd_chunk_parser.sv --top-module lzd_chunk_parser > /dev/null
+	@$(TOP_LINT) rtl/lzd_drain.sv --top-module lzd_drain > /dev/null
+	@$(TOP_LINT) rtl/lzd_csr.sv --top-module lzd_csr > /dev/null
+	@$(TOP_LINT) rtl/lzd_order_arbiter.sv --top-module lzd_order_arbiter > /dev/null
+	@$(TOP_LINT) rtl/lzd_xbar.sv --top-module lzd_xbar > /dev/null
+	@$(TOP_LINT) $(TOP_LANE) $(TOP_UNITS) --top-module lzd_top > /dev/null
+	@yosys -q -l $(TOP_UNIT_BUILD)/slang.log -p "read_liberty -lib $(TOP_CELL_LIBERTY); read_slang $(TOP_WRAPPERS) \
+	  $(TOP_LANE) $(TOP_UNITS) --top lzd_top" > /dev/null
+	@grep -q "Build succeeded: 0 errors, 0 warnings" $(TOP_UNIT_BUILD)/slang.log
 
 unit-top-parser:
 	$(call top_unit_run,parser_8,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv \
@@ -43,7 +46,7 @@ unit-top-parser:
 
 	@for index in $(wildcard tests/cases/*.idx.hex); do \
 	  name=$${index%.idx.hex}; echo "unit-top: parser on $$name"; \
-	  poppy sim $(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv $(TOP_UNIT_DIR)/tb_parser.sv \
+	  $(SIMULATE) $(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_chunk_parser.sv $(TOP_UNIT_DIR)/tb_parser.sv \
 	    --top tb_parser -G CASE=\"$$name\" --seed 1 > $(TOP_UNIT_BUILD)/parser_case.log 2>&1 \
 	    && grep -q "^PASS" $(TOP_UNIT_BUILD)/parser_case.log || { grep -E "^FAIL|^ERROR" $(TOP_UNIT_BUILD)/parser_case.log; exit 1; }; \
 	done
@@ -63,3 +66,5 @@ unit-top-csr:
 unit-top-smoke:
 	$(call top_unit_run,top_smoke,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
 	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3,1)
+	$(call top_unit_run,top_smoke_error,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
+	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/error_rc_end\",1)
