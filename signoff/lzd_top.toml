@@ -1,0 +1,79 @@
+# Top level sign-off
+
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.power.toml"]
+design = "designs/lzd_top.json"
+
+# ctl_clk is clk divided by two at its source, and the tester drives both in phase in shift
+related_clocks = [["clk", "ctl_clk"]]
+
+# The top's build folder, which a trial names with -D build=FOLDER
+[vars]
+build = "build/top"
+
+[files]
+synth = "$build/synth/lzd_top.v"
+def = "$build/final/lzd_top.def"
+gds = "$build/final/lzd_top.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# The routed lane, as the top's flow places it
+[[macro]]
+name = "lzd_lane"
+lef = "build/lane/views/lzd_lane.lef"
+gds = "build/lane/final/lzd_lane.gds"
+lib = { slow = "build/lane/views/lzd_lane.slow.lib", typical = "build/lane/views/lzd_lane.typical.lib", fast = "build/lane/views/lzd_lane.fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_top.shift.sdc"]
+
+# The specification budgets the scan ports in the shift mode only. In func they get the lane's budget, 65% of the
+# period each way, as the SDC gives it, and like the clocks and resets the same driver as every other input.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.8125]
+output_ns = [0.0, 0.8125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's own flops join the chain behind the lanes after the first global placement"
+
+# The resets are asserted without a clock and reach only the two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the core and control domains, released through DFFASRHQNx1 synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers are kept out of the chains, so the resets reach them alone in shift too"
+
+# The bump sources are committed so that the configuration reads without a layout
+[[rebuilt]]
+committed = "signoff/lzd_top.power.toml"
+built = "$build/floorplan/power_sources.toml"
