@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/lzma2.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lzd_lane"
   ],
   "platform": "asap7",
   "flow": {
