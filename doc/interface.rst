@@ -76,7 +76,7 @@ Decompressed stream
 
 Every input packet gives exactly one output packet, in the order of the input packets. Its beats carry the stream's bytes in order, 16 bytes to a beat, and every beat but the last is full. The last beat has tlast set and a contiguous ``m_axis_tkeep`` from bit 0. On a stream without error, ``m_axis_tuser`` is 0 on every beat, and the last beat carries the last bytes (a stream whose output is empty gives one beat with tlast and ``m_axis_tkeep`` = 0).
 
-On a stream with an error, the packet holds a prefix of the stream's correct output, then a last beat with tlast, ``m_axis_tuser`` = 1 and ``m_axis_tkeep`` = 0. The prefix holds at least every byte of the chunks before the failed chunk, and at most the bytes that the failed chunk had decoded correctly before the error was found. The output holds no other beat with ``m_axis_tkeep`` = 0. ``m_axis_tdata`` bytes whose ``m_axis_tkeep`` bit is 0 are undefined.
+On a stream with an error, the packet holds a prefix of the stream's correct output, then a last beat with tlast, ``m_axis_tuser`` = 1 and ``m_axis_tkeep`` = 0. The prefix's beats are full except its last one, which may be partial (with a contiguous ``m_axis_tkeep`` from bit 0), because the prefix ends at a chunk boundary or at the failed chunk's last correct byte. The prefix holds at least every byte of the chunks before the failed chunk, and at most the bytes that the failed chunk had decoded correctly before the error was found. The output holds no other beat with ``m_axis_tkeep`` = 0. ``m_axis_tdata`` bytes whose ``m_axis_tkeep`` bit is 0 are undefined.
 
 ``m_axis_tvalid`` stays asserted until the beat is taken, and the beat does not change meanwhile. Back-pressure on the output only holds the drain and the reuse of slots, so a long stall fills every slot and then stops the input.
 
