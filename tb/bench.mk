@@ -20,7 +20,8 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
-# run one line of tb/runs.txt from the repository root; it passes when its last line is BENCH PASS
+# run one line of tb/runs.txt from the repository root; it passes when its last line, ahead of the
+# simulator's own closing report, is BENCH PASS
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/runs
 	@args="$$(grep -E '^\+test=$*( |$$)' tb/runs.txt)"; \
@@ -28,7 +29,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	start=$$(date +%s.%N); \
 	$(BENCH_BIN) $$args +period_ns=1.25 > $$log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
 	  printf 'bench %-14s PASS %6.1f s\n' $* $$seconds; \
 	else \
 	  printf 'bench %-14s FAIL %6.1f s, see %s\n' $* $$seconds $$log; grep -m 10 'BENCH FAIL' $$log; exit 1; \

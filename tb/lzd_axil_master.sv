@@ -1,6 +1,8 @@
 // AXI4-Lite master and checker
 
-module lzd_axil_master (
+module lzd_axil_master
+  import lzd_tb_pkg::*;
+(
   input  logic        clk,
   input  logic        ctl_clk,
   input  logic        ctl_rst_n,
@@ -60,7 +62,6 @@ module lzd_axil_master (
   bit r_waiting;
   logic [31:0] r_waiting_data;
   logic [1:0] r_waiting_resp;
-  bit busy;
 
   initial begin
     awvalid = 0;
@@ -96,7 +97,6 @@ module lzd_axil_master (
     r_waiting = 0;
     r_waiting_data = '0;
     r_waiting_resp = '0;
-    busy = 0;
   end
 
   function automatic void fail(string message);
@@ -159,11 +159,15 @@ module lzd_axil_master (
     #0.05;
   endtask
 
-  task automatic claim();
-    while (busy) step();
-    busy = 1;
-    step();
-  endtask
+  // accesses run one at a time, in the order they were posted
+  lzd_access requests[$];
+  lzd_access_result results[$];
+  int completed;
+
+  function automatic int post(lzd_access access);
+    requests.push_back(access);
+    return results.size() + requests.size() - 1;
+  endfunction
 
   task automatic send_aw(input logic [7:0] address, input int delay);
     repeat (delay) step();
@@ -192,7 +196,20 @@ module lzd_axil_master (
     wvalid <= 1'b0;
   endtask
 
-  // wait for the write response; `lost` when a control reset ends the write first
+  task automatic send_ar(input logic [7:0] address, input int delay);
+    repeat (delay) step();
+    araddr <= address;
+    arvalid <= 1'b1;
+    for (int count = 0; count < TIMEOUT; count++) begin
+      step();
+      if (arready_sample) break;
+    end
+    if (!arready_sample) fail($sformatf("read address %h not taken", address));
+    ar_edge = edge_count;
+    arvalid <= 1'b0;
+  endtask
+
+  // wait for the write response; it is lost when a control reset comes first
   task automatic take_b(input int delay, output logic [1:0] response, output bit lost);
     lost = 0;
     response = 2'b11;
@@ -212,18 +229,6 @@ module lzd_axil_master (
     end
     if (!lost && b_edge < aw_edge) fail("no write response");
     bready <= 1'b0;
-  endtask
-
-  task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       output logic [1:0] response, output bit lost,
-                       input int aw_delay = 0, input int w_delay = 0, input int b_delay = 0);
-    claim();
-    fork
-      send_aw(address, aw_delay);
-      send_w(data, strobe, w_delay);
-    join
-    take_b(b_delay, response, lost);
-    busy = 0;
   endtask
 
   task automatic take_r(input int delay, output logic [31:0] data, output logic [1:0] response, output bit lost);
@@ -249,44 +254,37 @@ module lzd_axil_master (
     rready <= 1'b0;
   endtask
 
-  task automatic send_ar(input logic [7:0] address, input int delay);
-    repeat (delay) step();
-    araddr <= address;
-    arvalid <= 1'b1;
-    for (int count = 0; count < TIMEOUT; count++) begin
-      step();
-      if (arready_sample) break;
-    end
-    if (!arready_sample) fail($sformatf("read address %h not taken", address));
-    ar_edge = edge_count;
-    arvalid <= 1'b0;
-  endtask
-
-  task automatic read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit lost, input int r_delay = 0);
-    claim();
-    send_ar(address, 0);
-    take_r(r_delay, data, response, lost);
-    busy = 0;
-  endtask
-
-  // a write and a read offered at the same edge
-  task automatic write_and_read(input logic [7:0] write_address, input logic [31:0] data,
-                                input logic [7:0] read_address, output logic [31:0] read_data,
-                                output logic [1:0] write_response, output logic [1:0] read_response);
-    bit lost;
+  // a write, a read, or both offered at the same edge
+  initial begin
+    lzd_access access;
+    lzd_access_result result;
+    bit write_lost;
     bit read_lost;
-    claim();
-    fork
-      send_aw(write_address, 0);
-      send_w(data, 4'hF, 0);
-      send_ar(read_address, 0);
-    join
-    fork
-      take_b(0, write_response, lost);
-      take_r(0, read_data, read_response, read_lost);
-    join
-    busy = 0;
-  endtask
+    completed = 0;
+    forever begin
+      step();
+      if (requests.size() > 0) begin
+        access = requests.pop_front();
+        result = '{default: 0};
+        fork
+          if (access.write) send_aw(access.write_address, access.aw_delay);
+          if (access.write) send_w(access.data, access.strobe, access.w_delay);
+          if (access.read) send_ar(access.read_address, 0);
+        join
+        write_lost = 0;
+        read_lost = 0;
+        fork
+          if (access.write) take_b(access.b_delay, result.write_response, write_lost);
+          if (access.read) take_r(access.r_delay, result.read_data, result.read_response, read_lost);
+        join
+        result.lost = write_lost || read_lost;
+        result.aw_edge = aw_edge;
+        result.w_edge = w_edge;
+        result.ar_edge = ar_edge;
+        results.push_back(result);
+        completed++;
+      end
+    end
+  end
 
 endmodule

@@ -29,7 +29,6 @@ module lzd_stream_sink
   int packets_done;
   int error_packets_done;
   longint bytes_done;
-  longint last_cycle;
   longint cycle;
   int stall_left;
 
@@ -59,7 +58,6 @@ module lzd_stream_sink
     packets_done = 0;
     error_packets_done = 0;
     bytes_done = 0;
-    last_cycle = 0;
     cycle = 0;
     stall_left = 0;
     valid_sample = 0;
@@ -155,7 +153,6 @@ module lzd_stream_sink
       packets_done++;
       position = 0;
       mismatches = 0;
-      last_cycle = cycle;
     end
   endfunction
 

@@ -1,6 +1,7 @@
 // Bench packets and stream builder
 
 package lzd_tb_pkg;
+  import lzd_pkg::*;
 
   typedef byte unsigned u8;
 
@@ -8,20 +9,6 @@ package lzd_tb_pkg;
   localparam int SOURCE_PARSER = 15;
   localparam int SOURCE_ANY_LANE = 14;
 
-  // format error codes
-  localparam int ERR_CHUNK_SIZE = 1;
-  localparam int ERR_RESET_ORDER = 2;
-  localparam int ERR_PROPERTIES = 3;
-  localparam int ERR_PACKED_SIZE = 4;
-  localparam int ERR_CONTROL = 5;
-  localparam int ERR_DISTANCE = 6;
-  localparam int ERR_RC_START = 7;
-  localparam int ERR_RC_END = 8;
-  localparam int ERR_IN_PLACE = 9;
-  localparam int ERR_FRAMING = 10;
-  localparam int ERR_END_BYTE = 11;
-
-  localparam int CHUNK_BYTES = 4096;
   localparam int DICT_BYTES = 16384;
 
   // splitmix64, so that a seed gives the same stimulus on every simulator
@@ -63,7 +50,7 @@ package lzd_tb_pkg;
     int out_min;
     int out_max;
     bit error;
-    int code;
+    logic [3:0] code;
     int source;
     int chunks;
 
@@ -80,6 +67,53 @@ package lzd_tb_pkg;
       return $sformatf("%s (%0d bytes in, %0d out)", name, data.size(), out_max);
     endfunction
   endclass
+
+  // one AXI4-Lite access, and what it returned
+  typedef struct {
+    bit write;
+    bit read;
+    logic [7:0] write_address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [7:0] read_address;
+    int aw_delay;
+    int w_delay;
+    int b_delay;
+    int r_delay;
+  } lzd_access;
+
+  typedef struct {
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    bit lost;
+    longint aw_edge;
+    longint w_edge;
+    longint ar_edge;
+  } lzd_access_result;
+
+  function automatic lzd_access read_access(logic [7:0] address, int r_delay = 0);
+    lzd_access access;
+    access = '{default: 0};
+    access.read = 1;
+    access.read_address = address;
+    access.r_delay = r_delay;
+    return access;
+  endfunction
+
+  function automatic lzd_access write_access(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                             int aw_delay = 0, int w_delay = 0, int b_delay = 0);
+    lzd_access access;
+    access = '{default: 0};
+    access.write = 1;
+    access.write_address = address;
+    access.data = data;
+    access.strobe = strobe;
+    access.aw_delay = aw_delay;
+    access.w_delay = w_delay;
+    access.b_delay = b_delay;
+    return access;
+  endfunction
 
   // how the builder draws the symbols of an LZMA chunk
   typedef struct {
@@ -164,7 +198,7 @@ package lzd_tb_pkg;
 
     // first error placed in the stream, in stream order
     bit error;
-    int error_code;
+    logic [3:0] error_code;
     int error_source;
     int error_out_min;
     int error_out_max;
@@ -216,7 +250,7 @@ package lzd_tb_pkg;
     endfunction
 
     // record the first error of the stream
-    function void expect_error(int code, int source, int out_min, int out_max);
+    function void expect_error(logic [3:0] code, int source, int out_min, int out_max);
       if (error) return;
       error = 1;
       error_code = code;
@@ -681,7 +715,7 @@ package lzd_tb_pkg;
     endfunction
 
     // errors found by a lane, placed `at` bytes into a new chunk
-    function void lane_error_chunk(int reset, int unpacked, int code, int at, lzd_profile profile, int bad_distance = 0);
+    function void lane_error_chunk(int reset, int unpacked, logic [3:0] code, int at, lzd_profile profile, int bad_distance = 0);
       int start;
       int distance;
       lzma_begin(reset);
@@ -758,11 +792,9 @@ package lzd_tb_pkg;
   class lzd_case;
     string name;
     lzd_packet packets[$];
-    bit loaded;
 
     function new(string name);
       this.name = name;
-      loaded = 0;
     endfunction
   endclass
 
@@ -775,6 +807,24 @@ package lzd_tb_pkg;
     profile.min_length = 200;
     profile.max_length = 273;
     profile.max_distance = 64;
+    return profile;
+  endfunction
+
+  // copies across chunk boundaries as the storage format writes them, but long, so that a chunk decodes fast
+  function automatic lzd_profile quick_profile();
+    lzd_profile profile;
+    profile = storage_profile();
+    profile.literal_percent = 6;
+    profile.min_length = 24;
+    profile.max_length = 120;
+    return profile;
+  endfunction
+
+  function automatic lzd_profile quick_free_profile();
+    lzd_profile profile;
+    profile = quick_profile();
+    profile.storage = 0;
+    profile.own_percent = 30;
     return profile;
   endfunction
 
@@ -794,10 +844,11 @@ package lzd_tb_pkg;
   function automatic lzd_profile random_profile(lzd_random rng);
     lzd_profile profile;
     profile = rng.chance(50) ? storage_profile() : free_profile();
-    profile.literal_percent = rng.between(5, 45);
+    profile.literal_percent = rng.between(2, 20);
     profile.alphabet = rng.chance(20) ? 256 : rng.between(2, 24);
     profile.rep_percent = rng.between(0, 50);
-    profile.max_length = rng.between(8, 273);
+    profile.min_length = rng.between(2, 40);
+    profile.max_length = rng.between(profile.min_length, 273);
     profile.max_distance = rng.chance(30) ? rng.between(1, 300) : CHUNK_BYTES;
     return profile;
   endfunction
@@ -897,47 +948,47 @@ package lzd_tb_pkg;
   function automatic lzd_packet control_stream(lzd_random rng, int control);
     lzd_stream_builder builder;
     builder = new(rng, $sformatf("control_%02h", control));
-    if (control == 8'h00) begin
+    if (control == 'h00) begin
       builder.end_stream();
-    end else if (control == 8'h01) begin
+    end else if (control == 'h01) begin
       builder.plain_chunk(1, 500);
       builder.end_stream();
-    end else if (control == 8'h02) begin
+    end else if (control == 'h02) begin
       builder.plain_chunk(1, CHUNK_BYTES);
       builder.plain_chunk(0, 300);
       builder.end_stream();
-    end else if (control < 8'h80) begin
+    end else if (control < 'h80) begin
       builder.expect_error(ERR_CONTROL, SOURCE_PARSER, 0, 0);
       builder.put(u8'(control));
       junk(builder, 5);
       builder.end_stream();
-    end else if (control == 8'h80 || control == 8'hA0) begin
+    end else if (control == 'h80 || control == 'hA0) begin
       void'(builder.lzma_chunk(3, CHUNK_BYTES, fast_profile()));
-      void'(builder.lzma_chunk(control == 8'h80 ? 0 : 1, 800, storage_profile()));
+      void'(builder.lzma_chunk(control == 'h80 ? 0 : 1, 800, storage_profile()));
       builder.end_stream();
-    end else if (control == 8'hC0) begin
+    end else if (control == 'hC0) begin
       builder.plain_chunk(1, CHUNK_BYTES);
       void'(builder.lzma_chunk(2, 800, storage_profile()));
       builder.end_stream();
-    end else if (control == 8'hE0) begin
+    end else if (control == 'hE0) begin
       void'(builder.lzma_chunk(3, 900, storage_profile()));
       builder.end_stream();
-    end else if (control < 8'hC0) begin
+    end else if (control < 'hC0) begin
       // an unpacked size above 65,536, after a chunk that makes the order valid
       void'(builder.lzma_chunk(3, CHUNK_BYTES, fast_profile()));
       builder.expect_error(ERR_CHUNK_SIZE, SOURCE_PARSER, CHUNK_BYTES, CHUNK_BYTES);
       raw_lzma_header(builder, control, 100, 20);
       junk(builder, 20);
       builder.end_stream();
-    end else if (control < 8'hE0) begin
+    end else if (control < 'hE0) begin
       builder.plain_chunk(1, CHUNK_BYTES);
       builder.expect_error(ERR_CHUNK_SIZE, SOURCE_PARSER, CHUNK_BYTES, CHUNK_BYTES);
-      raw_lzma_header(builder, control, 100, 20, 8'h5D);
+      raw_lzma_header(builder, control, 100, 20, 'h5D);
       junk(builder, 20);
       builder.end_stream();
     end else begin
       builder.expect_error(ERR_CHUNK_SIZE, SOURCE_PARSER, 0, 0);
-      raw_lzma_header(builder, control, 100, 20, 8'h5D);
+      raw_lzma_header(builder, control, 100, 20, 'h5D);
       junk(builder, 20);
       builder.end_stream();
     end
@@ -991,7 +1042,7 @@ package lzd_tb_pkg;
     int start;
     int beat;
     int left;
-    profile = storage_profile();
+    profile = fast_profile();
     builder = new(rng, "error");
     case (variant)
       0: begin
@@ -1021,21 +1072,21 @@ package lzd_tb_pkg;
       3: begin
         builder.name = "chunk_size_lzma_4097";
         builder.expect_error(ERR_CHUNK_SIZE, SOURCE_PARSER, 0, 0);
-        raw_lzma_header(builder, 8'hE0, 4097, 100, 8'h5D);
+        raw_lzma_header(builder, 'hE0, 4097, 100, 'h5D);
         junk(builder, 100);
         builder.end_stream();
       end
       4, 5, 6, 7: begin
         int control;
-        control = variant == 4 ? 8'h02 : (variant == 5 ? 8'h80 : (variant == 6 ? 8'hA0 : 8'hC0));
+        control = variant == 4 ? 'h02 : (variant == 5 ? 'h80 : (variant == 6 ? 'hA0 : 'hC0));
         builder.name = $sformatf("reset_order_first_%02h", control);
         builder.expect_error(ERR_RESET_ORDER, SOURCE_PARSER, 0, 0);
-        if (control == 8'h02) begin
+        if (control == 'h02) begin
           builder.put(8'h02);
           builder.put(8'h00);
           builder.put(8'h63);
         end else begin
-          raw_lzma_header(builder, control, 4096, 100, control == 8'hC0 ? 8'h5D : -1);
+          raw_lzma_header(builder, control, 4096, 100, control == 'hC0 ? 'h5D : -1);
         end
         junk(builder, 100);
         builder.end_stream();
@@ -1044,7 +1095,7 @@ package lzd_tb_pkg;
         builder.name = "reset_order_a0_after_01";
         builder.plain_chunk(1, CHUNK_BYTES);
         builder.expect_error(ERR_RESET_ORDER, SOURCE_PARSER, CHUNK_BYTES, CHUNK_BYTES);
-        raw_lzma_header(builder, 8'hA0, 4096, 100);
+        raw_lzma_header(builder, 'hA0, 4096, 100);
         junk(builder, 100);
         builder.end_stream();
       end
@@ -1053,14 +1104,14 @@ package lzd_tb_pkg;
         builder.plain_chunk(1, CHUNK_BYTES);
         builder.plain_chunk(0, CHUNK_BYTES);
         builder.expect_error(ERR_RESET_ORDER, SOURCE_PARSER, 2 * CHUNK_BYTES, 2 * CHUNK_BYTES);
-        raw_lzma_header(builder, 8'h80, 4096, 100);
+        raw_lzma_header(builder, 'h80, 4096, 100);
         junk(builder, 100);
         builder.end_stream();
       end
       10: begin
         builder.name = "reset_order_80_after_stream";
         builder.expect_error(ERR_RESET_ORDER, SOURCE_PARSER, 0, 0);
-        raw_lzma_header(builder, 8'h80, 4096, 100);
+        raw_lzma_header(builder, 'h80, 4096, 100);
         junk(builder, 100);
         builder.end_stream();
       end
@@ -1071,14 +1122,14 @@ package lzd_tb_pkg;
         if (variant == 12) void'(builder.lzma_chunk(3, CHUNK_BYTES, profile));
         start = builder.plain.size();
         builder.expect_error(ERR_PROPERTIES, SOURCE_PARSER, start, start);
-        raw_lzma_header(builder, variant == 12 ? 8'hC0 : 8'hE0, 4096, 100, properties);
+        raw_lzma_header(builder, variant == 12 ? 'hC0 : 'hE0, 4096, 100, properties);
         junk(builder, 100);
         builder.end_stream();
       end
       15: begin
         builder.name = "packed_size_4097";
         builder.expect_error(ERR_PACKED_SIZE, SOURCE_PARSER, 0, 0);
-        raw_lzma_header(builder, 8'hE0, 4096, 4097, 8'h5D);
+        raw_lzma_header(builder, 'hE0, 4096, 4097, 'h5D);
         junk(builder, 300);
         builder.end_stream();
       end
@@ -1086,13 +1137,13 @@ package lzd_tb_pkg;
         builder.name = "packed_size_65536";
         void'(builder.lzma_chunk(3, CHUNK_BYTES, profile));
         builder.expect_error(ERR_PACKED_SIZE, SOURCE_PARSER, CHUNK_BYTES, CHUNK_BYTES);
-        raw_lzma_header(builder, 8'hA0, 4096, 65536);
+        raw_lzma_header(builder, 'hA0, 4096, 65536);
         junk(builder, 300);
         builder.end_stream();
       end
       17, 18, 19: begin
         int control;
-        control = variant == 17 ? 8'h03 : (variant == 18 ? 8'h7F : 8'h40);
+        control = variant == 17 ? 'h03 : (variant == 18 ? 'h7F : 'h40);
         builder.name = $sformatf("control_%02h", control);
         if (variant == 18) builder.plain_chunk(1, CHUNK_BYTES);
         if (variant == 19) builder.lzma_run(2, CHUNK_BYTES, profile);
@@ -1172,7 +1223,8 @@ package lzd_tb_pkg;
         void'(builder.lzma_chunk(3, CHUNK_BYTES, profile));
         builder.expect_error(ERR_FRAMING, SOURCE_PARSER, CHUNK_BYTES, CHUNK_BYTES);
         void'(builder.lzma_chunk(1, CHUNK_BYTES, profile));
-        repeat (60) void'(builder.data.pop_back());
+        left = builder.data.size() - builder.chunk_data_start[builder.chunk_data_start.size() - 1];
+        repeat ((left - 5) / 2) void'(builder.data.pop_back());
       end
       30: begin
         builder.name = "framing_tlast_in_header";

@@ -1,0 +1,166 @@
+Top-level testbench
+===================
+
+The top-level testbench drives ``lzd_top`` at its ports only, and checks it against :doc:`the interface specification <interface>`. It instantiates the design once, as ``dut``, and it does not override parameters, reach inside the design, use DPI or write files. You select one of its twelve runs with plusargs, and every run ends with a last line of ``BENCH PASS`` or ``BENCH FAIL``. Verilator prints its own short report after that line.
+
+Structure
+---------
+
+=============================== ==========================================================================================
+File                            Contents
+=============================== ==========================================================================================
+``tb/lzd_tb.sv``                Top: clocks, resets, the design, port monitor, register helpers and the runs
+``tb/lzd_stream_source.sv``     Compressed stream source, with random idle cycles between beats
+``tb/lzd_stream_sink.sv``       Decompressed stream sink with random tready drops, and the output checker
+``tb/lzd_axil_master.sv``       AXI4-Lite master, run by one process that takes posted accesses in order, and its protocol checker
+``tb/lzd_tb_pkg.sv``            Packets, a seeded random source, an LZMA encoder and LZMA2 stream builder, and stream recipes
+``tb/runs.txt``                 The plusargs of each run, one run a line
+``tb/bench.mk``                 ``make bench`` and ``make bench-RUN``
+=============================== ==========================================================================================
+
+``tb/models/`` holds the simulation models of the SRAM and the two kit cells, which the build reads with the RTL.
+
+``clk`` runs at ``+period_ns`` (1.25 ns when it is not given) and ``ctl_clk`` at twice that period, rising with every second ``clk`` edge. Both resets are low from time 0. Every test step drives the design 50 ps after a clock edge, and every monitor samples the ports at the falling edge of ``clk``, where nothing changes. A handshake therefore counts at an edge when valid and ready were both high in the sample before it. Processes that wait on an edge and then write with a non-blocking assignment must not drive the design directly. In Verilator such a write can reach the design at the same edge. The source and sink are plain clocked blocks, and the test steps and the AXI4-Lite process add the 50 ps.
+
+The test steps sit in a class inside ``lzd_tb``, so that Verilator compiles each step as a function of its own. When they were tasks of the module, Verilator inlined every call into one coroutine of 150,000 lines, which took 14 minutes to compile. The bench now builds in about 35 s with the RTL.
+
+Expected data
+-------------
+
+Each packet that the bench sends carries its expected output, its ``out_min`` and ``out_max``, and for an error its code and source. The packets come from two places:
+
+* The model's cases in ``tests/cases/``, read with ``$readmemh`` (see :doc:`model`).
+* Streams that the bench builds itself. ``lzd_stream_builder`` encodes chosen symbols with its own range encoder, so the bench knows the output of every chunk it writes, and it places format errors at a chosen byte. The recipes at the end of ``tb/lzd_tb_pkg.sv`` give every chunk kind, property set, error and shape that the runs use.
+
+The builder was checked once against liblzma and the reference model. 227 streams were printed from it: random mixes of every chunk kind and property set, every error recipe and a control byte sweep. Every valid stream decoded byte for byte in Python's lzma module (raw LZMA2) and in ``model/lzma2.py``. For every error stream the model gave the code, ``out_min`` and ``out_max`` that the builder had set. The two framing recipes with a broken tkeep are the exception, because that check did not give the model the beat shapes.
+
+A stream with an error must end in full beats and an empty last beat, so its output length is a multiple of 16. The bench therefore builds its error streams so that a multiple of 16 lies between ``out_min`` and ``out_max``. It fails a case packet where none does, because no output can then meet the interface. Packets 0 and 2 of ``error_end_byte`` (8,692 bytes exactly) are such packets.
+
+Checks
+------
+
+======================= ===========================================================================================
+Where                   Checked
+======================= ===========================================================================================
+Output                  Every byte against the expected output. Every beat before tlast has tkeep 0xFFFF and tuser 0. The last beat has a contiguous tkeep. Without an error the packet is exactly ``out_max`` bytes, and an empty stream gives one beat with tkeep 0. With an error tuser is 1, tkeep is 0 and the length lies in ``out_min`` to ``out_max``. A beat on offer does not change until it is taken. Each input packet gives exactly one output packet, in order
+Counters                STREAMS, ERRORS, BYTES_IN and BYTES_OUT against the handshakes that the monitor counted. At rest they must match exactly. During traffic a read must give the count after an edge at most 4 ``clk`` cycles before the edge after which the read data is valid. After a CLEAR during traffic, all four must count the events after one single edge, at most 80 cycles after the write
+ERROR                   VALID, CODE and SOURCE (0xF for the parser, a lane number below LANES for a lane error), unused bits 0, and 0 after write-1-to-clear
+Resets                  ``s_axis_tready`` and ``m_axis_tvalid`` low from the third ``clk`` edge at which ``rst_n`` is low to the fourth edge after it rises. The AXI4-Lite readies and responses low in the same window of ``ctl_clk``. A transfer offered in reset is taken at most 7 ``clk`` (or 5 ``ctl_clk``) edges after the release. ``scan_out`` low in functional operation
+AXI4-Lite protocol      No response without a request, and a response held with its data until taken
+Watchdog                300,000 ``clk`` cycles a run (500,000 for workload, 2,000,000 for free_profile). A drain that sees no handshake for 40,000 cycles fails, and a core reset then lets the rest of the run go on
+======================= ===========================================================================================
+
+The lower limits of the reset windows come from the synchronizer and retiming flops (four cycles of the domain's clock), and the upper ones from the interface. The interface gives no latency for CONTROL.ENABLE, STATUS or CLEAR to reach the core. The bench waits 16 ``clk`` cycles after the write response before it judges their effect, and it allows a CLEAR 80 cycles to take effect.
+
+Runs
+----
+
+Run a single line of ``tb/runs.txt`` with ``make bench-NAME``, or all of them with ``make bench``. The logs are written to ``build/tb/runs/``.
+
+======================================= =======================================================================================
+Plusargs                                Covers
+======================================= =======================================================================================
+``+test=basic``                         Registers at rest, an empty stream, one uncompressed chunk, three LZMA chunks, every chunk kind in one stream, the model's ``short_and_empty``
+``+test=chunk_types``                   A chunk whose packed size fills its slot (4,081 to 4,096 bytes) and a chunk that copies from it. Every control byte below 0x80 and four of each LZMA range whose size bits make the chunk too long, each in a stream of its own. Streams of state-reset chunks with copies across chunk boundaries. Runs of chunks without state reset, around an uncompressed chunk. Uncompressed chunks, last chunks of 1, 2, 15, 16, 17, 255 and 4,095 bytes back to back, overlapping copies at distances 1 to 300, six property sets. The model's ``long_copy``
+``+test=errors``                        38 format errors built by the bench, covering every code but IN_PLACE and each case that the interface lists for it except a range coder that ends with a code other than 0, with chunks in flight before or behind the error and a clean stream right behind, then ERROR, ERRORS and the clean stream's output. The first error and clean stream of the model's ``error_in_place`` (the only IN_PLACE stream) and ``error_packed_size``
+``+test=backpressure +seed=3``          Eight random streams and one error under input gaps (30%, up to 12 cycles) and tready drops (40%, up to 24 cycles). An 8,000-cycle output stall, in which the input must stop for good
+``+test=registers +seed=5``             ID and ignored address bits, every unmapped address (SLVERR), writes to read-only registers, strobes, CLEAR, ENABLE holding a new packet and cleared inside one, BUSY and LANE_BUSY, counters during traffic and CLEAR during traffic, ERROR write-1-to-clear and the first error kept, a read and a write in one cycle, AW before W and W before AW, held responses
+``+test=resets +seed=7``                ``rst_n`` alone in mid-traffic with reads during reset (CORE_RESET, counters and ERROR at 0, CONTROL kept), ENABLE = 0 kept through it, a beat offered through the release. ``ctl_rst_n`` alone in mid-traffic with reads in flight and streams that keep decoding, CONTROL back to 1. A read and a write offered through its release
+``+test=reset_lengths +seed=2 ...``     Both resets from a random start state, at 16 ``clk`` and 4 ``ctl_clk`` cycles. Each alone at its shortest in mid-traffic, twice, and both together at five offsets, each followed by a clean stream and the registers, then the offers across each release. The line adds ``+verilator+rand+reset+2 +verilator+seed+2``
+``+test=cross_clock +seed=11``          A reset at each of 14 ``clk`` edges of a control write: ``ctl_rst_n``, ``rst_n`` or both during CONTROL = ENABLE 0 with CLEAR, and ``ctl_rst_n`` during an ERROR write-1-to-clear. The write must apply whole or not at all
+``+test=review_cases +seed=13``         An abort while copy reads of the failed chunk wait, with a stream behind it (four error offsets). Slot reuse after an idle gap (chunks 16 to 21). Copies across chunk boundaries under contention and backpressure. A late lane error in stream A while stream B is staged. Last chunks of 6, 9, 12, 16 and 17 packed bytes
+``+test=protocol +seed=17``             The counterexamples of :doc:`protocol`: released read before the abort, dispatcher behind a reused slot, release read from the slot table (8 runs), copy reads held while the lane fetches, read buffer after a restage, issue order across classes
+``+test=workload``                      ``tests/cases/workload`` with the input always valid and the output always ready. Prints ``FIGURE output_bytes``, ``FIGURE input_bytes`` and ``FIGURE cycles``, from the first input beat taken to the last output beat
+``+test=free_profile``                  ``tests/cases/free_profile`` (lc = 3, no distance rule). Prints ``FIGURE free_profile_output_bytes`` and ``FIGURE free_profile_cycles``
+======================================= =======================================================================================
+
+Checks seen to fail
+-------------------
+
+Each check was run once with one expectation corrupted in a scratch copy of the bench, outside the repository, and each run failed as it should. The copies ran against the RTL wherever that run passed on the RTL. The others ran against a behavioral model of the ports, also outside the repository, on which all twelve runs pass.
+
+=========================== =============== ===============================================================================
+Expectation corrupted       Run             First failure
+=========================== =============== ===============================================================================
+One output byte             basic           ``lzma_3: byte 1000 is ..``
+A packet expected twice     basic           ``lzma_3: byte 0 is 68, expected 6a``
+Packet length               basic           ``mixed: 29449 bytes out``
+tuser of a clean stream     basic           ``empty: tuser is 1 on a stream without error``
+Empty last beat             errors (model)  ``last beat of a stream with an error has tkeep 0000``
+Control byte code           chunk_types     ``control_03: ERROR.CODE is 5, expected 1``
+ERROR.SOURCE                errors (model)  ``ERROR.SOURCE is f``
+Prefix bounds               errors (model)  ``chunk_size_short_plain: 96 bytes out, expected 100 to 100``
+ERRORS count                errors (model)  ``ERRORS: register 14 reads 00000026, expected 00000027``
+Clean stream behind         errors (model)  ``rc_start_next: byte 700 is ..``
+Byte under backpressure     backpressure    ``random_5: byte 5000 is ..``
+Input stops in a stall      backpressure    ``the input is still taken 6,000 cycles into an output stall``
+ID                          registers       ``register 00 reads 4c5a4408, expected 4c5a4409``
+SLVERR                      registers       ``read of 20 returned response 10, expected 00``
+CLEAR reads 0               registers       ``CONTROL after CLEAR ... reads 00000001, expected 00000003``
+ENABLE holds a packet       registers       ``a packet was taken while CONTROL.ENABLE is 0``
+Write-1-to-clear            registers       ``ERROR after write-1-to-clear: register 0c reads 00000000``
+Read and write in a cycle   registers       ``CONTROL = 0: the read in the cycle of the write returns 00000000``
+Counter during traffic      registers       ``BYTES_IN reads 3112 during traffic, expected 3128 to 3128``
+STATUS.BUSY                 registers       ``STATUS while a packet is open at the input: register 08 reads 00000001``
+CORE_RESET                  resets          ``STATUS.CORE_RESET during the core reset: register 08 reads 00000002``
+CONTROL kept by ``rst_n``   resets          ``CONTROL after the core reset: register 04 reads 00000000``
+Closed-port window          resets          ``s_axis_tready is not low while the core is in reset``
+Beat offered across reset   resets          ``a beat offered during the core reset was taken 6 cycles after rst_n rose``
+Access across ``ctl_rst_n`` resets          ``an access offered during the control reset was taken 5 ctl_clk cycles after the release``
+CONTROL after short reset   reset_lengths   ``CONTROL after a short control reset: register 04 reads 00000001``
+Whole control write         cross_clock     ``rst_n during CONTROL at 0: CONTROL: register 04 reads 00000000``
+Tiny last chunk             review (model)  ``packed_12: byte 5189 is 62, expected 63``
+STREAMS                     protocol        ``STREAMS after the header error and 16 empty packets: register 10 reads 00000011``
+Workload byte               workload        ``workload[0]: byte 100000 is 00, expected 01``
+Free-profile byte           free (model)    ``free_profile[0]: byte 10000 is 72, expected 73``
+=========================== =============== ===============================================================================
+
+Where the message shows the same value twice, the corruption sat in the comparison and not in the printed value. The reset_lengths copy ran without the random start, which stops the run at its first edge (see below).
+
+Results
+-------
+
+``make -k bench`` on the RTL in the repository when this page was written, one run after another on the shared machine:
+
+=============== ======== ====== ==========================================================================================
+Run             Result   Time   Figures and first failure
+=============== ======== ====== ==========================================================================================
+basic           PASS     1.8 s
+chunk_types     PASS     4.4 s
+errors          FAIL     4.7 s  ``chunk_size_short_plain``: a beat before tlast has tkeep 000f (cycle 88)
+backpressure    PASS     3.3 s
+registers       PASS     1.6 s
+resets          PASS     1.5 s
+reset_lengths   FAIL     0.1 s  The RTL's assertion ``start_when_idle`` in ``lzd_symbol_decoder`` stops the run at the first edge
+cross_clock     PASS     0.3 s
+review_cases    FAIL     4.0 s  ``late_error_1``: no handshake for 40,000 cycles (cycle 181,779)
+protocol        PASS     2.5 s
+workload        PASS     4.9 s  163,840 bytes out, 64,928 in, 243,557 cycles: 0.673 byte a cycle, ratio 2.52
+free_profile    PASS     27.0 s 163,840 bytes out in 1,521,976 cycles: 0.108 byte a cycle
+=============== ======== ====== ==========================================================================================
+
+The runs take 56 s together, against the 40 s that sign-off allows. The free-profile case alone takes 27 s, because a stream with lc = 3 decodes one chunk at a time. The other eleven runs take 29 s. The case must shrink to about 32 KiB for the whole bench to fit.
+
+Misses of the RTL
+~~~~~~~~~~~~~~~~~
+
+* An error packet whose prefix is not a whole number of beats ends with a partial beat before the empty tlast beat (``chunk_size_short_plain``, tkeep 000f, and ``chunk_size_short_lzma``, tkeep 00ff). The interface requires full beats before the last one.
+* After ``framing_gap_in_last_beat`` (a tlast beat with a hole in tkeep) the clean stream behind it never comes out.
+* After the first packet of the model's ``error_packed_size``, the clean stream behind it comes out as an error packet of 0 bytes with tuser 1.
+* ``late_error_1`` (a DISTANCE error 4,050 bytes into the last chunk of stream A, with stream B staged behind it) stops the engine. The model's ``late_error`` case stops it in the same way when it runs alone.
+* From a random start state, the RTL's assertion ``start_when_idle`` fails at the first ``clk`` edge, while ``rst_n`` is low, and stops the simulation. The same run passes from a start state of zeros.
+* In earlier versions of the runs, ``rc_end_overrun`` (a match that runs past the chunk) also stopped the engine. It passes in the current run order, so the stop depends on timing.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* The model's cases except ``short_and_empty``, ``long_copy``, ``workload`` and ``free_profile``, and two packets each of ``error_in_place`` and ``error_packed_size``. The others take 50,000 to 390,000 cycles each and do not fit the time limit. The bench's own streams cover the same rules with chunks that decode faster.
+* Whatever the ports do not show: a copy of 8 bytes a cycle, held-read and tag assertions inside the design, and which lane takes a chunk.
+* The protocol counterexample "release read from the slot table" runs 8 times instead of 32. In "copy reads held in the request port", chunk 1 has about 600 packed bytes instead of 3,000.
+* A write of 1 to ERROR.VALID in the cycle of a new error, which the ports cannot place in one cycle.
+* Only four byte values of each LZMA control range whose size bits are too long.
+
+Tool hazards
+~~~~~~~~~~~~
+
+Verilator 5.046 miscompiled a class method of a behavioral model that wrote a member in a loop and then called a method that wrote it again. Its lifetime pass (``-fno-life`` avoids it) dropped the first write. The bench's encoder has the same shape, so it was built with and without ``-fno-life``, and the 227 streams above came out identical. GCC 12 frees the temporary of a bounds-checked array element twice when the element is passed straight into a waiting task. The bench copies such an element into a variable first.
