@@ -735,8 +735,10 @@ def case_workload():
 
 
 def case_free_profile():
-    case = Case("free_profile", "The workload's data with lc=3 and no distance rule")
-    case.add(encoder.StreamEncoder(workload.generate(), 3, 0, 2, distance_rule=False).encode().data)
+    case = Case("free_profile", "The first 32 KiB of the workload's data with lc=3 and no distance rule")
+
+    # Keep to eight chunks: this profile runs one lane at a time, so its run would otherwise take most of the bench's time.
+    case.add(encoder.StreamEncoder(workload.generate()[:8 * CHUNK_BYTES], 3, 0, 2, distance_rule=False).encode().data)
     return case
 
 

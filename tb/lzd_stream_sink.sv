@@ -26,6 +26,7 @@ module lzd_stream_sink
   int errors;
   int position;
   int mismatches;
+  bit partial_seen;
   int packets_done;
   int error_packets_done;
   longint bytes_done;
@@ -93,6 +94,7 @@ module lzd_stream_sink
   function automatic void flush();
     expected.delete();
     position = 0;
+    partial_seen = 0;
     offered = 0;
   endfunction
 
@@ -112,8 +114,14 @@ module lzd_stream_sink
     packet = expected[0];
 
     // framing of the beat
-    if (!last_sample && keep_sample != 16'hFFFF)
-      fail($sformatf("%s: beat before tlast has tkeep %h", packet.name, keep_sample));
+    // only an error packet's last data beat may be partial, and the error beat must follow it
+    if (partial_seen && !(last_sample && keep_sample == 16'h0000))
+      fail($sformatf("%s: a beat follows a partial beat (tkeep %h, tlast %b)", packet.name, keep_sample, last_sample));
+    if (!last_sample && keep_sample != 16'hFFFF) begin
+      if (!packet.error || !contiguous(keep_sample) || keep_sample == 16'h0000)
+        fail($sformatf("%s: beat before tlast has tkeep %h", packet.name, keep_sample));
+      partial_seen = 1;
+    end
     if (!last_sample && user_sample)
       fail($sformatf("%s: tuser set before the last beat", packet.name));
     if (last_sample && !contiguous(keep_sample))
@@ -153,6 +161,7 @@ module lzd_stream_sink
       packets_done++;
       position = 0;
       mismatches = 0;
+      partial_seen = 0;
     end
   endfunction
 
