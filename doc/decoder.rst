@@ -120,7 +120,7 @@ Copy                 1          1 to 273   rep0 + 1         After the last lengt
 Context              2          0          rep0 + 1         At the start, when reach > 0 and lc > 0, or when reach > 0 and the carried state is 7 or more
 ==================== ========== ========== ================ =========================================
 
-A symbol with a fault issues no command. Each copy and context command gets one reply on ``ctx_valid``, in order. The decoder counts the replies owed and uses the bytes of the last one: ``ctx_prev`` gives the top bits of the previous byte for the literal state, and ``ctx_match`` gives the match byte of a matched literal. After a literal the previous byte is the literal itself, so a literal after a literal never waits. Every literal after a copy is a matched literal (the state is 7 or more), so it waits for the reply. At the start, without a context command, both bytes are 0. Replies still owed for the previous chunk when a chunk starts are stale: their bytes are dropped, and nothing in the new chunk waits for them.
+A symbol with a fault issues no command. Each copy and context command gets one reply on ``ctx_valid``, in order. The decoder counts the replies owed and uses the bytes of the last one: ``ctx_prev`` gives the top bits of the previous byte for the literal state, and ``ctx_match`` gives the match byte of a matched literal. After a literal the previous byte is the literal itself, so a literal after a literal never waits. Every literal after a copy is a matched literal (the state is 7 or more), so it waits for the reply. At the start, without a context command, both bytes are 0. A start clears the count of replies owed, because the copy unit clears its queue and its context engine at the same start and never sends the replies of the previous chunk. The lane also stops the copy unit when the decoder ends a chunk with an error, so after an error end the count stays until the next start and no reply arrives in between.
 
 Chunk end and errors
 --------------------
@@ -192,7 +192,7 @@ Run the unit bench with ``make unit-decoder``. It lints the three modules, write
 
 The cases are written by the bench's own generator at build time. Most are single LZMA chunks from the system's liblzma at nine lc, lp and pb settings (lc + lp at most 3), over text, records, a four-letter alphabet, repeated blocks, zeros and ramps. The reference model's symbol encoder writes the others: random literals, runs of rep and short-rep copies, every distance slot with four chunks of history, the first eight chunks of the storage workload, pairs of chunks in which the second carries the state of the first (one of them starting with a matched literal), and a state reset without dictionary reset decoded with reach 1 and with reach 0. The error cases are a first byte of 1, a cut stream, a trailing byte, a size one byte too large, four bytes only, a flipped bit, copies and reps past U, a rep at the start of the dictionary, a distance of 16,385 and the end marker, both from liblzma's LZMA1 format and from the encoder. Five chunks are aborted at different cycles, and a clean chunk follows them. The reference model decodes every case for the expected code and for its decisions and direct bits.
 
-A behavioural copy unit in the testbench rebuilds the output from the commands and answers every copy and context command from it. The testbench compares the output with the data, or with the model's output up to an error, and the code with the model's. On every chunk without error it also checks that the decoder made exactly the model's decisions and direct bits.
+A behavioural copy unit in the testbench rebuilds the output from the commands and answers every copy and context command from it. Like the lane's copy unit, it drops the replies still owed at a start and at an error end, and the bench fails if no chunk ever starts or ends in error with replies owed. The testbench compares the output with the data, or with the model's output up to an error, and the code with the model's. On every chunk without error it also checks that the decoder made exactly the model's decisions and direct bits.
 
 ==== ====================================================================================== ===========================================================================================================================================
 Pass Stalls                                                                                 Extra checks
@@ -215,9 +215,11 @@ Cycles a byte, the eight workload chunks     10.92      11.37      13.41
 
 In pass 0 every chunk matches the cycle formula, so the loop has no bubble. Single chunks range from 0.22 cycles a byte on zeros to 27.07 on random literals. Text at lc = 3 takes 10.45, and the workload chunks take 9.61 to 12.19.
 
-These inputs were seen to fail the bench: the kit's SRAM model, which ORs each write, a table without the bypass, a distance check off by one, a literal state that ignores a reply in its own cycle, B without the byte check, B without the command check (a hang), no reply limit (the reply assertion), a wait that reads in the write-back cycle (the table's assertion), and stale replies that are taken, or not counted.
+These inputs were seen to fail the bench: the kit's SRAM model, which ORs each write, a table without the bypass, a distance check off by one, a literal state that ignores a reply in its own cycle, B without the byte check, B without the command check (a hang), no reply limit (the reply assertion), a wait that reads in the write-back cycle (the table's assertion), and a decoder that counts replies owed at a start as still to come (a hang in pass 1, at the first start with replies owed).
 
 The bench does not cover a start in the same cycle as ``abort`` or as ``done_valid``, nor a chunk of more than 4,096 packed bytes, which the contract excludes.
+
+The decoder's two assertions (a reply only while one is owed, a start only while idle) are checked only after the decoder has seen ``rst_n`` low at a clock edge. Before that, a random start state can hold any phase, and in the lane ``rst_n`` itself comes from a register. The flag that records the reset is a simulation variable outside synthesis. The lane testbench runs six random start states (see :doc:`lane`).
 
 Timing and size
 ---------------

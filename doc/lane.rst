@@ -33,6 +33,8 @@ In-place error of the copy unit     Stops the decoder, the fetch and the copy un
 
 In every case the lane then waits until each read that it has issued has returned and its read and write ports are empty. It drops the data of late responses. It then raises ``dsp_ready`` and, except after an abort, pulses ``sts_valid`` in the same cycle. A write that is already in the write port register is still sent, and the bank drops it if its slot has been staged for a newer chunk. ``dsp_abort`` is ignored while the lane is free. An abort that arrives while the lane waits for its reads, or in the cycle in which it would report, suppresses the status. An abort that meets the start pulse is held for one cycle, so that no unit sees a start and an abort together.
 
+A stopped copy unit drops the commands that it holds and sends no reply for them, and a start clears its queue in the same way. The decoder therefore clears its count of replies owed at every start, so that the next chunk waits only for replies to its own commands.
+
 Window reads and writes
 -----------------------
 
@@ -79,7 +81,7 @@ The tail buffer holds the last 32 output words (256 bytes), as 32 registers of 8
 In-place rule
 ~~~~~~~~~~~~~
 
-An output word is sent only when every packed byte in its 16-byte row has returned to the fetch, that is when the fetch's count of returned words reaches the row's end. A word that waits while the fetch reports its FIFO as full stops the chunk with IN_PLACE. The decision depends on how far the decoder has run ahead of the copy unit, which the command queue bounds to four commands, so a stream that is within a few bytes of the limit may or may not stop. The specification's margin of 49 bytes covers the row rounding but not this difference.
+An output word is sent only when every packed byte in its 16-byte row has returned to the fetch, that is when the fetch's count of returned words reaches the row's end. A word that waits while the fetch reports its FIFO as full stops the chunk with IN_PLACE. The stop also clears the copy unit's error flag, because the lane reads that flag from the cycle of its next start, and a flag left set would stop the next chunk at once. The decision depends on how far the decoder has run ahead of the copy unit, which the command queue bounds to four commands, so a stream that is within a few bytes of the limit may or may not stop. The specification's margin of 49 bytes covers the row rounding but not this difference.
 
 Bank
 ----
@@ -126,21 +128,23 @@ Copy unit testbench (``tb_copy_unit``)                            Result, seed 1
 Distance 1 to 300 at each of 16 row phases                        4,800 of 4,800 pairs, over 300 chunks
 ================================================================= =============================================
 
-The rates are taken with reads of ten cycles and open ports. The copy that covers a pair with a distance of 272 or less overlaps its own output. The sweep uses reads of 9 to 40 cycles in any order, ports that stall, commands with gaps, reach into up to four earlier chunks and row counts that are reported 20 cycles late, and checks every written byte, every reply, every mask and ``hwr_last``. Eight more chunks run with the row counts 300 cycles late, which makes own-slot reads wait for ``dsp_rows``. The testbench also checks the in-place stop and an abort in mid-chunk followed by a clean chunk.
+The rates are taken with reads of ten cycles and open ports. The copy that covers a pair with a distance of 272 or less overlaps its own output. The sweep uses reads of 9 to 40 cycles in any order, ports that stall, commands with gaps, reach into up to four earlier chunks and row counts that are reported 20 cycles late, and checks every written byte, every reply, every mask and ``hwr_last``. Eight more chunks run with the row counts 300 cycles late, which makes own-slot reads wait for ``dsp_rows``. The testbench also checks the in-place stop, that the cancel after it clears the error, and an abort in mid-chunk followed by a clean chunk.
 
-The lane testbench (``tb_lane``) decodes 24 chunks of text, runs, short periods, repeats and records, at eight property sets with lc + lp up to 3. A behavioural window serves the 16 slots, and the lane's own two slots are served through its bank. Reads take 10 to 30 cycles and return in any order, and each port is ready in 80% of cycles. One chunk is aborted after 900 cycles, and one chunk is run with a bad first range-coder byte and with one output byte too few.
+The lane testbench (``tb_lane``) decodes 24 chunks of text, runs, short periods, repeats and records, at eight property sets with lc + lp up to 3. A behavioural window serves the 16 slots, and the lane's own two slots are served through its bank. Reads take 10 to 30 cycles and return in any order, and each port is ready in 80% of cycles. One chunk is aborted after 900 cycles, and one chunk is run with a bad first range-coder byte and with one output byte too few. A text chunk of 1,482 bytes is also dispatched 64 times with U cut to 200 to 263 bytes, which ends it with RC_END. A cut at the end of a copy ends the chunk while that copy's reply is owed, which happens 11 times, and the bench fails if it never does. Every chunk after them must decode. The same chunk is then stopped with IN_PLACE, forced after 300 cycles by holding the fetch's count at 0 and its FIFO full, and the clean chunk after it must decode on the same lane.
 
 ================================================================= =============================================
 Lane testbench                                                    Result, seed 1
 ================================================================= =============================================
 Output bytes, all correct                                         79,559
-Cycles from dispatch to ``dsp_ready``                             442,113, 5.56 a byte
-Context replies, after the command on average and at most         10.1 and 90 cycles
-The same run with ten-cycle reads and open ports                  438,440 cycles, replies 7.6 and 41 cycles
+Cycles from dispatch to ``dsp_ready``, cut chunks not counted     442,070, 5.56 a byte
+Context replies, after the command on average and at most         8.1 and 100 cycles
+The same run with ten-cycle reads and open ports                  438,440 cycles, replies 6.4 and 41 cycles
 Damaged chunk, abort                                              RC_START and RC_END, free 904 cycles after a dispatch aborted at 900
 ================================================================= =============================================
 
-The second run is ``build/unit-lane/lane/Vtb_lane +cases=build/unit-lane/cases +latency_low=10 +latency_high=10 +ready=100``. The cycles a byte include the decision loop, whose rate sets them. Seeds 2 to 6 of all three testbenches, and the lane testbench on 30 chunks made with seed 7, also pass. The three testbenches also pass in the four-state simulator.
+The second run is ``build/unit-lane/lane/Vtb_lane +cases=build/unit-lane/cases +latency_low=10 +latency_high=10 +ready=100``. The cycles a byte include the decision loop, whose rate sets them. The reply figures include the replies of the cut chunks, which are short and mostly served from the tail buffer. Seeds 2 to 6 of all three testbenches, and the lane testbench on 30 chunks made with seed 7, also pass. The three testbenches also pass in the four-state simulator. Since the decoder's reply count changed, the lane testbench has been rerun with seeds 1 to 6 only, and the 30-chunk and four-state runs have not been repeated.
+
+``make unit-lane`` also runs the lane testbench on its first chunk from six random start states (``+verilator+rand+reset+2`` with seeds 1 to 6). The lane registers ``rst_n`` once, so for the first cycles its own reset input is a random value too. The testbench therefore ignores the lane's requests and status while its ``rst_n`` is low, and the decoder's assertions wait until the decoder has seen a reset. Before that change, seeds 1, 3 and 5 stopped on ``start_when_idle`` at 1,000 ps, and the chunk after the first cut with a reply owed hung the lane. Before the cancel cleared the copy unit's error, the clean chunk after the forced in-place stop ended with IN_PLACE in its start cycle.
 
 The lane's synthesis script (the step that ``make lane-synth`` runs), with three threads, gave 25,738 cells and 6,545 registers and met the 1,250 ps clock with 4 ps to spare by its estimate of the layout, before any placement.
 
@@ -159,7 +163,7 @@ The tail buffer (2,048 bits) and the copy read buffer (896) make up most of the 
 Open points
 -----------
 
-* The in-place stop was seen only in the copy unit testbench, with a fixed fetch count. None of the liblzma chunks comes near the limit.
+* The in-place stop is seen in the copy unit testbench, with a fixed fetch count, and in the lane testbench only when forced. None of the liblzma chunks comes near the limit.
 * The slot and tag arithmetic modulo SLOTS and TAG_MOD was run at eight lanes only, where both are powers of two.
 * A context reply takes 7.6 cycles on average with ten-cycle reads. A byte from the window costs a full read, and an overlapping copy costs the five cycles of the division.
 * The pin-to-register paths of ``brsp_ready``, ``hrd_ready`` and ``hwr_ready`` hold a multiplexer in the RTL, but synthesis may move logic behind them. Their timing has not been checked after placement.

@@ -553,6 +553,8 @@ module lzd_copy_unit
       active <= 1'b0;
       bulk_state <= BULK_IDLE;
       pending_valid <= 1'b0;
+      // Clear the error with the chunk, because the lane reads it from the cycle of its next start.
+      error <= 1'b0;
     end else begin
       // output position and the word for the write port
       if (produce) begin

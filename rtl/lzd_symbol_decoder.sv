@@ -144,7 +144,6 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   logic [2:0] pb_q;
   logic [REACH_W-1:0] reach_q;
   logic [3:0] outstanding_q;
-  logic [3:0] stale_q;
   logic context_done_q;
   logic after_decide_q;
   logic [3:0] status_q;
@@ -187,7 +186,6 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   logic [2:0] prev_now;
   logic [1:0] match_now;
   logic context_ready;
-  logic context_fresh;
   logic [2:0] context_bits;
   logic [2:0] literal_state;
   logic [4:0] literal_block;
@@ -234,14 +232,12 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   assign pos_state = pos_q[3:0] & pb_mask;
   assign rep_state = state_q < 4'd7 ? 4'd8 : 4'd11;
 
-  // Replies still owed for the previous chunk at a start are stale: their
-  // bytes are dropped, and no literal of the new chunk waits for them.
-  assign context_fresh = ctx_valid && stale_q == 4'd0;
-  assign context_ready = outstanding_q == stale_q || (outstanding_q == 4'd1 && context_fresh);
+  // A literal waits until no reply is owed, or takes the last one as it arrives.
+  assign context_ready = outstanding_q == 4'd0 || (outstanding_q == 4'd1 && ctx_valid);
 
   // take context bytes straight from a reply in its own cycle
-  assign prev_now = context_fresh ? ctx_prev[7:5] : prev_q;
-  assign match_now = context_fresh ? ctx_match[7:6] : match_byte_q[7:6];
+  assign prev_now = ctx_valid ? ctx_prev[7:5] : prev_q;
+  assign match_now = ctx_valid ? ctx_match[7:6] : match_byte_q[7:6];
 
   // literal coder: 0x300 probabilities for each literal state
   always_comb begin
@@ -539,7 +535,6 @@ module lzd_symbol_decoder import lzd_pkg::*; (
       cmd_valid <= 1'b0;
       cmd_kind <= CMD_LITERAL;
       outstanding_q <= 4'd0;
-      stale_q <= 4'd0;
       context_done_q <= 1'b0;
       after_decide_q <= 1'b0;
       status_q <= ERR_NONE;
@@ -549,7 +544,6 @@ module lzd_symbol_decoder import lzd_pkg::*; (
       phase_q <= PHASE_IDLE;
       cmd_valid <= 1'b0;
       outstanding_q <= 4'd0;
-      stale_q <= 4'd0;
       context_done_q <= 1'b0;
       after_decide_q <= 1'b0;
       done_valid <= 1'b0;
@@ -570,14 +564,14 @@ module lzd_symbol_decoder import lzd_pkg::*; (
         cmd_kind <= CMD_CONTEXT;
       end
 
-      // count replies owed for copy and context commands
-      outstanding_q <= outstanding_q
-                     + {3'd0, (load_decided && kind_q != KIND_LITERAL) || load_context}
-                     - {3'd0, ctx_valid};
+      // Drop the replies owed at a start, because the copy unit clears its
+      // queue at the same start and never sends them.
       if (taking_start) begin
-        stale_q <= outstanding_q - {3'd0, ctx_valid};
-      end else if (ctx_valid && stale_q != 4'd0) begin
-        stale_q <= stale_q - 4'd1;
+        outstanding_q <= 4'd0;
+      end else begin
+        outstanding_q <= outstanding_q
+                       + {3'd0, (load_decided && kind_q != KIND_LITERAL) || load_context}
+                       - {3'd0, ctx_valid};
       end
 
       case (phase_q)
@@ -669,7 +663,7 @@ module lzd_symbol_decoder import lzd_pkg::*; (
     end
 
     // take context bytes
-    if (context_fresh) begin
+    if (ctx_valid) begin
       prev_q <= ctx_prev[7:5];
       match_byte_q <= ctx_match;
     end
@@ -901,8 +895,18 @@ module lzd_symbol_decoder import lzd_pkg::*; (
   );
 
   // protocol checks
+  // Check only once a reset has reached the decoder. Before that, a random
+  // start state can hold any phase, and rst_n itself comes from a register.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       reply_expected: assert (!ctx_valid || outstanding_q != 4'd0);
       start_when_idle: assert (!start_valid || !busy);
     end

@@ -143,6 +143,8 @@ module tb_decoder;
   reply_t replies[$];
   int last_due = 0;
   bit drop_replies = 1'b0;
+  int dropped_replies = 0;
+  int dropped_starts = 0;
 
   function automatic byte unsigned back(int distance);
     if (distance < 1 || distance > rebuilt.size()) begin
@@ -158,6 +160,14 @@ module tb_decoder;
     int delay;
     ctx_valid <= 1'b0;
     if (drop_replies) begin
+      replies.delete();
+    end
+    // Drop the replies owed at a start or an error end, as the lane's copy unit does.
+    if (start_valid || (done_valid && done_code != ERR_NONE)) begin
+      if (replies.size() != 0) begin
+        dropped_replies += replies.size();
+        dropped_starts++;
+      end
       replies.delete();
     end
     if (cmd_valid && cmd_ready) begin
@@ -357,8 +367,11 @@ module tb_decoder;
       end
 
       // start the chunk
-      while (busy) begin
+      for (int count = 0; count < TIMEOUT && busy; count++) begin
         @(posedge clk);
+      end
+      if (busy) begin
+        $fatal(1, "FAIL pass %0d  %-26s the decoder is still busy after %0d cycles", pass, name, TIMEOUT);
       end
       @(negedge clk);
       done_seen = 1'b0;
@@ -524,6 +537,12 @@ module tb_decoder;
     if (most_outstanding != 15) begin
       failures++;
       $display("FAIL pass 3  the reply limit of 15 was not reached");
+    end
+
+    $display("tb_decoder: %0d replies dropped at %0d starts and error ends", dropped_replies, dropped_starts);
+    if (dropped_starts == 0) begin
+      failures++;
+      $display("FAIL no chunk started or ended in error with replies owed");
     end
 
     if (failures != 0) begin

@@ -13,9 +13,9 @@ LANE_UNIT_RTL := rtl/lzd_pkg.sv rtl/lzd_sram_256x128.sv $(LANE_UNIT_DECODER) \
 LANE_UNIT_BUILD = $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -j $(LANE_UNIT_JOBS) \
   --build-jobs $(LANE_UNIT_JOBS) $(LANE_UNIT_DIR)/lint.vlt
 
-.PHONY: unit-lane unit-lane-lint unit-lane-bank unit-lane-copy unit-lane-chunks
+.PHONY: unit-lane unit-lane-lint unit-lane-bank unit-lane-copy unit-lane-chunks unit-lane-random-start
 
-unit-lane: unit-lane-lint unit-lane-bank unit-lane-copy unit-lane-chunks
+unit-lane: unit-lane-lint unit-lane-bank unit-lane-copy unit-lane-chunks unit-lane-random-start
 
 # Run one bench and require its PASS line, since a bench that stops early can exit 0.
 define lane_unit_run
@@ -42,6 +42,16 @@ unit-lane-copy: $(LANE_UNIT_OUT)/copy/Vtb_copy_unit
 
 unit-lane-chunks: $(LANE_UNIT_OUT)/lane/Vtb_lane $(LANE_UNIT_OUT)/cases/lane_cases.idx.hex
 	$(call lane_unit_run,chunks,$< +seed=$(LANE_UNIT_SEED) +cases=$(LANE_UNIT_OUT)/cases)
+
+# Start from random register values, so that no check may act before the lane's reset has.
+unit-lane-random-start: $(LANE_UNIT_OUT)/lane/Vtb_lane $(LANE_UNIT_OUT)/cases/lane_cases.idx.hex
+	@for seed in 1 2 3 4 5 6; do \
+	  echo "unit-lane: random start, seed $$seed"; \
+	  $< +seed=$$seed +cases=$(LANE_UNIT_OUT)/cases +count=1 +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(LANE_UNIT_OUT)/random_start_$$seed.log 2>&1; \
+	  grep -q "^tb_lane: PASS" $(LANE_UNIT_OUT)/random_start_$$seed.log \
+	    || { grep -E "Error|ERROR|FAIL" $(LANE_UNIT_OUT)/random_start_$$seed.log | head -5; exit 1; }; \
+	done
 
 $(LANE_UNIT_OUT)/bank/Vtb_bank: rtl/lzd_pkg.sv rtl/lzd_sram_256x128.sv rtl/lzd_bank.sv $(LANE_UNIT_DIR)/tb_bank.sv \
   $(LANE_UNIT_DIR)/lint.vlt

@@ -540,6 +540,10 @@ module tb_copy_unit;
     cancel <= 1'b1;
     @(negedge clk);
     cancel <= 1'b0;
+    // The lane reads the error from the cycle of its next start, so the cancel must clear it.
+    if (error) begin
+      fail("error still set after the cancel");
+    end
     fetched_end <= (WORD_W + 1)'(512);
     fetch_full <= 1'b0;
     commands.delete();

@@ -7,6 +7,7 @@ module tb_lane;
   localparam int MAX_BYTES = 200000;
   localparam int MAX_CASES = 64;
   localparam int TIMEOUT = 4000000;
+  localparam int CHUNK_TIMEOUT = 200000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -229,10 +230,10 @@ module tb_lane;
     brsp_ready <= $urandom_range(99) < response_ready_percent;
   end
 
-  // lane requests at the rising edge
+  // lane requests at the rising edge, ignored in reset, since the lane's registers take the reset one cycle late
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (hrd_valid && hrd_ready) begin
+    if (rst_n && hrd_valid && hrd_ready) begin
       int slot;
       slot = int'(hrd_slot);
       reads_issued++;
@@ -267,7 +268,7 @@ module tb_lane;
         responses.push_back(response);
       end
     end
-    if (hwr_valid && hwr_ready) begin
+    if (rst_n && hwr_valid && hwr_ready) begin
       int slot;
       slot = int'(hwr_slot);
       if (slot != current_slot || int'(hwr_chunk) != current_tag) begin
@@ -299,7 +300,7 @@ module tb_lane;
         end
       end
     end
-    if (brsp_valid && brsp_ready) begin
+    if (rst_n && brsp_valid && brsp_ready) begin
       response_t response;
       if (int'(brsp_src) != LANE) begin
         fail($sformatf("bank response for source %0d", brsp_src));
@@ -377,10 +378,10 @@ module tb_lane;
   int context_replies = 0;
 
   always @(posedge clk) begin
-    if (dut.command_valid && dut.command_ready && dut.command_kind != 2'd0) begin
+    if (rst_n && dut.command_valid && dut.command_ready && dut.command_kind != 2'd0) begin
       context_issued.push_back(cycle);
     end
-    if (dut.context_valid && context_issued.size() != 0) begin
+    if (rst_n && dut.context_valid && context_issued.size() != 0) begin
       int latency;
       latency = cycle - context_issued.pop_front();
       context_latency_sum += longint'(latency);
@@ -392,12 +393,21 @@ module tb_lane;
     end
   end
 
+  // decoder error ends with context replies still owed
+  int owed_error_ends = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.decoder_done && dut.decoder_code != ERR_NONE && dut.u_decoder.outstanding_q != 4'd0) begin
+      owed_error_ends++;
+    end
+  end
+
   // status
   int status_count = 0;
   logic [3:0] status_code;
 
   always @(posedge clk) begin
-    if (sts_valid) begin
+    if (rst_n && sts_valid) begin
       status_count++;
       status_code = sts_code;
     end
@@ -457,8 +467,10 @@ module tb_lane;
   endtask
 
   // dispatch a chunk and wait for its status or its abort
-  // A damaged case can be asked for: a bad first range-coder byte, or one output byte too few.
+  // A damaged case can be asked for: a bad first range-coder byte, cut output bytes too few, or an
+  // in-place stop, which is forced because no liblzma chunk comes near the in-place limit.
   logic [3:0] damage = ERR_NONE;
+  int cut = 1;
 
   task automatic dispatch(input int number, input int slot, input int tag, input int abort_after, output int cycles);
     int first;
@@ -474,7 +486,7 @@ module tb_lane;
     if (damage == ERR_RC_START) begin
       case_bytes[first] = case_bytes[first] ^ 8'h80;
     end else if (damage == ERR_RC_END) begin
-      unpacked--;
+      unpacked -= cut;
     end
     stage(slot, tag, first, packed_bytes);
     if (damage == ERR_RC_START) begin
@@ -504,6 +516,17 @@ module tb_lane;
     statuses = status_count;
     @(negedge clk);
     dsp_valid <= 1'b0;
+    if (damage == ERR_IN_PLACE) begin
+      wait_cycles(300);
+      force dut.fetched_end = '0;
+      force dut.fetch_full = 1'b1;
+      while (!dut.copy_error && cycle - started < 5000) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      release dut.fetched_end;
+      release dut.fetch_full;
+    end
     if (abort_after > 0) begin
       wait_cycles(abort_after);
       @(negedge clk);
@@ -511,10 +534,16 @@ module tb_lane;
       @(negedge clk);
       dsp_abort <= 1'b0;
     end
-    while (!dsp_ready && cycle - started < TIMEOUT) begin
+    while (!dsp_ready && cycle - started < CHUNK_TIMEOUT) begin
       @(posedge clk);
     end
     cycles = cycle - started;
+    // stop at a hung chunk, since every later dispatch would wait for it
+    if (!dsp_ready) begin
+      fail($sformatf("case %0d not done after %0d cycles", number, CHUNK_TIMEOUT));
+      $error("tb_lane: FAIL with %0d errors", errors);
+      $finish;
+    end
     @(negedge clk);
     if (abort_after > 0) begin
       if (status_count != statuses) begin
@@ -555,6 +584,7 @@ module tb_lane;
   initial begin
     int seed;
     int cases;
+    int count;
     string folder;
     int total_bytes;
     int total_cycles;
@@ -576,6 +606,10 @@ module tb_lane;
     $readmemh({folder, "/lane_cases.bytes.hex"}, case_bytes);
     $readmemh({folder, "/lane_cases.idx.hex"}, case_index);
     cases = int'(case_index[0]);
+    // run only the first cases, for the random start runs
+    if ($value$plusargs("count=%d", count) && count < cases) begin
+      cases = count;
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_tag[slot] = -1;
       slot_uses[slot] = 0;
@@ -605,6 +639,21 @@ module tb_lane;
         tag = slot + SLOTS * (slot_uses[slot] % 2);
         slot_uses[slot]++;
       end
+      // Cut a text chunk after 200 to 263 bytes. A cut at the end of a copy ends the chunk while its reply is owed.
+      if (number == 5) begin
+        damage = ERR_RC_END;
+        for (int kept = 200; kept < 264; kept++) begin
+          cut = int'(case_index[4 + 5 * number]) - kept;
+          dispatch(number, slot, tag, 0, cycles);
+        end
+        $display("tb_lane: case %0d cut after 200 to 263 bytes: %0d error ends with context replies owed",
+                 number, owed_error_ends);
+        if (owed_error_ends == 0) begin
+          fail("no error end with context replies owed");
+        end
+        cut = 1;
+        damage = ERR_NONE;
+      end
       // decoder errors end the chunk with their code, and the lane is ready again
       if (number == 7) begin
         damage = ERR_RC_START;
@@ -613,6 +662,10 @@ module tb_lane;
         dispatch(number, slot, tag, 0, cycles);
         $display("tb_lane: case %0d with a bad first byte and one output byte too few: codes %0d and %0d",
                  number, ERR_RC_START, ERR_RC_END);
+        // an in-place stop, then the clean chunk below on the same lane
+        damage = ERR_IN_PLACE;
+        dispatch(number, slot, tag, 0, cycles);
+        $display("tb_lane: case %0d with an in-place stop forced after 300 cycles: code %0d", number, ERR_IN_PLACE);
         damage = ERR_NONE;
       end
       dispatch(number, slot, tag, 0, cycles);
