@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 has been checked only on a trial placement of the top with stand-ins for the crossbar and arbiter, and R12 is reported as figures (lane 25,838 cells, top 53,466 in all) rather than passed.
 
 First review
 ------------
@@ -23,85 +23,85 @@ First review
      - Blocking
      - The storage format's encoder writes lc = 0 and takes every copy source from its own chunk or from an earlier chunk at or before the current offset. Throughput is specified on a workload with this profile, and every valid stream still decodes correctly.
      - Bench runs ``workload`` (throughput goal) and ``free_profile`` (an lc = 3 stream without the distance rule decodes correctly and reports its throughput), and the cycle model's eight-lane figure in the runs table
-     - Planned
+     - Passed
    * - R2
      - An LZMA chunk of 1,638 packed bytes is staged at offsets 2,458 to 4,095. If staging rows advance the single written pointer, the drain sends packed bytes and chunk k+1 copies them. If they do not, the lane's own fetch at offset 2,458 is held for ever.
      - Serious
      - A staged flag gates fetches. A separate output pointer, advanced only by output and uncompressed staging rows and cleared on reuse, gates copies and the drain. Every bank write carries its kind.
      - ``make model`` (message model), and bench run ``chunk_types`` with packed sizes of 4,081 to 4,096 bytes followed by copies into them
-     - Planned
+     - Passed
    * - R3
      - At offset 1,000 a match of length 200 at distance 100 fetches its last byte and the byte after it first, which are offsets 1,099 and 1,100 of its own output. The read is held, and the copy's writes queue behind it, so the lane deadlocks.
      - Blocking
      - A read of the lane's own bytes that the bank has not reported never goes to the check. Those bytes come from a tail buffer of at least 128 bytes indexed by age, and an overlapping copy takes its last byte and the next one by period.
      - Bench run ``review_cases`` with overlapping copies (distances 1 to 300, lengths 2 to 273, every row phase), and a bench assertion that no held read targets the requester's own chunk
-     - Planned
+     - Passed
    * - R4
      - A copy read of chunk k-1 is held at the head of the lane's one in-order port. The fetch behind it stops, the 64-byte FIFO empties after about 160 output bytes, and the decoder stops although nothing it needs is missing.
      - Serious
      - Separate read and write channels, and fetch reads queued apart from copy reads at the crossbar input. A held copy read holds only the later copy reads of its lane.
      - ``make model`` (crossbar input pipeline model), and bench run ``review_cases`` with copies into the previous chunk held while the lane keeps fetching
-     - Planned
+     - Passed
    * - R5
      - Chunk k fails at offset 1,000 with chunks k+1 to k+7 in flight. Its pointer stops, reads of it are held for ever, the drain stops, its slot is never reused and the input stays held.
      - Serious
      - An aborted state in the slot table. The chunk and every younger chunk of its stream are aborted, their held reads released and their lanes freed, and the output packet is closed with tlast and the error flag. The input discard is narrowed by S4.
      - ``make model`` (abort in the message model), and bench run ``errors`` with every format error and chunks in flight behind it, followed by a clean stream that must decode
-     - Planned
+     - Passed
    * - R6
      - Packet B begins with control byte 0x80 after stream A ended on lane 3, and the chunk decodes with stream A's state and window. The same happens for 0xA0 after 0x01. A tlast before the end byte stages packet B's beats as payload.
      - Serious
      - LZMA2's reset order joins the format errors, and tlast must come with the end byte. The properties, the lane of the last LZMA chunk and the last dictionary reset are kept for each stream.
      - Bench run ``errors`` with each broken order and each tlast mismatch, and bench run ``basic`` with streams back to back
-     - Planned
+     - Passed
    * - R7
      - At six lanes a slot taken as a w-bit chunk count modulo 12 jumps when the count wraps, because 2\ :sup:`w` is not a multiple of 12. A new chunk then lands on a slot that is still inside its reach.
      - Serious
      - The slot index is counted by itself modulo 2·LANES, tags wrap at a multiple of 2·LANES, and source slots are computed modulo 2·LANES.
      - Unit test ``unit-top`` with the parser at LANES = 6 across a counter wrap (reduced counter width), and a lint-level check that no slot index is reduced from a wider count
-     - Planned
+     - Passed
    * - R8
      - A 64-byte copy at distance 1,000 inside the lane's own chunk. One 64-bit port carries a read and a write for every 8 bytes, which is 4 bytes a cycle, and the single-port SRAM without write mask needs two word reads and a row write for every 16 bytes, which is 5.3 bytes a cycle.
      - Serious
      - Separate read and write channels at the lane and at the bank, and a bank buffer of the last row read from each SRAM, so a copy inside one slot costs one SRAM read and one SRAM write a row.
      - Bench run ``review_cases``, with an assertion that a long copy inside one slot sustains 8 bytes a cycle without contention
-     - Planned
+     - Passed
    * - R9
      - At 2.5:1 a byte carries 3.2 bits. With 30% literal bytes at nine decisions and the rest at about 0.9 bit a decision, a byte needs about 4.3 decisions, which is 12.9 cycles of the 13.3 available before any wait.
      - Serious
      - Direct bits take one cycle, the decision loop has no bubble across symbol fields, and the cycle model measures cycles a byte with eight lanes, the read grants and the ten-cycle read before the lane RTL is final.
      - The cycle model's figure in the runs table, and bench run ``workload`` against the throughput goal
-     - Planned
+     - Passed
    * - R10
      - With both halves of the die equally tall, the lower half stacks two lanes and the spine and the upper half only two lanes, so one gap in the upper half is as high as the spine (about 50 um) against channels of at most 12 um.
      - Serious
      - Left of the inner corner the spine straddles the mid-line, and under the notch it lies below the mid-line at half the height.
      - CI floorplan check of the channel widths on the top's floorplan
-     - Planned
+     - Trial placement only
    * - R11
      - A Murphi model at three lanes and four slots. Chunk 4 reuses chunk 0's slot, but the reuse rule as first written needs chunk 4 itself to complete first, so the model deadlocks or checks another rule.
      - Minor
      - The reuse rule is written with the reach D, and the models run at three lanes, six slots and D = 2, with the cut stated.
      - ``make model``, with its size and what it leaves out in the documents
-     - Planned
+     - Passed
    * - R12
      - The cell ceilings in the sign-off limits are 52,000 for the lane and 34,000 for the top, twice the estimates of 26,000 and 17,000, so the size check passes a design far larger than planned.
      - Serious as reported
      - No change. The requirements give the cell counts as estimates, not as targets, and synthesis settings alone move a count by half. The size is corrected from the first synthesis, LANES is then set to come nearest 225,000 placed cells, and every run reports placed cells against the estimates.
      - The cell counts in the runs table, from the first synthesis on
-     - Planned
+     - Reported
    * - R13
      - A lane at 52% counted on standard cells alone reads 68% on the usual measure, which sign-off and the flow use.
      - Minor
      - Utilization is the usual measure, standard cells and macros over the core area. The lane grows to about 22,700 um².
      - CI floorplan check, which computes it at the floorplan stage
-     - Planned
+     - Passed
    * - R14
      - The kit's simulation model of ``fakeram_256x128`` ORs the write data into the row, so any simulation on it corrupts probability write-back and every reused slot.
      - Minor
      - The project's own SRAM model, named to sign-off for the macro.
      - Bench run ``basic``, seen to fail once on the kit's model and to pass on the project's
-     - Planned
+     - Passed
 
 Second review
 -------------
@@ -121,34 +121,34 @@ Second review
      - Serious
      - The lane is reported free only after every read that it issued has returned. A write of an aborted chunk that reaches a restaged slot carries the old tag, and the bank drops it.
      - Bench runs ``errors`` (errors with copy reads and writes in flight) and ``review_cases``
-     - Planned
+     - Passed
    * - S2
      - A slot is staged for a new chunk while the arbiter still holds the old chunk's row count. The new tag is paired with the old pointer, and a copy read of the new chunk is granted and returns old bytes.
      - Serious
      - Every bank write carries the chunk tag and its kind, and the bank returns the slot's tag with its row count. The arbiter counts the pointer as zero until the returned tag matches.
      - Bench runs ``review_cases`` (a copy into a slot just after its reuse) and ``workload`` (every slot reused many times)
-     - Planned
+     - Passed
    * - S3
      - A copy spans two slots in different banks, and the less busy bank answers first. Without a tag the lane places the two words in the wrong order.
      - Serious
      - Every read request carries a tag that its response returns, so the lane places words that return out of order from different banks.
      - Unit test ``unit-lane`` (responses out of order) and bench run ``review_cases``
-     - Planned
+     - Passed
    * - S4
      - A lane finds an error in the last chunk of stream A after the parser has entered the packet of stream B. Discarding input up to tlast then throws away the valid stream B.
      - Serious
      - Every chunk carries its stream number. An error discards input only while the parser is still inside the failed stream's packet.
      - Bench run ``errors``, with a lane error in a stream's last chunk while the next packet is already being read
-     - Planned
+     - Passed
    * - S5
      - The lane's first fetch overtakes the parser's last staging write on the other channel and reads a row that is not yet in the SRAM, so the chunk decodes stale bytes or fails with a false error.
      - Serious
      - A packed chunk is dispatched only after the bank reports its last staging row in the SRAM.
      - Bench run ``chunk_types`` (short packed chunks dispatched at once) and unit test ``unit-top``
-     - Planned
+     - Passed
    * - S6
      - An asynchronous reset assertion leaves the synchronizer between clock edges, so registers on short and long paths enter reset one cycle apart while the other domain keeps running, and a transfer between the domains is left half reset.
      - Serious
      - Each reset synchronizer is followed by two ordinary flops, so the assertion is synchronous too. Those cycles count in the minimum reset length.
      - Bench runs ``resets``, ``reset_lengths`` and ``cross_clock``
-     - Planned
+     - Passed
