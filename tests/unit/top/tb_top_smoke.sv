@@ -5,7 +5,8 @@ module tb_top_smoke
 #(
   parameter string CASE = "tests/cases/cross_chunk_copies",
   parameter int MAX_BYTES = 1 << 18,
-  parameter int STALLS = 1
+  parameter int STALLS = 1,
+  parameter int ROUNDS = 1
 );
 
   logic clk = 1'b0;
@@ -135,9 +136,10 @@ module tb_top_smoke
     end
   end
 
-  // send every packet with random gaps
+  // send every packet with random gaps, the whole case ROUNDS times
   task automatic send_all();
-    for (int packet = 0; packet < packets; packet++) begin
+    for (int sent = 0; sent < ROUNDS * packets; sent++) begin
+      int packet = sent % packets;
       int start = index_words[1 + 6 * packet];
       int length = index_words[2 + 6 * packet];
       for (int offset = 0; offset < length; offset += 16) begin
@@ -164,13 +166,15 @@ module tb_top_smoke
 
   // take every output packet and check it against the case
   task automatic take_all();
-    for (int packet = 0; packet < packets; packet++) begin
+    for (int taken = 0; taken < ROUNDS * packets; taken++) begin
+      int packet = taken % packets;
       int start = index_words[3 + 6 * packet];
       int low = index_words[4 + 6 * packet];
       int high = index_words[5 + 6 * packet];
       int flags = index_words[6 + 6 * packet];
       int got = 0;
       bit done = 0;
+      logic user = 1'b0;
       while (!done) begin
         m_axis_tready <= STALLS == 0 || $urandom_range(0, 5) != 0;
         @(posedge clk);
@@ -187,6 +191,7 @@ module tb_top_smoke
           end
           if (m_axis_tlast) begin
             done = 1;
+            user = m_axis_tuser;
             if (m_axis_tuser !== flags[0]) begin
               fail_check($sformatf("packet %0d error flag %0d, expected %0d", packet, m_axis_tuser, flags[0]));
             end
@@ -198,7 +203,7 @@ module tb_top_smoke
           end
         end
       end
-      $display("  packet %0d: %0d bytes, error flag %0d", packet, got, flags[0]);
+      $display("  packet %0d: %0d bytes, error flag %0d", packet, got, user);
     end
     m_axis_tready <= 1'b0;
   endtask
@@ -223,7 +228,7 @@ module tb_top_smoke
     $readmemh({CASE, ".idx.hex"}, index_words);
     packets = index_words[0];
     expected_errors = 0;
-    $display("top smoke bench: %s, %0d packets", CASE, packets);
+    $display("top smoke bench: %s, %0d packets, %0d rounds", CASE, packets, ROUNDS);
     repeat (20) @(posedge clk);
     #3;
     rst_n = 1'b1;
@@ -243,11 +248,11 @@ module tb_top_smoke
 
     repeat (20) @(posedge clk);
     axi_read(REG_STREAMS, value);
-    if (value != 32'(packets)) begin
+    if (value != 32'(ROUNDS * packets)) begin
       fail_check($sformatf("STREAMS reads %0d", value));
     end
     for (int packet = 0; packet < packets; packet++) begin
-      expected_errors += index_words[6 + 6 * packet] & 1;
+      expected_errors += ROUNDS * (index_words[6 + 6 * packet] & 1);
     end
     axi_read(REG_ERRORS, value);
     if (value != 32'(expected_errors)) begin

@@ -68,3 +68,7 @@ unit-top-smoke:
 	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3,1)
 	$(call top_unit_run,top_smoke_error,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
 	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/error_rc_end\",1)
+	$(call top_unit_run,top_smoke_late_error,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
+	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/late_error\",1)
+	$(call top_unit_run,top_smoke_in_place,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
+	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/error_in_place\" -G ROUNDS=4,1)
