@@ -37,7 +37,7 @@ unit: unit-decoder unit-lane unit-top
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
