@@ -1,7 +1,7 @@
 Top floorplan
 =============
 
-The top ``lzd_top`` is an L around the DMA engine. Its die is the bounding box, and the DMA engine takes the box's upper-right quarter, which the block keeps free of cells, pins, wires and supply straps. The eight lanes are hardened macros of one size. Six of them stand in two rows of three below a horizontal spine at mid-height, and two stand in two rows of one above it on the left. The spine carries the horizontal traffic and holds the crossbar, the drain and the control registers, and the chunk parser sits in the strip between the upper lanes and the notch. The plan behind this layout is in the Floorplan section of :doc:`specification`. This page gives the sizes that follow from the lane's real outline, the scripts that build the floorplan and what they produced.
+The top ``lzd_top`` is an L around the DMA engine. Its die is the bounding box, and the DMA engine takes the box's upper-right quarter, which the block keeps free of cells, pins, wires and supply straps. The eight lanes are hardened macros of one size. Six of them stand in two rows of three below a horizontal spine at mid-height, and two stand in two rows of one above it on the left. The spine carries the horizontal traffic and holds the crossbar, the drain and the control registers, and the chunk parser sits in the strip between the upper lanes and the notch. The plan behind this layout is in the Floorplan section of :doc:`specification`. This page gives the sizes that follow from the lane's real outline, the scripts that build the floorplan and take it on to the GDS, and what they produced.
 
 ``make top-floorplan`` and ``make top-place`` draw the layout to ``build/top/floorplan/lzd_top.png`` and ``build/top/place/lzd_top.png``, and the grid above the lanes to the same names with ``_grid``.
 
@@ -131,11 +131,17 @@ Building it
 Target             Result                                           What it does
 ================== ================================================ ===========================================================
 ``top-synth``      ``build/top/synth/lzd_top.v``                    Synthesis at the slow corner with the lanes as black boxes, cell count, SLVT share
-``top-lane-views`` ``build/top/lane_views/``                        The lane's abstract LEF, and its Liberty model at the slow and at the fast corner, each in a session of its own
+``top-lane-views`` ``build/lane/views/``, ``build/lane/final/``     The routed lane's abstract LEF, Liberty models and GDS, made by the lane's own flow (``lane-final``, ``lane-views``)
 ``top-floorplan``  ``2_floorplan.odb``, ``build/top/floorplan/``    Floorplan generator, die and core, pins, lanes, keep-out, regions, channel blockages, scan swap, rows and taps, grid, then the check, the bumps and the pictures
 ``top-place``      ``3_place.odb``, ``build/top/place/``            Rough placement, scan chain, timing-driven placement, repair, the check with regions, then timing of both modes at the slow corner
 ``top-groute``     ``build/top/groute/``                            Global route of the placed database before the clock tree, overflow and timing
+``top-cts``        ``4_cts.odb``                                    Clock trees of ``clk`` and ``ctl_clk``, slew mending, the control tree's delay, setup and hold repair
+``top-grt``        ``5_1_grt.odb``                                  Global route, repair on its wires
+``top-route``      ``5_route.odb``                                  Detailed route and fill cells
+``top-final``      ``build/top/final/``                             Extraction, final DEF and netlist, GDS with the eight lanes merged in, and a picture
 ================== ================================================ ===========================================================
+
+Each stage saves its database under ``build/top/orfs/results/asap7/lzd_top/base/``, and make restarts from the first stage whose inputs changed. The clock tree stage needs the placement check (``top-place``) to have passed.
 
 The layout runs in OpenROAD-flow-scripts with ``flow/top/config.mk`` and the hooks in ``flow/top/``, under ``build/top/orfs/``. The tools that run each step are named in ``tools/README.rst``. ``flow/top/floorplan.py`` reads the synthesized netlist and the lane's LEF and writes, to ``build/top/floorplan/``:
 
@@ -151,7 +157,7 @@ File                Content
 ``floorplan.json``  The record that the check, the bumps and this page use
 =================== ==============================================================
 
-You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.25``). The lane's views are built by default from the lane's floorplan database (``TOP_LANE_DB``), with the lane's func SDC less its ``set_driving_cell`` lines, because the timing model would otherwise count the clock port's driver into every arc. Until the lane is routed its views carry no clock tree and no routed wire, so every top figure on this page that crosses a lane pin is an estimate.
+You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.25``). The lane's views are those of the routed lane (see the views for the top in :doc:`flow`), and make rebuilds them through the lane's flow when the lane changes. ``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``, ``TOP_LANE_LIB_TYPICAL``, ``TOP_LANE_LIB_FAST`` and ``TOP_LANE_GDS`` name other copies for a trial.
 
 Check
 -----
@@ -166,6 +172,55 @@ Check
 * with ``--placed``, every cell of a unit lies inside its region.
 
 It also prints the cells, their area and the utilization on the L. It was seen to fail on a copy of the floorplan's DEF with ``u_lane_6`` turned R0, ``u_lane_5`` moved 6.26 um down and ``clk`` moved into the quarter. The lanes, channels, DMA quarter and pins checks failed (a 16.52 um channel between ``u_lane_2`` and ``u_lane_5``), with exit code 1.
+
+Placement settings
+------------------
+
+The floorplan hook leaves ``scan_en`` untimed in the flow (``set_false_path -from``), and repair still buffers it for load and slew. Both sign-off modes hold it constant. The lanes' timing models ask for it within 95 ps of the clock edge, and on the placed stand-in of the runs below it missed that by up to 1 ns, which placement repair would work on for no mode.
+
+Buffers and gates that placement and repair add belong to no unit, and the regions are fences, so legalization used to put them in lines along the region edges. ``flow/top/regions.tcl`` therefore adds every new cell that stands inside a region to that region's group before each legalization of the placement, clock tree and global route stages.
+
+The router's own repair of nets that neighbours may disturb is turned off at the floorplan (see ``tools/README.rst``). It counted every net into or over a lane and buffered 7,500 of them at global route, which no limit asks for and which crowded the channels.
+
+Clock tree
+----------
+
+The top has two trees. ``clk`` enters near the inner corner and reaches the top's registers and the eight lanes' clock pins, and ``ctl_clk`` enters on the left edge and reaches the control registers. ``flow/top/cts_prepare.tcl`` and ``flow/top/cts_repair.tcl`` run around the tree builder.
+
+Every lane's timing model carries its insertion delay as the clock pin's ``max_clock_tree_path`` (186 ps at SS and 108 ps at FF for the lane of the runs below), and the tree builder balances each lane pin against the top's registers with it. A lane's pin is therefore clocked about 186 ps before the top's registers at SS, so that the lane's own registers are clocked with them.
+
+================================ ========================================================================================
+Step                             What it does and why
+================================ ========================================================================================
+Cells                            The kit's LVT clock buffers from x4 up, with an LVT ``BUFx12`` at the roots. With the x2 and x3 buffers some leaves had 61 ps of slew at SS.
+Regions                          The unit regions are released while the tree is built and restored afterwards, with every tree cell that stands in one. As fences they kept the leaves out, and leaves 40 um from their registers had 84 ps of slew at SS.
+Lane feeds                       A buffer that feeds a lane alone and stands more than 10 um from its clock pin is moved beside it. The tree builder fed one lane across 75 um of channel.
+Slew                             Tree buffers whose loads see more than 50 ps at SS are upsized, a size a round, for up to six rounds.
+Control clock                    Buffers are put at the root of ``ctl_clk`` until its registers' mean arrival at SS is within half a buffer's delay of that of ``clk``. The specification has the two trees balanced, and the small control tree would otherwise be about 300 ps early.
+Legalization                     The new cells are legalized, and every cell of both trees is then fixed, so that later legalization moves none of them.
+Repair                           The sign-off constraints are read again with the tree counted as built, so that the port budgets count from the registers' mean arrival. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together.
+================================ ========================================================================================
+
+The repair hook refuses any buffer or inverter on either tree that is not on the kit's clock lists, and prints the worst clock-pin slew of registers and lanes at SS. ``scan_en`` stays untimed, as from the floorplan on. It changes only while the tester's clock is stopped between shift and capture, and at the clock edge in the flow it would otherwise be padded by the full tree latency of about 400 ps.
+
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity, and repairs setup to ``LZD_GRT_MARGIN`` and hold to the hold margin on the wires that it estimates. You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
+
+Before the detailed route, ``flow/top/route_prepare.tcl`` pulls the DMA quarter's blockage back by two tracks from each notch edge on the layer of the stream pins that end there (M4 on the left edge, M5 on the bottom edge). The router counts a pin that abuts a blockage as a short and an end-of-line fault, and one track still broke the spacing of the wide pins. The strip left free holds no wire with its spacing. Every free site is then filled with the platform's filler and decap cells.
+
+Final layout
+------------
+
+``flow/top/final_prepare.tcl`` gives M8 and M9 the resistance of the extraction rules (8.4 and 8.9 mohm/um), which the platform leaves at zero and without which the final report's grid analysis stops. It also drops the unit regions, which no later step needs, because OpenROAD's ``check_placement``, which sign-off runs, stops on them with a vector range error. The final step extracts the routed top, writes the DEF and the netlist, and the GDS is merged by KLayout from the DEF, the cells' layouts and the lane's GDS (``TOP_LANE_GDS``), which serves all eight instances. The SRAMs inside the lane stay empty cells. The final DEF has no routing blockages, as the flow removes them there, so the quarter's blockages are seen only in the placed DEF.
+
+``top-final`` copies the DEF, the netlist and the GDS to ``build/top/final/``, which sign-off reads, and draws ``lzd_top.png`` from the DEF at 1 um a pixel.
+
+Stage margins
+-------------
+
+The top keeps the lane's margins (see :doc:`flow`), in ``flow/top/config.mk``: 60 ps at placement, 40 ps after the clock tree, 25 ps at global route and 10 ps after the detailed route. The top's placement has ideal clocks while the lanes' models carry their insertion delay, so its slack is not comparable with sign-off's, in either direction, for paths to and from the lanes.
 
 Results
 -------

@@ -14,7 +14,8 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(LZD_ROOT)/constraints/lzd_top.func.sdc
 export ADDITIONAL_LEFS = $(TOP_LANE_LEF)
 export ADDITIONAL_LIBS = $(TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB)
-export GDS_ALLOW_EMPTY = lzd_lane
+export ADDITIONAL_GDS = $(TOP_LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Corners
 export CORNERS = slow fast
@@ -37,6 +38,7 @@ export TOP_TAP_DISTANCE = 25
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(LZD_ROOT)/flow/hooks/scan_free.tcl
 export POST_FLOORPLAN_TCL = $(LZD_ROOT)/flow/top/floorplan.tcl
+export TOP_TOOL_SETTINGS
 
 # Power grid
 export PDN_TCL = $(LZD_ROOT)/flow/top/pdn.tcl
@@ -56,7 +58,39 @@ export TOP_SCAN_BAND_UM = 5.4
 export TOP_SCAN_HEAD = scan_first_q*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LZD_ROOT)/flow/top/scan_chain.tcl
 export LZD_PLACE_MARGIN = 60
-export POST_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/hooks/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/top/regions.tcl
+export POST_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/top/place_repair.tcl
 
 # Clock tree
-export CTS_BUF_LIST = $(KIT_CLOCK_BUFFERS)
+# The tree takes the kit's LVT clock buffers from x4 up, since the weaker ones left leaves of 100 ps slew at SS
+export CTS_BUF_LIST = $(filter-out BUFx2_% BUFx3_%,$(KIT_CLOCK_BUFFERS))
+export LZD_CLOCK_CELLS = $(KIT_CLOCK_BUFFERS) $(KIT_CLOCK_INVERTERS)
+export LZD_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export LZD_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export LZD_CLOCK_DELAY_LIMIT = 40
+export LZD_CLOCK_SLEW = 50
+export LZD_CLOCK_SLEW_ROUNDS = 6
+export LZD_CLOCK_LANE_REACH = 10
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export PRE_CTS_TCL = $(LZD_ROOT)/flow/top/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LZD_ROOT)/flow/top/cts_repair.tcl
+export LZD_SDC = $(SDC_FILE)
+export LZD_CTS_MARGIN = 40
+export HOLD_SLACK_MARGIN = 20
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/top/grt_prepare.tcl
+export LZD_GRT_MARGIN = 25
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(LZD_ROOT)/flow/top/route_prepare.tcl
+export LZD_ROUTE_MARGIN = 10
+
+# ECO
+export LZD_ECO_SLEW_MARGIN = 10
+export LZD_ECO_HOLD_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(LZD_ROOT)/flow/top/final_prepare.tcl

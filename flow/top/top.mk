@@ -18,32 +18,18 @@ top-synth: $(TOP_NETLIST)
 $(TOP)/synth/$(TOP_NAME).v: $(wildcard $(RTL_DIR)/*.sv) $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(TOP)/synth
 	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(TOP_BLACKBOXES),$(TOP_THREADS))
-	$(PYTHON) $(ROOT)/flow/cell_count.py $@ --estimate 17000 --planned 34000
-	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT)
+	$(PYTHON) $(ROOT)/flow/cell_count.py $@ --estimate 17000 --planned 34000 || { rm -f $@; exit 1; }
+	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT) || { rm -f $@; exit 1; }
 
-# Lane views for the top, from the lane's floorplan until its routed views exist
-TOP_VIEWS := $(TOP)/lane_views
-TOP_LANE_DB ?= $(LANE_RESULTS)/2_floorplan.odb
-TOP_LANE_LEF ?= $(TOP_VIEWS)/lzd_lane.lef
-TOP_LANE_LIB_SLOW ?= $(TOP_VIEWS)/lzd_lane.slow.lib
-TOP_LANE_LIB_FAST ?= $(TOP_VIEWS)/lzd_lane.fast.lib
+# Lane views for the top, from the routed lane
+TOP_LANE_LEF ?= $(LANE_VIEWS)/lzd_lane.lef
+TOP_LANE_LIB_SLOW ?= $(LANE_VIEWS)/lzd_lane.slow.lib
+TOP_LANE_LIB_TYPICAL ?= $(LANE_VIEWS)/lzd_lane.typical.lib
+TOP_LANE_LIB_FAST ?= $(LANE_VIEWS)/lzd_lane.fast.lib
+TOP_LANE_GDS ?= $(LANE_FINAL)/lzd_lane.gds
 
 .PHONY: top-lane-views
-top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
-
-$(TOP_VIEWS)/lzd_lane.views.sdc: $(ROOT)/constraints/lzd_lane.func.sdc
-	mkdir -p $(TOP_VIEWS)
-	grep -v "^set_driving_cell" $< > $@
-
-$(TOP_VIEWS)/lzd_lane.lef $(TOP_VIEWS)/lzd_lane.slow.lib: $(TOP_LANE_DB) $(TOP_VIEWS)/lzd_lane.views.sdc $(TOP_FLOW)/lane_views.tcl
-	VIEWS_DB=$(TOP_LANE_DB) VIEWS_SDC=$(TOP_VIEWS)/lzd_lane.views.sdc VIEWS_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIB)" \
-	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_CORNER=slow VIEWS_OUT=$(TOP_VIEWS) \
-	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/lane_views.tcl > $(TOP_VIEWS)/slow.log 2>&1 || { tail -20 $(TOP_VIEWS)/slow.log; exit 1; }
-
-$(TOP_VIEWS)/lzd_lane.fast.lib: $(TOP_LANE_DB) $(TOP_VIEWS)/lzd_lane.views.sdc $(TOP_FLOW)/lane_views.tcl
-	VIEWS_DB=$(TOP_LANE_DB) VIEWS_SDC=$(TOP_VIEWS)/lzd_lane.views.sdc VIEWS_LIBS="$(KIT_LIBS_FF) $(KIT_SRAM_LIB)" \
-	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_CORNER=fast VIEWS_OUT=$(TOP_VIEWS) \
-	  $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/lane_views.tcl > $(TOP_VIEWS)/fast.log 2>&1 || { tail -20 $(TOP_VIEWS)/fast.log; exit 1; }
+top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_TYPICAL) $(TOP_LANE_LIB_FAST) $(TOP_LANE_GDS)
 
 # Top floorplan
 TOP_FLOORPLAN_DIR := $(TOP)/floorplan
@@ -55,7 +41,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(TOP)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) PLATFORM_DIR=$(KIT)/asap7 \
   OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)" \
   TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) \
-  TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
+  TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) TOP_LANE_GDS=$(TOP_LANE_GDS) \
+  TOP_TOOL_SETTINGS=$(PLACE_ROUTE_TOP_SETTINGS)
 TOP_FLOORPLAN_CHECK = $(PYTHON) $(TOP_FLOW)/check_top_floorplan.py --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json \
   --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)
 
@@ -67,7 +54,7 @@ top-floorplan: $(TOP)/floorplan/checked
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_DIR)/floorplan.json $(KIT)/asap7/setRC.tcl $(TOP_LANE_LIB_SLOW) \
   $(TOP_LANE_LIB_FAST) $(TOP_FLOW)/config.mk $(TOP_FLOW)/grid.mk $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/tapcell.tcl \
-  $(TOP_FLOW)/floorplan.tcl $(ROOT)/flow/scan/swap.tcl $(ROOT)/flow/hooks/scan_free.tcl
+  $(TOP_FLOW)/floorplan.tcl $(ROOT)/flow/scan/swap.tcl $(ROOT)/flow/hooks/scan_free.tcl $(PLACE_ROUTE_TOP_SETTINGS)
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) do-floorplan
 
@@ -89,7 +76,8 @@ TOP_PLACED := $(TOP)/place
 .PHONY: top-place
 top-place: $(TOP_PLACED)/checked
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/checked $(TOP_FLOW)/scan_chain.tcl $(ROOT)/flow/hooks/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan/checked $(TOP_FLOW)/scan_chain.tcl $(TOP_FLOW)/place_repair.tcl \
+  $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/place_repair.tcl
 	$(TOP_ORFS) do-place
 
 $(TOP_PLACED)/$(TOP_NAME).def: $(TOP_RESULTS)/3_place.odb $(ROOT)/flow/export.tcl
@@ -123,3 +111,72 @@ $(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
 	  || { tail -20 $(TOP)/groute/route.log; exit 1; }
 	grep -E "overflow|global route:" $(TOP)/groute/route.log | tail -5
 	touch $@
+
+# Top clock tree
+.PHONY: top-cts
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP_FLOW)/cts_prepare.tcl \
+  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl $(TOP_SDC)
+	$(TOP_ORFS) do-cts
+
+# Top global route, judged before the detailed route
+.PHONY: top-grt
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/regions.tcl \
+  $(ROOT)/flow/hooks/grt_prepare.tcl
+	$(TOP_ORFS) do-grt
+
+# Top detailed route and fill
+.PHONY: top-route
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl
+	$(TOP_ORFS) do-route
+
+# Top final layout, netlist and GDS with the eight lanes merged in
+TOP_FINAL := $(TOP)/final
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/$(TOP_NAME),.def .v .gds)
+
+.PHONY: top-final
+top-final: $(TOP_FINAL_FILES) $(TOP_FINAL)/$(TOP_NAME).png
+
+# Top ECO on the routed database, timed on sign-off's extraction of the final top
+TOP_ECO ?= 0
+TOP_ECO_SIGNOFF ?= $(BUILD)/signoff/lzd_top
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/regions.tcl
+	@test -f $(TOP_ECO_SIGNOFF)/parasitics/SS.spef || { echo "top eco: no extraction in $(TOP_ECO_SIGNOFF)/parasitics"; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  LZD_ECO_PARASITICS="slow $(TOP_ECO_SIGNOFF)/parasitics/SS.spef fast $(TOP_ECO_SIGNOFF)/parasitics/FF.spef"
+	@grep -E "^eco:|Number of violations" $(TOP)/orfs/logs/asap7/$(TOP_NAME)/base/5_4_eco.log | tail -2
+
+# The final step starts from the ECO's database when TOP_ECO is 1
+ifeq ($(TOP_ECO),1)
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW)/final_prepare.tcl
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) do-6_final.sdc do-6_report
+else
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_prepare.tcl
+	$(TOP_ORFS) do-finish
+endif
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_LANE_GDS)
+	$(TOP_ORFS) do-gds
+
+$(TOP_FINAL_FILES) &: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_NAME).def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP_NAME).v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP_NAME).gds
+
+$(TOP_FINAL)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_NAME).def $(ROOT)/flow/picture.tcl
+	PICTURE_LEFS="$(KIT)/asap7/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)" PICTURE_DEF=$< \
+	PICTURE_RESOLUTION=1.0 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads 2 $(ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/picture.log; exit 1; }

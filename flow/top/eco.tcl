@@ -1,0 +1,52 @@
+# Top ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LZD_ROOT)/flow/top/regions.tcl
+set block [ord::get_db_block]
+
+# Time the routed top on sign-off's own extraction, one file a corner, since it finds slews that the flow's does not
+foreach {corner file} $::env(LZD_ECO_PARASITICS) {
+  read_spef -corner $corner $file
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Take the fillers out, and note every net's pins, to find the nets that the repair touches
+remove_fillers
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [lrange [$iterm getAvgXY] 1 2] }]]
+}
+
+# Repair slew and load with a margin, then setup and hold to the route stage's margins, and legalize
+global_route -start_incremental
+repair_design -slew_margin $::env(LZD_ECO_SLEW_MARGIN) -cap_margin $::env(LZD_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(LZD_ROUTE_MARGIN)
+repair_timing -hold -hold_margin $::env(LZD_ECO_HOLD_MARGIN)
+detailed_placement
+
+# Drop the wires of every net whose pins changed or moved, and route those nets again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [lrange [$iterm getAvgXY] 1 2] }]]
+  if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] eq $pins} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Fill the free sites again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Save the stage
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
