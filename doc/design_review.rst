@@ -152,3 +152,31 @@ Second review
      - Each reset synchronizer is followed by two ordinary flops, so the assertion is synchronous too. Those cycles count in the minimum reset length.
      - Bench runs ``resets``, ``reset_lengths`` and ``cross_clock``
      - Passed
+
+Findings of the implementation
+------------------------------
+
+These came from runs, not from a review, and change the plan. Each needs the same review as the plan before the flow or the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 20 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - I1
+     - The top synthesizes to 53,466 cells (13,238 registers), 3.15 times the estimate of 17,000. The crossbar alone is about 33,000 to 37,000 cells, mostly its 64-bit write and response paths and the per-lane copy queues that the copy credit rule needs.
+     - Serious
+     - None yet. Narrower response paths, or copy queues shared between lanes, would cut it, and each changes the plan's crossbar.
+     - ``make top-synth``, the cell count in the runs
+     - Open
+   * - I2
+     - The crossbar's logic (about 5,800 um² of cells before scan and repair) does not fit the 60 um spine around the inner corner. Global routing of the top overflows along the crossbar's region and the parser's strip (835% at the tightest gcell, 7.0% of the die above capacity); a taller spine and a wider region did not cure it.
+     - Blocking
+     - None yet. The spine's height and the crossbar's place must change, or the crossbar be split next to the lanes' ports.
+     - Run ``top-rtl-1``
+     - Open
