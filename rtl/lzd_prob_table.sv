@@ -88,9 +88,17 @@ module lzd_prob_table (
   end
 
   // merge the update into the held row
+  // Select each slot by comparison, not by a variable part-select write.
+  // Synthesis turns that write into a part-select at a negative offset,
+  // which the simulator reads at offset zero, so the netlist misplaced it.
   always_comb begin
-    merged_row = held_row;
-    merged_row[write_slot * 16 +: 16] = {5'd0, write_prob};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (write_slot == 3'(slot)) begin
+        merged_row[slot * 16 +: 16] = {5'd0, write_prob};
+      end else begin
+        merged_row[slot * 16 +: 16] = held_row[slot * 16 +: 16];
+      end
+    end
   end
 
   // The read of the next decision is issued before the write-back of this
