@@ -46,3 +46,9 @@ Change
 
 Results
 -------
+
+With this change, the mutants check (``signoff run signoff/lzd_top.toml -j 4 --only mutants``) passed its run with no mutant on. All twelve bench runs printed BENCH PASS on the RTL as synthesis reads it, both times each run was made. The check was stopped after 23 of its mutants had run. 18 of them were caught. Mutants 3, 13, 15 and 20 passed every run and were waiting on their proofs, and mutant 22 was still running. So this run gives no verdict on the bars.
+
+On the RTL in Verilator 5.046 (``--binary --timing``, 4 build jobs), the twelve runs of ``tb/runs.txt`` with ``+period_ns=1.25`` all print BENCH PASS. The workload run reports 243557 cycles and the free-profile run reports 330547 cycles.
+
+Nothing else was run. The gate-level runs, equivalence check and coverage were not repeated after this change.
