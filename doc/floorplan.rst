@@ -138,6 +138,7 @@ Target             Result                                           What it does
 ``top-cts``        ``4_cts.odb``                                    Clock trees of ``clk`` and ``ctl_clk``, slew mending, the control tree's delay, setup and hold repair
 ``top-grt``        ``5_1_grt.odb``                                  Global route, repair on its wires
 ``top-route``      ``5_route.odb``                                  Detailed route and fill cells
+``top-eco``        ``5_4_eco.odb``                                  Repair of the routed top on sign-off's extraction, then routing of the changed nets
 ``top-final``      ``build/top/final/``                             Extraction, final DEF and netlist, GDS with the eight lanes merged in, and a picture
 ================== ================================================ ===========================================================
 
@@ -217,6 +218,17 @@ Final layout
 
 ``top-final`` copies the DEF, the netlist and the GDS to ``build/top/final/``, which sign-off reads, and draws ``lzd_top.png`` from the DEF at 1 um a pixel.
 
+ECO
+---
+
+``make top-eco`` runs ``flow/top/eco.tcl`` on the routed database (``5_route.odb``) and saves ``5_4_eco.odb``. It times the top on sign-off's own extraction of the final top (``SS.spef`` and ``FF.spef`` in ``TOP_ECO_SIGNOFF``, by default ``build/signoff/lzd_top/parasitics``), because sign-off found slews there that the flow's extraction did not. It takes the fillers out, repairs slew and load with a 10% margin, gives the nets that the repair could not mend the technology's wide widths (``eco_wide``), repairs setup to the route stage's margin and hold, legalizes, routes again every net whose pins changed or moved and the widened ones, and fills again. With ``TOP_ECO=1``, ``top-final`` then starts from the ECO's database:
+
+.. code-block:: text
+
+    signoff run signoff/lzd_top.toml --only layout,timing,logic,decks -j 8
+    make top-eco
+    make top-final TOP_ECO=1
+
 Stage margins
 -------------
 
@@ -259,11 +271,41 @@ Density 0.12, rows cut across the side channels              +169 ps        +30 
 
 The first run overflowed worst (801% of capacity) in the drain's region, which sat in the path of every signal of the right column's lanes. The runs that followed showed overflow piling up around the crossbar's region, and then in the channels between columns, where repair buffers of the far lanes' nets were legalized in a line and their wires ran along the channel. Cutting the rows there moved those buffers into the channels between far and near lanes and into the spine. A taller spine helped less than a sparser crossbar region.
 
+Back end on the stand-in
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The back end was first built and checked on the same stand-in netlist, with the routed lane's views, in run ``top-trial-1``. It is a trial of the flow and no layout of the design. From the placed stand-in to the GDS, with the flow's own figures at SS for setup and at FF for hold:
+
+=================================== ==================================================================
+Figure                              Value
+=================================== ==================================================================
+Setup, placement (ideal clocks)     +180.6 ps
+Setup and hold after the tree       +129.3 ps, +20.0 ps, with 888 hold buffers
+Clock trees                         395 cells on ``clk``, 17 delay buffers at the root of ``ctl_clk``
+Control tree against the core tree  +4.3 ps in mean arrival at SS
+Worst clock-pin slew at SS          37.8 ps, registers and lane pins
+Setup and hold at global route      +128.8 ps, +19.8 ps, with 1,163 more hold buffers
+Global route                        1,652 gcell edges over the cut capacity, none over the real capacity
+Detailed route                      No violation
+Setup and hold, final extraction    +66.7 ps, +17.1 ps
+Cells, final                        35,392 cells of 5,034 um², 69.9% of the L with the lanes
+=================================== ==================================================================
+
+Sign-off of the stand-in's layout (layout, timing and decks groups) read +110.3 ps of setup at SS and +17.1 ps of hold at FF, and passed the placement, grid, macro, routing, clock, constraint, LVS and DRC checks. The DRC deck ran on 792 of the die's 3,960 windows in 64 minutes and found markers only in the 16 rules that stock blocks break too. Two pins failed the slew limit (375 and 366 ps against 320 ps at SS), at the ends of two nets that cross the channel between lane columns from the spine, where no row gives a repeater a place. The ECO stage widened both nets, and sign-off's slack, electrical, clock and routing checks then passed with the same slack. The power and drop checks could not run, because the testbench's workload does not pass on the stand-in.
+
+Against sign-off's setup slack, placement lost 70.3 ps (margin 60 ps), the clock tree stage 19.0 ps (40 ps), global route 18.5 ps (25 ps), and the final extraction none.
+
+The RTL
+~~~~~~~
+
+Run ``top-rtl-1`` took the top's RTL through the same flow. Its netlist has 53,466 cells and 13,238 registers, and global routing failed in the floorplan above (835% at the tightest gcell, 7.0% of the die over capacity), with a spine of 90.72 um, and with all of the crossbar's logic held in a region that fills the spine. Synthesis names only the registers after their unit, so the regions hold the registers, and the crossbar's 40,000 gates were placed outside them, in the bottom of the parser's strip and along the left edge of the crossbar's region. The crossbar does not fit this floorplan, and the change that it needs changes the plan. The record gives the figures.
+
 Open items
 ----------
 
-* The crossbar and the ordering arbiter are stand-ins in every run above, and their region is sized from the stand-ins' cells.
-* The IR drop rests on an assumed lane power of 40 mW and the analyzer's own bump pattern, and the clusters of repair buffers at the channel ends reach 2.85% against the share of 2%. Sign-off has not yet judged the grid with ``power_sources.toml``.
-* The lane views carry no clock tree, so the top's timing across lane pins leaves out the lane's insertion delay.
-* Placed cells, at 32,257 without the real crossbar, are close to the planned 34,000 for the top, because of the buffers on the long nets.
-* Detailed routing of the top has not been run.
+* The top's RTL does not route in this floorplan (run ``top-rtl-1``), so no layout of the design exists, and the floorplan needs a change of the plan for the crossbar.
+* Every routed figure on this page rests on the stand-in for the crossbar and the ordering arbiter, and on a copy of the lane's views from before run ``lane-rc-3``.
+* The IR drop rests on an assumed lane power of 40 mW and the analyzer's own bump pattern, and the clusters of repair buffers at the channel ends reach 2.85% against the share of 2%. Sign-off has not judged the grid's drop, because its workload does not run on the stand-in.
+* The final DEF carries no routing blockages, so a check of the DMA quarter's blockages holds only on the placed DEF.
+* ``flow/top/eco.tcl`` has run only on the stand-in, and DRC and LVS were not run again after it.
+* Placement lost 70.3 ps of setup to sign-off on the stand-in, more than its margin of 60 ps. The top's placement times the lanes' arcs, which carry the lanes' insertion delay, against ideal clocks.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the lane that decided something. For the placement runs, slack is at the slow corner (SS, 0.63 V, 100 C) in the func mode, with the sign-off SDC, ideal clocks and parasitics estimated from the placement. For the runs that reach the GDS, slack is sign-off's, with propagated clocks and extracted parasitics: setup at SS and hold at the worst corner, in either mode. Area is the core and the placed cells, taps and SRAMs, without fill. Cells are the synthesized count for the placement runs, and the placed cells without taps and fill for the others.
+Each row is one run that decided something. For the placement runs, slack is at the slow corner (SS, 0.63 V, 100 C) in the func mode, with the sign-off SDC, ideal clocks and parasitics estimated from the placement. For the runs that reach the GDS, slack is sign-off's, with propagated clocks and extracted parasitics: setup at SS and hold at the worst corner, in either mode. Area is the core and the placed cells, taps and SRAMs, without fill. Cells are the synthesized count for the placement runs, and the placed cells without taps and fill for the others.
 
 =================== ============ ========== ========= ====================== ========== ======= =================================== ========
 Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Overflow   DRC     Area (um2)                          Cells
@@ -13,6 +13,10 @@ Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Ove
 ``lane-rc-1``       Sign-off     +78.8      0         +15.1 FF               0          0       23,942 core, 12,967 placed (54.2%)  30,379
 ``lane-rc-2``       Sign-off     +84.7      0         +17.7 FF               0          0       23,942 core, 12,944 placed (54.1%)  30,005
 ``lane-rc-3``       Sign-off     +72.5      0         +17.7 FF               0          0       23,942 core, 12,940 placed (54.0%)  30,136
+``top-trial-1``     Sign-off     +110.3     0         +17.1 FF               0          0       286,533 core, 5,034 cells (70.6%)   35,392
+``top-rtl-1``       Global route +5.7                 +19.5 FF               7.0%       not run 286,533 core, 8,125 cells (71.7%)   53,466
 =================== ============ ========== ========= ====================== ========== ======= =================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
+
+The top's rows are a trial of its back end on a stand-in for the crossbar and the arbiter (``top-trial-1``), and its RTL, which stopped at global route (``top-rtl-1``). Their area is the L's core with the top's cells, and the utilization counts the lanes too. The slack of ``top-rtl-1`` is the flow's after the clock tree stage, and its overflow is the share of the die above the capacity that detailed routing can fill.
