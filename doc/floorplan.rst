@@ -10,25 +10,25 @@ Outline
 
 The die follows from the lane's outline and the channel width. Every lane side faces another lane, the spine, the parser's strip or the die edge across one channel of 10 um, which stays under the specification's limit of 12 um once positions are snapped to the grids. Lane x positions are rounded up to multiples of 0.432 um (8 sites, 9 M5 tracks) and y positions to multiples of 0.54 um (two rows), so every lane pin stands on an M5 track and every lane starts on a row pair.
 
-The lane's outline is read from its LEF, so the top follows the lane's own floorplan. With the lane at 166.428 by 147.96 um, as in the runs below, the top is sized as follows.
+The lane's outline is read from its LEF, so the top follows the lane's own floorplan. With the lane at 166.374 by 147.96 um, as routed in run ``lane-rc-3``, the top is sized as follows.
 
 =============================== ================================================================= ========================
 Figure                          Derivation                                                        Value
 =============================== ================================================================= ========================
-Column x                        10, then each x + 166.428 + 10, rounded up to 0.432               10.368, 187.056, 363.744 um
-Die width                       363.744 + 166.428 + 10, rounded up to 0.108                       540.216 um
+Column x                        10, then each x + 166.374 + 10, rounded up to 0.432               10.368, 187.056, 363.744 um
+Die width                       363.744 + 166.374 + 10, rounded up to 0.108                       540.216 um
 Row y below the spine           10, then 10.26 + 147.96 + 10, rounded up to 0.54                  10.26, 168.48 um
 Spine bottom                    168.48 + 147.96 + 10, rounded up to 0.54                          326.70 um
-Mid-line, notch bottom edge     326.70 + 30.24, half the spine                                    356.94 um
-Spine top left of the corner    356.94 + 30.24                                                    387.18 um
-Row y above the spine           387.18 + 10 and then + 157.96, each rounded up to 0.54            397.44, 555.66 um
-Die height                      Twice the mid-line                                                713.88 um
-Notch's inner corner            Half the width, half the height                                   (270.108, 356.94) um
-DMA quarter                     270.108 by 356.94 um                                              96,412 um²
-Area of the L                   540.216 x 713.88 less the quarter                                 289,237 um²
+Mid-line, notch bottom edge     326.70 + 60.48, the spine under the notch                         387.18 um
+Spine top left of the corner    326.70 + 120.96                                                   447.66 um
+Row y above the spine           447.66 + 10 and then + 157.96, each rounded up to 0.54            457.92, 616.14 um
+Die height                      Twice the mid-line                                                774.36 um
+Notch's inner corner            Half the width, half the height                                   (270.108, 387.18) um
+DMA quarter                     270.108 by 387.18 um                                              104,580 um²
+Area of the L                   540.216 x 774.36 less the quarter                                 313,741 um²
 =============================== ================================================================= ========================
 
-The spine is 60.48 um high left of the inner corner, which is the specification's 60 um rounded to whole row pairs, and 30.24 um under the notch, so both halves of the die hold two lanes and three channels. The die is larger than the specification's estimate of 520 by 690 um because the lane is larger than 160 by 142 um.
+The spine is 120.96 um high left of the inner corner and 60.48 um under the notch, so both halves of the die hold two lanes and three channels. These are the specification's heights (see its Spine height section), which replaced the first 60.48 and 30.24 um after run ``top-floorplan-1``. The die is larger than the specification's estimate of about 520 by 750 um because the lane is larger than 160 by 142 um.
 
 The core is the L itself, 1.08 um inside the die's edges and the notch's edges, so rows exist only on the L. The die stays the bounding box, as the specification and the integration notes have it.
 
@@ -44,8 +44,8 @@ Lane         Slot        Origin (um)       Orientation   Ports face
 ``u_lane_3`` far 0       10.368, 10.26     R0            ``u_lane_0``, and reach the spine on M7 over it
 ``u_lane_4`` far 1       187.056, 10.26    R0            ``u_lane_1``, and reach the spine on M7 over it
 ``u_lane_5`` far 2       363.744, 10.26    R0            ``u_lane_2``, and reach the spine on M7 over it
-``u_lane_6`` upper near  10.368, 397.44    MX            The spine from above
-``u_lane_7`` upper far   10.368, 555.66    MX            ``u_lane_6``, and reach the spine on M7 over it
+``u_lane_6`` upper near  10.368, 457.92    MX            The spine from above
+``u_lane_7`` upper far   10.368, 616.14    MX            ``u_lane_6``, and reach the spine on M7 over it
 ============ =========== ================= ============= =============================================
 
 The lane has its signal pins on M5 along its top edge, so a lane below the spine is placed R0 and a lane above it MX, which puts the pins on its bottom edge. The generator reads the pin edge from the lane's LEF and refuses a lane whose pins are not on one edge. ``place_macro`` moves a lane by up to one M7 track (16 nm) so that its pins land on the top's tracks. The lanes are then fixed.
@@ -60,18 +60,18 @@ The channel between a far lane and a near lane has rows, for taps and for the bu
 Spine and units
 ---------------
 
-The units of ``lzd_top`` are found by their instance names and kept in regions. Each region is sized for its cells at a density of 0.12 and is at least 10 um wide, because the spine's tracks are mostly taken by routes that pass through it:
+The units of ``lzd_top`` are found by their instance names. The drain, the control registers and the parser are kept in regions, each sized for its cells at a density of 0.12 and at least 10 um wide, because the spine's tracks are mostly taken by routes that pass through it. The crossbar and the ordering arbiter have no region:
 
 ============ ================================ =====================================================================
 Unit         Instances                        Region
 ============ ================================ =====================================================================
-Crossbar     ``u_xbar.*``, ``u_arbiter.*``    Around the inner corner: the full spine height left of it, the lower half right of it, equally wide
+Crossbar     ``u_xbar.*``, ``u_arbiter.*``    None, placed by its connections in the spine and the strip
 Drain        ``u_drain.*``                    Under the notch's bottom edge, right of the crossbar, as wide as the decompressed stream's pins
 Registers    ``u_csr.*``                      The spine's left end, beside the AXI4-Lite pins
 Parser       ``u_parser.*``                   The strip between the upper lanes and the notch, from the spine's top up, beside the compressed stream's pins
 ============ ================================ =====================================================================
 
-The ordering arbiter shares the crossbar's region, because it registers a copy of its state next to every lane's crossbar port. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. Buffers that placement and repair add join no region. The scan swap replaces each flop by a new instance, so the regions are made after the swap, or the swapped flops would fall out of them.
+As a fence around the inner corner, the crossbar's region held its registers while placement put its 40,000 gates outside, and global routing overflowed at up to 1,591% (run ``top-floorplan-1``). Placed by its connections, each lane's input queue and ordering check settles near that lane's port, each bank's arbitration near its bank, and the arbiter's copies of its state near the ports that read them. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. Buffers that placement and repair add join no region. The scan swap replaces each flop by a new instance, so the regions are made after the swap, or the swapped flops would fall out of them.
 
 Pins
 ----

@@ -259,9 +259,9 @@ Floorplan
 
 The top's die is a bounding box whose upper-right quarter belongs to the DMA engine. That quarter is kept free by a hard placement blockage and by routing blockages on every layer, and the power grid does not enter it, so the block itself is an L.
 
-The lanes are placed in three columns. Below a horizontal spine at mid-height lie two rows of three lanes, and above it on the left two rows of one. Left of the notch's inner corner the spine straddles the mid-line and is about 60 um high. Under the notch it lies below the mid-line at half that height, so both halves of the die stack two lanes and keep every channel at 12 um or less. Every lane has its ports on one edge, which faces the spine. Lanes below the spine are placed R0 and lanes above it MX. Only M7 is free over a lane, and it runs vertically, so the far row of lanes reaches the spine on M7 over the near row, and horizontal traffic runs in the spine.
+The lanes are placed in three columns. Below a horizontal spine at mid-height lie two rows of three lanes, and above it on the left two rows of one. Left of the notch's inner corner the spine straddles the mid-line and is about 120 um high. Under the notch it lies below the mid-line at half that height, so both halves of the die stack two lanes and keep every channel at 12 um or less. The plan first gave the spine 60 um, and the global route of the top's RTL overflowed there (see Spine height below). Every lane has its ports on one edge, which faces the spine. Lanes below the spine are placed R0 and lanes above it MX. Only M7 is free over a lane, and it runs vertically, so the far row of lanes reaches the spine on M7 over the near row, and horizontal traffic runs in the spine.
 
-The spine holds the crossbar near the notch's inner corner, the drain under the notch's bottom edge and the control registers at its left end. The parser sits in the strip between the upper lanes and the notch's left edge.
+The spine holds the crossbar near the notch's inner corner, the drain under the notch's bottom edge and the control registers at its left end. The parser sits in the strip between the upper lanes and the notch's left edge. The crossbar and the ordering arbiter are placed by their connections, without a region, so that each lane's input queue and check settle near that lane's port and each bank's arbitration near its bank.
 
 Lane size
 ~~~~~~~~~
@@ -286,7 +286,7 @@ Top size
 Direction   Make-up                                                          Size
 =========== ================================================================ ==========
 Width       Three lanes of 160 um and four channels of 10 um                 520 um
-Height      Four lanes of 142 um, the 60 um spine and six channels of 10 um  about 690 um
+Height      Four lanes of 142 um, the 120 um spine and six channels of 10 um about 750 um
 =========== ================================================================ ==========
 
 The DMA quarter is then about 260 by 345 um. The top's 17,000 cells take about 2,200 um² (estimate) of a spine of about 23,400 um² and the parser's strip, so the top's area is set by the lanes and the routing, not by its cells. These figures are recomputed from the first synthesis, and the runs table gives the die outline at RTL freeze.
@@ -305,7 +305,9 @@ M6          0.064 um     15.6
 All three                64.2
 =========== ============ ========================
 
-About half of these tracks can carry through-routes, because the spine's own cells, their pin access and the grid take the rest, which gives about 32 signals per um (estimate). Left of the crossbar run the ports of the four lanes of the left column. The first estimate of about 430 signal pins a lane gives about 1,700 signals, which need 53 um. The 470 pins of the interface specification give about 1,900 signals and 59 um, inside the spine's 60 um with almost no margin. Under the notch the two lanes of the right column bring about 940 signals, which need about 29 um of the 30 um there. The first global route of the top shows whether both fit, and the runs table gives the result.
+The plan assumed that about half of these tracks carry through-routes, or 32 signals per um. Left of the crossbar run the ports of the four lanes of the left column, about 1,900 signals for the 470 pins of the interface specification, which would need 59 um. Under the notch the two lanes of the right column bring about 940 signals, which would need 29 um.
+
+The global route of the top's RTL showed that a quarter of the tracks is nearer the truth, because the crossbar's own cells and wires sit in the spine among the through-routes. With the plan's 60 um and 30 um, and the crossbar placed by its connections, the tightest gcell stood at 138% of what detailed routing can fill, at the inner corner, with 0.8% of the die over capacity. At 16 signals per um the two parts need 119 um and 59 um. The spine is therefore 120.96 um high left of the corner and 60.48 um under the notch (whole row pairs), which left 0.0% of the die over capacity and the tightest gcell at 105%. A spine of 90.72 and 45.36 um stood between the two (106% and four times the overflowing edges). The die grows by 60.5 um in height. Run ``top-floorplan-1`` gives the figures.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

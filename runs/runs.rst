@@ -15,6 +15,7 @@ Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Ove
 ``lane-rc-3``       Sign-off     +72.5      0         +17.7 FF               0          0       23,942 core, 12,940 placed (54.0%)  30,136
 ``top-trial-1``     Sign-off     +110.3     0         +17.1 FF               0          0       286,533 core, 5,034 cells (70.6%)   35,392
 ``top-rtl-1``       Global route +5.7                 +19.5 FF               7.0%       not run 286,533 core, 8,125 cells (71.7%)   53,466
+``top-floorplan-1`` Global route +122.7               not run                0.0%       not run 310,906 core, 10,025 cells (66.7%)  53,466
 =================== ============ ========== ========= ====================== ========== ======= =================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.

@@ -312,6 +312,8 @@ def main():
         problems = []
         counted = {}
         for unit, info in plan["units"].items():
+            if unit not in plan["regions"]:
+                continue
             boxes = design.regions.get(unit) or plan["regions"][unit]
             members = [n for n in design.components if matches(n, info["patterns"])]
             counted[unit] = len(members)

@@ -125,7 +125,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and of the lane")
     parser.add_argument("--channel", type=float, default=10.0, help="channel beside each lane in um")
-    parser.add_argument("--spine", type=float, default=60.48, help="spine height left of the notch's inner corner in um")
+    parser.add_argument("--spine", type=float, default=120.96, help="spine height left of the notch's inner corner in um")
+    parser.add_argument("--spine-right", type=float, default=None,
+                        help="spine height under the notch in um (default: half the left one)")
+    # The crossbar and the arbiter get no region: fenced, they could not reach the lanes' ports (run top-rtl-1)
+    parser.add_argument("--regions", default="csr,drain,parser", help="units that get a region, comma separated")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core in um")
     parser.add_argument("--region-density", type=float, default=0.12, help="cell area over region area of each unit")
     parser.add_argument("--out", type=Path, required=True)
@@ -156,17 +160,21 @@ def main():
         column_x.append(snap_up(column_x[-1] + lane_width + channel, 8 * SITE_WIDTH))
     die_width = snap_up(column_x[2] + lane_width + channel, 2 * SITE_WIDTH)
 
-    # set the rows: two lanes, the spine's lower half and its upper half, then two lanes again
+    # set the rows: two lanes, the spine under the notch up to the mid-line, the rest of the left spine, two lanes
     row_pair = 2 * ROW_HEIGHT
-    half_spine = snap(args.spine / 2, row_pair)
+    right_spine = snap(args.spine_right if args.spine_right is not None else args.spine / 2, row_pair)
+    left_spine = snap(args.spine, row_pair)
+    if left_spine < right_spine:
+        raise SystemExit("error: the spine under the notch may not be taller than the one left of it")
+    half_spine = right_spine
     row_y = [snap_up(channel, row_pair)]
     row_y.append(snap_up(row_y[0] + lane_height + channel, row_pair))
     spine_bottom = snap_up(row_y[1] + lane_height + channel, row_pair)
-    middle = round(spine_bottom + half_spine, 4)
-    spine_top = round(middle + half_spine, 4)
+    middle = round(spine_bottom + right_spine, 4)
+    spine_top = round(spine_bottom + left_spine, 4)
     row_y.append(snap_up(spine_top + channel, row_pair))
     row_y.append(snap_up(row_y[2] + lane_height + channel, row_pair))
-    die_height = round(2 * middle, 4)
+    die_height = round(max(2 * middle, snap_up(row_y[3] + lane_height + channel, row_pair)), 4)
     notch_x = round(die_width / 2, 4)
     die = [0.0, 0.0, die_width, die_height]
     if row_y[3] + lane_height > die_height:
@@ -244,7 +252,11 @@ def main():
     strip_width = inner_x - strip_x
     parser_height = snap(max(10.0, areas["parser"] / args.region_density / strip_width), ROW_HEIGHT)
     regions["parser"] = [[strip_x, spine_top, inner_x, min(spine_top + parser_height, top)]]
-    regions = {unit: [[round(v, 4) for v in box] for box in boxes] for unit, boxes in regions.items()}
+    chosen = [u for u in args.regions.split(",") if u]
+    unknown = [u for u in chosen if u not in UNITS]
+    if unknown:
+        raise SystemExit(f"error: no unit {' '.join(unknown)}")
+    regions = {unit: [[round(v, 4) for v in box] for box in boxes] for unit, boxes in regions.items() if unit in chosen}
 
     # place the pins, group by group, along their edges; the left edge's groups are centred on the spine
     left_span = sum(len(members_of[g[0]]) * g[5] * TRACK_PITCH for g in PIN_GROUPS if g[1] == "left")
@@ -390,7 +402,7 @@ def main():
     print(f"floorplan: {len(instances) - len(lanes)} cells of {cell_area:.0f} um2, L area {l_area:.0f} um2, "
           f"utilization {100 * record['utilization_l']:.1f}% of the L")
     for unit in UNITS:
-        print(f"floorplan: {unit} {counts[unit]} cells, {areas[unit]:.0f} um2, region {regions[unit]}")
+        print(f"floorplan: {unit} {counts[unit]} cells, {areas[unit]:.0f} um2, region {regions.get(unit, 'none')}")
 
 
 def polygon_area(points):
