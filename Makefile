@@ -13,6 +13,7 @@ export ROOT BUILD
 -include flow/top/top.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include checks/coverage.mk
 -include model/murphi/model.mk
 -include tests/unit/decoder/decoder.mk
 -include tests/unit/lane/lane.mk
@@ -37,7 +38,7 @@ unit: unit-decoder unit-lane unit-top
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 SIGNOFF_JOBS := 8
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early

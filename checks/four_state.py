@@ -133,12 +133,13 @@ def testbench(module, controls, args):
         if port in ("clk", "ctl_clk"):
             declarations.append(f"  logic {port} = 1'b0;")
         elif direction == "input":
-            value = "'1" if port.endswith("ready") or port.endswith("rst_n") else "'0"
+            value = "'1" if port.endswith("rst_n") else "'0"
             declarations.append(f"  logic {vector}{port} = {value};")
         else:
             declarations.append(f"  wire {vector}{port};")
         connections.append(f"    .{port}({port})")
     resets = [p for p in ports if p.endswith("rst_n") and module.directions[p] == "input"]
+    readies = [p for p in ports if p.endswith("ready") and module.directions[p] == "input"]
     if "clk" not in has or not resets:
         netlist.fail(LABEL, f"{module.name} has no clk or no reset port")
 
@@ -196,8 +197,12 @@ module tb;
     checking = 1;
     $display("four-state: resets released at cycle %0d", cycle);
 
-    // Idle, then traffic where the level has the ports for it
+    // Hold the ready inputs low while idle, so that a held valid shows a lost reset
     repeat ({args.idle_cycles}) @(posedge clk);
+    @(negedge clk);
+    {" ".join(f"{r} = '1;" for r in readies)}
+
+    // Traffic where the level has the ports for it
 {register_calls}{stream_call}    while (cycle < limit && cycle < {args.idle_cycles} + {args.reset_cycles} + 200) @(posedge clk);
     @(negedge clk);
 

@@ -150,8 +150,9 @@ def main():
     if not length:
         netlist.fail(LABEL, f"{args.top} has no scan flop")
     blocks = [f"{master} {name}" for master, name in modules[args.top].instances if master in modules]
-    print(f"{LABEL}: {args.top} holds {length} scan flops, {len(blocks)} of them in blocks' instances" if blocks else
-          f"{LABEL}: {args.top} holds {length} scan flops", flush=True)
+    inside = length - modules[args.top].count(SCAN_FLOP)
+    print(f"{LABEL}: {args.top} holds {length} scan flops, {inside} of them in {len(blocks)} block instances" if blocks
+          else f"{LABEL}: {args.top} holds {length} scan flops", flush=True)
 
     # Shift a pattern longer than the chain
     cycles = length + args.extra

@@ -30,6 +30,13 @@ Running the checks
 
 Run sign-off at both levels first. Then run ``make own-checks``, or one target at a time. Every input is a make variable with a default path, so you can point a check at another build on the command line, for example ``make check-scan-lane CHECK_LANE_NETLIST=build/lane/place/lzd_lane.v``.
 
+The scan shift and the four-state simulation of the top can run as soon as the top is placed, because the top's own flops join the chain at placement. Point them at the placed top and the routed lane::
+
+    make check-scan-top check-four-state-top CHECK_TOP_NETLIST=build/top/place/lzd_top.v \
+      CHECK_LANE_NETLIST=build/lane/final/lzd_lane.v
+
+Each takes under a minute with four simulator threads.
+
 =========================== ================================================================= ==================================
 Variable                    Default                                                           Used by
 =========================== ================================================================= ==================================
@@ -61,9 +68,11 @@ Scan shift
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-``checks/four_state.py`` runs the level's netlist from an unknown state, with the kit's cell models and their specify blocks off. Both resets are held low for 16 core cycles, the minimum length of ``rst_n``, and released together. The control clock is the core clock divided by two, rising with every second core edge. Every input is held at 0, except the ready inputs and the resets, which are held at 1. From the release of reset on, the testbench looks at every control output at each falling edge of the core clock. The control outputs are the ports that match ``*valid``, ``*ready``, ``*tlast``, ``*tuser``, ``*bresp`` and ``*rresp``, and ``scan_out``.
+``checks/four_state.py`` runs the level's netlist from an unknown state, with the kit's cell models and their specify blocks off. At the top, each lane runs as its own routed netlist (``CHECK_LANE_NETLIST``), so an unknown inside a lane reaches the top's ports as it would in the design. Both resets are held low for 16 core cycles, the minimum length of ``rst_n``, and released together. The control clock is the core clock divided by two, rising with every second core edge. Every input is held at 0, except the resets. From the release of reset on, the testbench looks at every control output at each falling edge of the core clock. The control outputs are the ports that match ``*valid``, ``*ready``, ``*tlast``, ``*tuser``, ``*bresp`` and ``*rresp``, and ``scan_out``.
 
-After 50 idle cycles, the testbench reads ``ID``, writes ``CONTROL`` and reads ``STATUS`` on AXI4-Lite. It then sends the first three packets of the test case ``short_and_empty`` (an empty stream, and streams of one LZMA chunk of 1 and of 16 bytes) and waits for their output packets. A register access or packet that doesn't complete in time fails the check. The data that comes out is not judged here, because the testbench of the top does that.
+The ready inputs stay at 0 for the first 50 cycles after the release and are then raised for good. A valid flop whose reset is lost holds its unknown while ready is low. With ready high from the start, such a flop reloads from known inputs in every cycle and the loss is not seen (see the failures below).
+
+After the 50 idle cycles, the testbench reads ``ID``, writes ``CONTROL`` and reads ``STATUS`` on AXI4-Lite. It then sends the first three packets of the test case ``short_and_empty`` (an empty stream, and streams of one LZMA chunk of 1 and of 16 bytes) and waits for their output packets. A register access or packet that doesn't complete in time fails the check. The data that comes out is not judged here, because the testbench of the top does that.
 
 ``check-four-state-lane`` runs the lane alone on its ``*valid`` and ``*ready`` outputs. The lane's ``scan_out`` is driven by the last flop of its chain, which may hold data without a reset, so it is left out there. The top gates it with ``scan_en``, and the top's check covers ``scan_out``. This target is not part of ``own-checks``.
 
@@ -113,12 +122,19 @@ The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A 
 Results so far
 --------------
 
-No level has been routed or signed off yet, so no check has run on its final inputs. Each script was developed and run on the inputs below.
+No level has been routed or signed off yet, so no check has run on its final inputs. Each script was developed and run on the inputs below. The placed top is the placement of run ``top-rtl-1``, exported with ``flow/export.tcl``, and the routed lane is that of run ``lane-rc-3``.
 
 =================== ==================================================================== ===========================================================
 Check               Run on                                                               Result
 =================== ==================================================================== ===========================================================
 Scan shift          The placed lane netlist, after the chain was stitched                PASS: 6,609 bits came out after exactly 6,545 cycles, inverted
+Scan shift          The placed top with eight routed lanes                               PASS: 65,658 bits came out after exactly 65,594 cycles
+                                                                                         (52,360 lane flops and 13,234 top flops), inverted, in 27 s
+Four-state          The placed top with eight routed lanes, all 12 control outputs       PASS: known from the release of reset to cycle 759, three
+                                                                                         register accesses and three packets completed
+Four-state          The top after floorplan, before the chain is stitched, with eight    PASS
+                    routed lanes
+Four-state          The routed lane, valid and ready outputs, with ready low at first    PASS: 7 outputs known from the release of reset to cycle 266
 Four-state          The placed lane netlist, valid and ready outputs                     PASS: 7 outputs known from the release of reset to cycle 266
 Four-state          The synthesized lane netlist, all 8 control outputs                  PASS
 Four-state traffic  A small behavioral model with the top's ports, in place of a netlist  The three register accesses and three packets completed   
@@ -149,6 +165,12 @@ Four-state          ``unreset_valid.v``, a valid output from a flop without rese
 SLVT share          ``slvt_over.v``                                                    66.7% against 35%
 Scan shift          The synthesized lane netlist, before the chain is stitched         No scan flop
 Four-state          The placed lane netlist with ``scan_out`` among the outputs        ``scan_out`` unknown in 251 cycles
+Four-state          The placed top with the reset input of the parser's packet flag    ``s_axis_tready`` unknown in 5 cycles from the release of reset
+                    tied inactive
+Four-state          The placed top with the reset input of the drain's output valid    ``m_axis_tvalid`` unknown in 51 cycles from the release of reset.
+                    flop tied inactive                                                 With the ready inputs high from the start, the check passed
+Scan shift          The placed top with one top flop bypassed in the chain             The pattern came out after 65,593 cycles, against 65,594 scan flops
+Scan shift          The placed top with ``scan_in`` of ``u_lane_1`` tied to 0          The pattern never came out
 Flat timing         The trial top with a lane SPEF older than the lane's netlist       5,048 loaded drivers without wires and 28,025 with only some
 Flat timing         The trial top without a clock tree                                 Setup and hold missed in all 8 checks
 Clock levels        The same                                                           18 groups outside 62.5 ps
@@ -160,13 +182,14 @@ Stage slack         The unit with a placement margin of 30 ps                   
 Every check         No sign-off run                                                    A missing input in each of the 14 checks
 =================== ================================================================== =================================================================
 
+The bad netlists of the top were copies of the placed netlist with one connection changed in each. They are not kept, because the project commits no netlist.
+
 Not yet run
 -----------
 
 These wait for the routed levels and sign-off's runs of them:
 
 * every check on the final netlists, DEF files, parasitics and timing records of both levels
-* the scan shift and the four-state simulation of the top, which also need the top's RTL to be complete
 * the wire capacitance, endpoint and stage slack checks on the lane's and the top's own global route and stage records
 * the stage slack check with the margins of the clock tree, global route and detail route, which the flow settings don't set yet
 
@@ -175,6 +198,7 @@ Known limits
 
 * The simulations have no delays. A race in a clock tree would make a chain look shorter, which fails the scan check and can't pass it. The simulator was seen to order a tree of 20 buffers and a clock gate correctly.
 * The four-state check holds every data input at 0 and sends one test case. An unknown that only other traffic would reach is not seen.
+* The four-state check lowers the ready inputs only in the idle window after reset, never during traffic. An unknown that only back-pressure during traffic would reach is not seen.
 * The endpoint check reads sign-off's timing record, whose rows are not a documented format. If the rows change, the check fails on the parse rather than passing.
 * The clock-level check compares the mean arrival of every register of a lane, not only of the registers on its port paths.
 * Stage slack compares the flow's worst slack over both corners with sign-off's slow corner. Setup binds at the slow corner, so the two agree unless a fast-corner path is the worst.

@@ -164,3 +164,32 @@ Tool hazards
 ~~~~~~~~~~~~
 
 Verilator 5.046 miscompiled a class method of a behavioral model that wrote a member in a loop and then called a method that wrote it again. Its lifetime pass (``-fno-life`` avoids it) dropped the first write. The bench's encoder has the same shape, so it was built with and without ``-fno-life``, and the 227 streams above came out identical. GCC 12 frees the temporary of a bounds-checked array element twice when the element is passed straight into a waiting task. The bench copies such an element into a variable first.
+
+Coverage
+--------
+
+Coverage of the RTL under the twelve runs is measured by sign-off's coverage check. It builds the RTL with line and branch coverage, runs every line of ``tb/runs.txt``, merges the results and holds each level to 90% of its lines and of its branch arms (both arms of each ``if`` and ``?:``, every case item). The instances of a module count once. The top's run counts every module of the RTL, and the lane's run counts the modules of ``u_lane_0``. Toggles are not counted, because sign-off asks for them only of emitted Verilog.
+
+Run ``make coverage`` for both levels, or ``make coverage-lzd_top`` and ``make coverage-lzd_lane`` for one. The targets stand in ``checks/coverage.mk`` and need only the sources. The reports go to ``build/coverage/LEVEL/``, where ``coverage/uncovered.txt`` lists every branch arm that no run reached, and the target prints how many of these each module has. A level below the bar fails the target.
+
+============= ============================== ============================== ========
+Level         Lines                          Branch arms                    Time
+============= ============================== ============================== ========
+``lzd_top``   98.6% (2,455 of 2,490)         97.5% (1,161 of 1,191)         74 s
+``lzd_lane``  97.7% (1,160 of 1,187)         97.8% (653 of 668)             69 s
+============= ============================== ============================== ========
+
+These figures come from ``make coverage`` in a clean checkout with an empty home folder, at four cores. No exclusion is needed at either level, and none is configured. The 30 branch arms that the top's run did not reach are:
+
+=========================== ======= ==========================================================================================
+Module                      Arms    Not reached
+=========================== ======= ==========================================================================================
+``lzd_chunk_parser``        12      A failure flag seen in the control, header, allocation and staging states, a size error before the packet has ended, and the end-byte state without a next beat or with a bad one
+``lzd_symbol_decoder``      10      Distance errors of a short rep and a rep's length, copies past the chunk's end after a slot or align decision, range-coder overruns at the start, after a decision and in direct bits, direct bits that wait for a byte, and two case defaults
+``lzd_bank``                4       The write port with its spare register full, and one arm of the read queue's fill count
+``lzd_drain``               2       An aborted chunk drained while the error flag is already set, and the state machine's case default
+``lzd_csr``                 1       The write state machine's case default
+``lzd_lane``                1       The lane state machine's case default
+=========================== ======= ==========================================================================================
+
+The lane's run misses the same 15 arms of ``lzd_bank``, ``lzd_lane`` and ``lzd_symbol_decoder``.
