@@ -47,7 +47,15 @@ ci-function:
 	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/top-function
 	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/lane-function
 
-ci-layout: lane-place ci-floorplan-check lane-equivalence
+ci-layout: lane-place ci-floorplan-check lane-equivalence ci-top-floorplan
+
+# The top's floorplan on its synthesized netlist and the placed lane's views, held to the floorplan targets
+CI_LANE_VIEWS = TOP_LANE_LEF=$(LANE_PLACED_VIEWS)/lzd_lane.lef TOP_LANE_LIB_SLOW=$(LANE_PLACED_VIEWS)/lzd_lane.slow.lib \
+  TOP_LANE_LIB_TYPICAL=$(LANE_PLACED_VIEWS)/lzd_lane.slow.lib TOP_LANE_LIB_FAST=$(LANE_PLACED_VIEWS)/lzd_lane.fast.lib
+
+.PHONY: ci-top-floorplan
+ci-top-floorplan: top-synth $(LANE_PLACED_VIEWS)/lzd_lane.lef $(LANE_PLACED_VIEWS)/lzd_lane.fast.lib
+	$(MAKE) --no-print-directory TOP=$(CI)/top TOP_NETLIST=$(TOP_NETLIST) $(CI_LANE_VIEWS) top-floorplan
 
 ci-early: lane-place top-synth
 	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early

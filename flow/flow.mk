@@ -56,7 +56,7 @@ LANE_LEFS := $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_PLATFORM)
 LANE_SRAM_NAMES ?= --probability '*u_table*' --history '*u_bank*'
 LANE_RESULTS := $(LANE)/orfs/results/asap7/$(LANE_TOP)/base
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/lane/config.mk \
-  WORK_HOME=$(LANE)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) PLATFORM_DIR=$(KIT)/asap7 \
+  WORK_HOME=$(LANE)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) LZD_LANE=$(LANE) PLATFORM_DIR=$(KIT)/asap7 \
   OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)"
 
 $(LANE_FLOORPLAN)/floorplan.json: $(FLOW_DIR)/lane/floorplan.py $(FLOW_DIR)/lane/grid.mk $(LANE_NETLIST)
@@ -193,3 +193,18 @@ ci-floorplan-check: lane-place
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(LANE_PLACED)/$(LANE_TOP).def \
 	  --floorplan $(LANE_FLOORPLAN)/floorplan.json --config $(FLOW_DIR)/lane/config.mk \
 	  --lef $(LANE_LEFS)
+
+# Views of the placed lane, one corner a session, so that CI can build the top's floorplan without a routed lane.
+# They hold the lane's outline and pins as routed, and timing on estimated wires, which no check of the top reads.
+LANE_PLACED_VIEWS := $(LANE)/placed_views
+
+$(LANE_PLACED_VIEWS)/$(LANE_TOP).lef: $(LANE_PLACED_VIEWS)/$(LANE_TOP).slow.lib
+	@test -f $@ || { echo "placed lane views: $@ is missing, remove $< to write both again"; exit 1; }
+
+$(LANE_PLACED_VIEWS)/$(LANE_TOP).%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/$(LANE_TOP).views.sdc $(FLOW_DIR)/lane/placed_views.tcl
+	mkdir -p $(LANE_PLACED_VIEWS)
+	VIEWS_DB=$< VIEWS_SDC=$(LANE_VIEWS)/$(LANE_TOP).views.sdc VIEWS_CORNER=$* VIEWS_LIBS="$(LANE_VIEW_LIBS_$*)" \
+	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_OUT=$(LANE_PLACED_VIEWS) \
+	  $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/lane/placed_views.tcl > $(LANE_PLACED_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(LANE_PLACED_VIEWS)/$*.log; exit 1; }
+	grep "placed lane views" $(LANE_PLACED_VIEWS)/$*.log

@@ -2,15 +2,18 @@
 
 include $(LZD_ROOT)/kit/kit.mk
 include $(LZD_BUILD)/kit/cells.mk
+
+# The lane's build folder, which a trial may move
+LZD_LANE ?= $(LZD_BUILD)/lane
 include $(LZD_ROOT)/flow/lane/grid.mk
--include $(LZD_BUILD)/lane/floorplan/floorplan.mk
+-include $(LZD_LANE)/floorplan/floorplan.mk
 
 # Design
 export DESIGN_NAME = lzd_lane
 export DESIGN_NICKNAME = lzd_lane
 export PLATFORM = asap7
 export ASAP7_USE_VT = $(KIT_VT)
-export SYNTH_NETLIST_FILES = $(LZD_BUILD)/lane/synth/lzd_lane.v
+export SYNTH_NETLIST_FILES = $(LZD_LANE)/synth/lzd_lane.v
 export SDC_FILE = $(LZD_ROOT)/constraints/lzd_lane.func.sdc
 export ADDITIONAL_LEFS = $(KIT_SRAM_LEF)
 export ADDITIONAL_LIBS = $(KIT_SRAM_LIB)
@@ -24,8 +27,8 @@ export FAST_LIB_FILES = $(KIT_LIBS_FF) $(KIT_SRAM_LIB)
 # Floorplan
 export DIE_AREA = $(LANE_DIE_AREA)
 export CORE_AREA = $(LANE_CORE_AREA)
-export FOOTPRINT_TCL = $(LZD_BUILD)/lane/floorplan/pins.tcl
-export MACRO_PLACEMENT_TCL = $(LZD_BUILD)/lane/floorplan/macros.tcl
+export FOOTPRINT_TCL = $(LZD_LANE)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LZD_LANE)/floorplan/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
