@@ -14,6 +14,7 @@ export ROOT BUILD
 -include tb/bench.mk
 -include checks/checks.mk
 -include checks/coverage.mk
+-include checks/netlist_workload.mk
 -include model/murphi/model.mk
 -include tests/unit/decoder/decoder.mk
 -include tests/unit/lane/lane.mk
