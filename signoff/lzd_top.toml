@@ -77,3 +77,17 @@ reason = "the synchronizers are kept out of the chains, so the resets reach them
 [[rebuilt]]
 committed = "signoff/lzd_top.power.toml"
 built = "$build/floorplan/power_sources.toml"
+
+# The registers are word aligned, and only CONTROL bits 1:0 and ERROR bit 31 can be written, so the write data of
+# bits 30:2 and the strobes of bytes 1 and 2 have nothing to write (interface specification, Registers)
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[2]", "s_axil_wdata[3]",
+  "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]",
+  "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+  "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+  "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wstrb[1]", "s_axil_wstrb[2]",
+]
+reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data and strobes of bits that no register holds"
