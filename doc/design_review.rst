@@ -76,8 +76,8 @@ First review
      - With both halves of the die equally tall, the lower half stacks two lanes and the spine and the upper half only two lanes, so one gap in the upper half is as high as the spine (about 50 um) against channels of at most 12 um.
      - Serious
      - Left of the inner corner the spine straddles the mid-line, and under the notch it lies below the mid-line at half the height.
-     - CI floorplan check of the channel widths on the top's floorplan
-     - Trial placement only
+     - CI floorplan check of the channel widths on the top's floorplan (``ci-top-floorplan``, on the synthesized top and the placed lane's views), and run ``top-final-1``
+     - Passed
    * - R11
      - A Murphi model at three lanes and four slots. Chunk 4 reuses chunk 0's slot, but the reuse rule as first written needs chunk 4 itself to complete first, so the model deadlocks or checks another rule.
      - Minor
@@ -88,13 +88,13 @@ First review
      - The cell ceilings in the sign-off limits are 52,000 for the lane and 34,000 for the top, twice the estimates of 26,000 and 17,000, so the size check passes a design far larger than planned.
      - Serious as reported
      - No change. The requirements give the cell counts as estimates, not as targets, and synthesis settings alone move a count by half. The size is corrected from the first synthesis, LANES is then set to come nearest 225,000 placed cells, and every run reports placed cells against the estimates.
-     - The cell counts in the runs table, from the first synthesis on
+     - The cell counts in the runs table, from the first synthesis on. Run ``top-final-1``: 29,542 placed cells in a lane and 76,101 at the top, 312,437 in all (without taps, fill and decaps) against the requirements' 225,000. LANES stays at 8, because the workload gives 0.673 byte a cycle at eight lanes and the goal of 0.6 needs all eight (six would give about 237,000 cells and 0.50 byte a cycle)
      - Reported
    * - R13
      - A lane at 52% counted on standard cells alone reads 68% on the usual measure, which sign-off and the flow use.
      - Minor
      - Utilization is the usual measure, standard cells and macros over the core area. The lane grows to about 22,700 um².
-     - CI floorplan check, which computes it at the floorplan stage
+     - CI floorplan check, which computes it at the floorplan stage of the lane (52.0%) and of the top (65.5% of the L with the lanes as macros)
      - Passed
    * - R14
      - The kit's simulation model of ``fakeram_256x128`` ORs the write data into the row, so any simulation on it corrupts probability write-back and every reused slot.
@@ -175,8 +175,8 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - ``make top-synth``, the cell count in the runs
      - Open
    * - I2
-     - The crossbar's logic (about 5,800 um² of cells before scan and repair) does not fit the 60 um spine around the inner corner. Global routing of the top overflows along the crossbar's region and the parser's strip (835% at the tightest gcell, 7.0% of the die above capacity); a taller spine and a wider region did not cure it.
+     - The crossbar's logic (about 5,800 um² of cells before scan and repair) does not fit the 60 um spine around the inner corner. Global routing of the top overflows along the crossbar's region and the parser's strip (835% at the tightest gcell, 7.0% of the die above capacity).
      - Blocking
-     - None yet. The spine's height and the crossbar's place must change, or the crossbar be split next to the lanes' ports.
-     - Run ``top-rtl-1``
-     - Open
+     - The crossbar and the arbiter lose their region and are placed by their connections, and the spine is 120.96 um high left of the inner corner and 60.48 um under the notch, which the global route showed to be needed at about 16 signals per um. The die grows from 713.88 to 774.36 um in height. The specification's Spine height section gives the derivation.
+     - Runs ``top-floorplan-1`` (tightest gcell 105%, 0.0% of the die over capacity) and ``top-final-1``
+     - Fixed

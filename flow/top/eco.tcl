@@ -22,24 +22,29 @@ foreach net [$block getNets] {
   dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [lrange [$iterm getAvgXY] 1 2] }]]
 }
 
+# Widen the nets whose slew fails, before and after the repair. They cross a channel between lane columns, where no
+# row gives a repeater a place, and the wide widths of the technology cut their resistance about five times. A
+# buffer that the repair adds leaves the long wire on the driver's side, so the net is widened before it too.
+create_ndr -name eco_wide -width {M2:0.09 M3:0.09 M4:0.12 M5:0.12 M6:0.16 M7:0.16} \
+  -spacing {M2:0.072 M3:0.072 M4:0.072 M5:0.072 M6:0.072 M7:0.072}
+set ::widened {}
+proc widen_slew_violators {} {
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {$net in $::widened} continue
+    assign_ndr -ndr eco_wide -net $net
+    lappend ::widened $net
+  }
+}
+widen_slew_violators
+
 # Repair slew and load with a margin, then setup and hold to the route stage's margins, and legalize
 global_route -start_incremental
 repair_design -slew_margin $::env(LZD_ECO_SLEW_MARGIN) -cap_margin $::env(LZD_ECO_SLEW_MARGIN)
-
-# Widen the nets whose slew the repair could not mend. They cross a channel between lane columns, where no row gives
-# a repeater a place, and the wide widths of the technology cut their resistance about five times.
-create_ndr -name eco_wide -width {M2:0.09 M3:0.09 M4:0.12 M5:0.12 M6:0.16 M7:0.16} \
-  -spacing {M2:0.072 M3:0.072 M4:0.072 M5:0.072 M6:0.072 M7:0.072}
-with_output_to_variable violators { report_check_types -max_slew -violators }
-set widened {}
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-  if {$net in $widened} continue
-  assign_ndr -ndr eco_wide -net $net
-  lappend widened $net
-}
-puts "eco: [llength $widened] nets widened: $widened"
+widen_slew_violators
+puts "eco: [llength $::widened] nets widened: $::widened"
 repair_timing -setup -setup_margin $::env(LZD_ROUTE_MARGIN)
 repair_timing -hold -hold_margin $::env(LZD_ECO_HOLD_MARGIN)
 detailed_placement
@@ -49,7 +54,7 @@ set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [lrange [$iterm getAvgXY] 1 2] }]]
-  if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] eq $pins && [$net getName] ni $widened} continue
+  if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] eq $pins && [$net getName] ni $::widened} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr touched
 }

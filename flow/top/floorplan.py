@@ -355,6 +355,23 @@ def main():
              "# The blockages are soft, so the taps there stay legal and legalization may still use the rows."]
     for box in channels:
         lines.append(f"create_blockage -region {{{' '.join(f'{v:g}' for v in box)}}} -soft")
+
+    # block the lower metals in the gaps between lane columns beside each lane, so that long vertical routes from the
+    # far lanes to the spine run on M7 over the near lanes, as planned. On M3 in a gap, where no row gives a repeater
+    # a place, a 155 um net reached 382 ps of slew at SS.
+    gaps = []
+    for row in (0, 1):
+        bottom, top_edge = row_y[row], round(row_y[row] + lane_height, 4)
+        for left, right_column in ((column_x[0], column_x[1]), (column_x[1], column_x[2])):
+            gaps.append([round(left + lane_width, 4), bottom, right_column, top_edge])
+    lines += ["", "# Keep M2 to M6 out of the gaps between lane columns beside the lanes, so that vertical routes take M7",
+              "set block [ord::get_db_block]", "set scale [$block getDbUnitsPerMicron]",
+              "foreach layer {M2 M3 M4 M5 M6} {",
+              "  set layer [[ord::get_db_tech] findLayer $layer]"]
+    for box in gaps:
+        coordinates = " ".join(f"[expr {{round({v:g} * $scale)}}]" for v in box)
+        lines.append(f"  odb::dbObstruction_create $block $layer {coordinates}")
+    lines.append("}")
     (args.out / "channels.tcl").write_text("\n".join(lines) + "\n")
 
     # write the unit regions, which find their members by name
@@ -387,7 +404,7 @@ def main():
         "spine": {"bottom": spine_bottom, "middle": middle, "top": spine_top,
                   "boxes": [[0.0, spine_bottom, notch_x, spine_top], [notch_x, spine_bottom, die_width, middle]]},
         "strip": [strip_x, spine_top, notch_x, die_height],
-        "regions": regions, "channel_blockages": channels, "rows_halo_x": rows_halo, "units": {u: {"cells": counts[u], "area": round(areas[u], 2), "patterns": UNITS[u]} for u in UNITS},
+        "regions": regions, "channel_blockages": channels, "column_gap_blockages": gaps, "rows_halo_x": rows_halo, "units": {u: {"cells": counts[u], "area": round(areas[u], 2), "patterns": UNITS[u]} for u in UNITS},
         "pin_groups": groups,
         "cell_area": round(cell_area, 2), "lane_area": round(lane_area, 2),
         "l_area": round(l_area, 2), "core_area": round(core_area, 2),
