@@ -156,6 +156,10 @@ module lzd_tb;
   longint first_in_edge;
   longint last_out_edge;
 
+  // edges of the output beats taken while `record_beats` is set
+  bit record_beats;
+  longint beat_edges[$];
+
   // totals at the last point where the design's counters were zero
   longint base_in;
   longint base_out;
@@ -203,6 +207,7 @@ module lzd_tb;
     total_errors = 0;
     first_in_edge = -1;
     last_out_edge = -1;
+    record_beats = 0;
     base_in = 0;
     base_out = 0;
     base_streams = 0;
@@ -274,6 +279,7 @@ module lzd_tb;
       if (probe_in_edge < 0) probe_in_edge = cycle;
     end
     if (out_take) begin
+      if (record_beats) beat_edges.push_back(cycle);
       total_out += out_bytes;
       last_out_edge = cycle;
       if (out_last) total_streams++;
@@ -590,6 +596,27 @@ module lzd_tb;
       check_error(packet);
     endtask
 
+    // a core reset, after which the next chunk takes slot 0
+    task automatic slots_from_zero();
+      reset_pulses(16, 0, 0);
+      wait_cycles(8);
+    endtask
+
+    // streams of one 16-byte uncompressed chunk, which take one slot each
+    task automatic fill_slots(input string name, input int count);
+      for (int i = 0; i < count; i++) send(plain_stream(rng, $sformatf("%s_%0d", name, i), 1, 16));
+    endtask
+
+    // the fewest cycles that `count` output beats took, over the recorded beats first to last
+    function automatic longint fastest_beats(input int first, input int last, input int count);
+      longint fastest;
+      fastest = -1;
+      for (int i = first; i + count - 1 <= last && i + count - 1 < beat_edges.size(); i++)
+        if (fastest < 0 || beat_edges[i + count - 1] - beat_edges[i] < fastest)
+          fastest = beat_edges[i + count - 1] - beat_edges[i];
+      return fastest;
+    endfunction
+
     // basic: every chunk kind once, and the registers at rest
     task automatic test_basic();
       lzd_stream_builder builder;
@@ -773,6 +800,9 @@ module lzd_tb;
       lzd_packet packet;
       string name;
       power_on_reset();
+      lane_error_after_run();
+      lane_error_in_each_slot();
+
       for (int variant = 0; variant < ERROR_CASES; variant++) begin
         packet = error_stream(rng, variant);
         note($sformatf("error %0d: %s", variant, packet.describe()));
@@ -788,6 +818,37 @@ module lzd_tb;
         send_errors_of_case(name, 2);
       end
       check_counters("model's error cases");
+    endtask
+
+    // Four single-chunk streams take slots 0 to 3, so that a state reset puts the next chunk on lane 4 and the
+    // chunks without state reset behind it stay there up to slot 9. The lane then fails in slot 9, whose number
+    // differs from its own.
+    task automatic lane_error_after_run();
+      lzd_stream_builder builder;
+      note("a lane error in slot 9, at the end of a run without state reset");
+      fill_slots("before_run", 4);
+      builder = new(rng, "run_to_slot_9");
+      void'(builder.lzma_chunk(3, CHUNK_BYTES, fast_profile()));
+      for (int i = 0; i < 4; i++) void'(builder.lzma_chunk(0, CHUNK_BYTES, fast_profile()));
+      builder.lane_error_chunk(0, CHUNK_BYTES, ERR_DISTANCE, 200, fast_profile());
+      builder.end_stream();
+      error_then_clean(builder.packet());
+    endtask
+
+    // a lane error in each of the 2 x LANES slots, each with its code and source checked
+    task automatic lane_error_in_each_slot();
+      lzd_stream_builder builder;
+      lzd_packet packet;
+      note("a lane error in each slot");
+      for (int slot = 0; slot < 2 * LANES; slot++) begin
+        builder = new(rng, $sformatf("rc_start_%0d", slot));
+        builder.lane_error_chunk(3, 200, ERR_RC_START, 0, quick_profile());
+        builder.end_stream();
+        packet = builder.packet();
+        send(packet);
+        drain(packet.name);
+        check_error(packet);
+      end
     endtask
 
     // The model's error cases take about 110,000 cycles each, so the run holds the first error and its clean
@@ -1454,9 +1515,55 @@ module lzd_tb;
       foreach (targets[i]) send(tiny_chunk_stream(targets[i]));
       drain("tiny chunks");
 
-
+      copy_rate();
       check_counters("review cases");
     endtask
+
+    // An uncompressed chunk, then an LZMA chunk that copies it and then copies its own slot at distance 1,000.
+    // Both reach the output path at 8 bytes a cycle, so the copies inside the slot must come out at 8 bytes a
+    // cycle, or as fast as the uncompressed chunk where the output path is slower than that.
+    task automatic copy_rate();
+      lzd_stream_builder builder;
+      longint plain_best;
+      longint copy_best;
+      longint allowed;
+      note("long copies inside one slot against an uncompressed chunk");
+      builder = new(rng, "copy_rate");
+      builder.plain_chunk(1, CHUNK_BYTES);
+      builder.lzma_begin(2);
+      builder.encode_literal(u8'(rng.below(256)));
+      builder.encode_match(CHUNK_BYTES, 273);
+      repeat_to(builder, CHUNK_BYTES + 1100);
+      builder.encode_match(1000, 273);
+      repeat_to(builder, 2 * CHUNK_BYTES);
+      void'(builder.lzma_end(2, CHUNK_BYTES));
+      builder.end_stream();
+      beat_edges.delete();
+      record_beats = 1;
+      send(builder.packet());
+      drain("copy rate");
+      record_beats = 0;
+      if (stuck || beat_edges.size() != 2 * CHUNK_BYTES / 16) return;
+
+      // 16 beats inside one 273-byte copy, from byte 1,400 of the LZMA chunk on, where 30 cycles is 8 bytes a cycle
+      plain_best = fastest_beats(0, CHUNK_BYTES / 16 - 1, 16);
+      copy_best = fastest_beats((CHUNK_BYTES + 1400) / 16, 2 * CHUNK_BYTES / 16 - 1, 16);
+      allowed = (plain_best > 30 ? plain_best : 30) * 5 / 4;
+      note($sformatf("16 beats in %0d cycles at best from the uncompressed chunk, %0d from copies inside the slot",
+                     plain_best, copy_best));
+      if (copy_best > allowed)
+        fail($sformatf("copies inside one slot: 16 beats take %0d cycles at best, more than %0d", copy_best, allowed));
+    endtask
+
+    // rep0 copies up to the output position `stop`, none shorter than the 2 bytes that LZMA allows
+    function automatic void repeat_to(lzd_stream_builder builder, int stop);
+      int length;
+      while (builder.plain.size() < stop) begin
+        length = stop - builder.plain.size();
+        if (length > 273) length = length == 274 ? 272 : 273;
+        builder.encode_rep(0, length);
+      end
+    endfunction
 
     // a chunk whose first copies read the previous chunk from `source` onwards, while it is still written
     function automatic void copies_into_previous(lzd_stream_builder builder, int source);
@@ -1630,7 +1737,71 @@ module lzd_tb;
       send(builder.packet());
       send(lzma_stream(rng, "clean_after_issue_order", 4, 2000, quick_free_profile()));
       drain("issue order");
+
+      restage_under_writes();
+      last_row_under_reads();
       check_counters("protocol");
+    endtask
+
+    // Slot 0 is staged anew while the other slot of its bank, slot 8, takes a row write about every second
+    // cycle and the drain and the next chunk's copies read it. A pending row write of slot 8 that loses the
+    // SRAM to a read must still reach it. The row writes alternate with reads, so the new staging starts at
+    // two neighbouring cycles, at two points of the writes.
+    task automatic restage_under_writes();
+      int waits[4] = '{1040, 1041, 1200, 1201};
+      note("slot 0 staged anew while slot 8 is written and read");
+      foreach (waits[i]) begin
+        slots_from_zero();
+        fill_slots("low", 8);
+        send(copy_chain($sformatf("chain_%0d", i), 2000));
+        fill_slots("high", 6);
+        wait_cycles(waits[i]);
+        fill_slots("restaged", 1);
+        drain("slot 0 staged anew");
+      end
+    endtask
+
+    // A chunk of long copies from the tail buffer, then a last chunk of `last` bytes that copies it at the same
+    // offset, so that its reads follow the first chunk's row writes.
+    function automatic lzd_packet copy_chain(input string name, input int last);
+      lzd_stream_builder builder;
+      builder = new(rng, name);
+      builder.lzma_begin(3);
+      while (builder.plain.size() < 16) builder.encode_literal(u8'(rng.below(256)));
+      builder.encode_match(16, 273);
+      repeat_to(builder, CHUNK_BYTES);
+      void'(builder.lzma_end(3, CHUNK_BYTES));
+      builder.lzma_begin(1);
+      builder.encode_match(CHUNK_BYTES, 273);
+      repeat_to(builder, CHUNK_BYTES + last);
+      void'(builder.lzma_end(1, last));
+      builder.end_stream();
+      return builder.packet();
+    endfunction
+
+    // An uncompressed last chunk in slot 13 (the second slot of bank 5) ends in a row of one word, right after a full row. The drain is
+    // held until the staging is nearly done, so that it reads the slot while the last two rows go to the SRAM.
+    // The row before the last must wait for a read that wins the SRAM, and not be overwritten by the last row.
+    // Whether a read meets it depends on the cycle, so 24 rounds vary the size and the release of the drain.
+    task automatic last_row_under_reads();
+      int sizes[3] = '{400, 592, 1008};
+      int size;
+      longint mark;
+      note("short last chunks in slot 13, with the drain reading behind the staging");
+      for (int round = 0; round < 24; round++) begin
+        size = sizes[round % 3] + 1 + (5 * round) % 8;
+        slots_from_zero();
+        fill_slots("below", 13);
+        drain("below slot 13");
+        u_sink.stall = 1;
+        mark = total_in;
+        send(plain_stream(rng, $sformatf("last_row_%0d", round), 1, size));
+        while (total_in == mark && cycle < max_cycles) tick();
+        wait_cycles(size / 8 + (11 * round) % 23);
+        u_sink.stall = 0;
+        fill_slots("above", 2);
+        drain("last row");
+      end
     endtask
 
     // workload: the sustained storage workload, input always valid and output always ready
