@@ -285,9 +285,29 @@ module lzd_csr
     end
   end
 
-  // Copy every value that the control domain reads on alternate clk cycles,
-  // so that each copy holds for two cycles.
-  logic copy_phase_q;
+  // Copy every value that the control domain reads on the clk edges between
+  // control edges, so that each copy holds for two cycles. The phase is taken
+  // from a register of the control domain, because a phase counted from the
+  // core reset's release can fall either way and then reads a value five
+  // cycles old.
+  logic control_phase_q;
+  logic control_phase_seen_q;
+  logic copy_now;
+
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      control_phase_q <= 1'b0;
+    end else begin
+      control_phase_q <= !control_phase_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_phase_seen_q <= control_phase_q;
+  end
+
+  assign copy_now = control_phase_q != control_phase_seen_q;
+
   logic [31:0] streams_copy_q;
   logic [31:0] errors_copy_q;
   logic [31:0] bytes_in_copy_q;
@@ -298,7 +318,6 @@ module lzd_csr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_phase_q <= 1'b0;
       streams_copy_q <= '0;
       errors_copy_q <= '0;
       bytes_in_copy_q <= '0;
@@ -307,8 +326,7 @@ module lzd_csr
       busy_copy_q <= 1'b0;
       lane_busy_copy_q <= '0;
     end else begin
-      copy_phase_q <= !copy_phase_q;
-      if (copy_phase_q) begin
+      if (copy_now) begin
         streams_copy_q <= streams_q;
         errors_copy_q <= errors_q;
         bytes_in_copy_q <= bytes_in_q;
