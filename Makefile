@@ -11,6 +11,7 @@ export ROOT BUILD
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/top/top.mk
+-include flow/signoff.mk
 -include tb/bench.mk
 -include checks/checks.mk
 -include checks/coverage.mk

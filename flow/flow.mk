@@ -43,7 +43,23 @@ LANE_NETLIST := $(LANE)/synth/$(LANE_TOP).v
 .PHONY: lane-synth
 lane-synth: $(LANE_NETLIST)
 
-$(LANE_NETLIST): $(wildcard $(RTL_DIR)/*.sv) $(LANE_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+# Content stamps of the sources, so that a stage is redone when their content changes and not when a checkout
+# or an edit elsewhere touches their dates. The stamp is rewritten only when a checksum differs.
+.PHONY: stamp-always
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(filter-out stamp-always,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# The lane's synthesis reads every unit but the top's own
+TOP_ONLY_RTL := lzd_top lzd_chunk_parser lzd_order_arbiter lzd_xbar lzd_drain lzd_csr
+LANE_SOURCES := $(filter-out $(foreach unit,$(TOP_ONLY_RTL),$(RTL_DIR)/$(unit).sv),$(wildcard $(RTL_DIR)/*.sv))
+
+$(LANE)/synth/sources.sha256: $(LANE_SOURCES) stamp-always
+	$(content_stamp)
+
+$(LANE_NETLIST): $(LANE)/synth/sources.sha256 $(LANE_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(LANE)/synth
 	$(call synthesize,$(LANE_TOP),$(LANE_RTL),$(LANE_SDC),$(LANE)/synth,,$(FLOW_THREADS))
 	$(PYTHON) $(FLOW_DIR)/cell_count.py $@ --estimate 26000 --planned 52000
@@ -183,7 +199,7 @@ $(LANE_VIEWS)/$(LANE_TOP).%.lib: $(LANE_RESULTS)/6_final.def $(LANE_VIEWS)/$(LAN
 .PHONY: lane-equivalence
 lane-equivalence: $(LANE)/equivalence/passed
 
-$(LANE)/equivalence/passed: $(LANE_PLACED)/$(LANE_TOP).def $(wildcard $(RTL_DIR)/*.sv)
+$(LANE)/equivalence/passed: $(LANE_PLACED)/$(LANE_TOP).def $(LANE)/synth/sources.sha256
 	$(call equivalence,$(LANE_TOP),$(LANE_RTL),$(LANE_PLACED)/$(LANE_TOP).v,$(LANE)/equivalence,$(LANE)/synth/stages)
 	touch $@
 

@@ -1,6 +1,6 @@
 # Lane partition sign-off
 
-include = "signoff/lzd_lane.limits.toml"
+include = ["signoff/lzd_lane.limits.toml", "flow/lane/power_sources.toml"]
 design = "designs/lzd_lane.json"
 
 [files]
@@ -43,3 +43,8 @@ input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The supply sources are committed so that the configuration reads without a layout
+[[rebuilt]]
+committed = "flow/lane/power_sources.toml"
+built = "build/lane/signoff/power_sources.toml"

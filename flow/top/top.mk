@@ -15,7 +15,10 @@ TOP_NETLIST ?= $(TOP)/synth/$(TOP_NAME).v
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-$(TOP)/synth/$(TOP_NAME).v: $(wildcard $(RTL_DIR)/*.sv) $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+$(TOP)/synth/sources.sha256: $(wildcard $(RTL_DIR)/*.sv) stamp-always
+	$(content_stamp)
+
+$(TOP)/synth/$(TOP_NAME).v: $(TOP)/synth/sources.sha256 $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(TOP)/synth
 	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(TOP_BLACKBOXES),$(TOP_THREADS))
 	$(PYTHON) $(ROOT)/flow/cell_count.py $@ --estimate 17000 --planned 34000 || { rm -f $@; exit 1; }
