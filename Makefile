@@ -62,3 +62,19 @@ ci-top-floorplan: top-synth $(LANE_PLACED_VIEWS)/lzd_lane.lef $(LANE_PLACED_VIEW
 ci-early: lane-place top-synth
 	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early
 	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(CI)/top-early
+
+# Every level to GDS, then sign-off and the own checks
+# The lane is signed off first, since the top's sign-off needs the lane's passing run. The top's ECO is timed on
+# sign-off's extraction of the routed top, so the top is routed and extracted before the ECO and its final run.
+SIGNOFF_TOP_JOBS := 6
+SIGNOFF_TOP_EXTRACTION := $(BUILD)/signoff/lzd_top-extraction
+
+.PHONY: signoff-top
+signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+signoff-top: signoff-lane
+	$(MAKE) --no-print-directory TOP_ECO=0 top-final
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --only parasitics,electrical --out $(SIGNOFF_TOP_EXTRACTION) \
+	  || $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$(SIGNOFF_TOP_EXTRACTION) top-final
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/lzd_top

@@ -30,8 +30,8 @@ CHECK_TOP_GRT_DB ?= $(CHECK_TOP_FLOW)/results/asap7/lzd_top/base/5_1_grt.odb
 CHECK_LANE_METRICS ?= $(CHECK_LANE_FLOW)/logs/asap7/lzd_lane/base
 CHECK_TOP_METRICS ?= $(CHECK_TOP_FLOW)/logs/asap7/lzd_top/base
 CHECK_RC ?= $(BUILD)/kit/asap7/setRC.tcl
-CHECK_TOP_LANE_LIB_SLOW ?= $(BUILD)/top/lane_views/lzd_lane.slow.lib
-CHECK_TOP_LANE_LEF ?= $(BUILD)/top/lane_views/lzd_lane.lef
+CHECK_TOP_LANE_LIB_SLOW ?= $(BUILD)/lane/views/lzd_lane.slow.lib
+CHECK_TOP_LANE_LEF ?= $(BUILD)/lane/views/lzd_lane.lef
 CHECK_TOP_FLOORPLAN ?= $(BUILD)/top/floorplan/floorplan.json
 
 CHECK_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -106,12 +106,15 @@ check-slvt-top:
 	@$(CHECK_SLVT) $(CHECK_TOP_DEF) || { echo "slvt share: FAIL, lzd_top"; exit 1; }
 
 # Utilization on the L and channel widths of the final top
+# Read the placed DEF, since the final one no longer holds the quarter's routing blockages
+CHECK_TOP_PLACED_DEF ?= $(BUILD)/top/place/lzd_top.def
+
 check-floorplan-top:
-	@for input in $(CHECK_TOP_DEF) $(CHECK_TOP_FLOORPLAN) $(CHECK_TOP_LANE_LEF); do \
+	@for input in $(CHECK_TOP_PLACED_DEF) $(CHECK_TOP_FLOORPLAN) $(CHECK_TOP_LANE_LEF); do \
 	  test -f $$input || { echo "top floorplan: FAIL, missing input $$input"; exit 1; }; \
 	done
-	@$(PYTHON) $(ROOT)/flow/top/check_top_floorplan.py --def $(CHECK_TOP_DEF) --floorplan $(CHECK_TOP_FLOORPLAN) \
-	  --lef $(CHECK_CELL_LEFS) $(CHECK_TOP_LANE_LEF) --placed || { echo "top floorplan: FAIL, $(CHECK_TOP_DEF)"; exit 1; }
+	@$(PYTHON) $(ROOT)/flow/top/check_top_floorplan.py --def $(CHECK_TOP_PLACED_DEF) --floorplan $(CHECK_TOP_FLOORPLAN) \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_TOP_LANE_LEF) --placed || { echo "top floorplan: FAIL, $(CHECK_TOP_PLACED_DEF)"; exit 1; }
 
 # Global route against sign-off
 CHECK_GRT_LANE = $(PYTHON) $(CHECKS_DIR)/global_route.py --tool "$(CHECKS_TOOL)" --database $(CHECK_LANE_GRT_DB) \
