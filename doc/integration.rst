@@ -42,7 +42,7 @@ The block has full scan. Its registers sit on one chain at each level, and at th
 Placement
 ---------
 
-The block's die is a bounding box of about 520 by 690 um (estimate). The runs table gives the outline at RTL freeze. The upper-right quarter, about 260 by 345 um, is kept for the DMA engine. The block has a hard placement blockage and routing blockages on every layer over that quarter, and no cell, pin, wire or supply strap of the block enters it. Note that the quarter still lies inside the block's outline in the abstract view, so your floorplan must let the DMA engine overlap the block there.
+The block's die is a bounding box of 540.216 by 774.36 um, the outline at RTL freeze. The upper-right quarter, 270.108 by 387.18 um, is kept for the DMA engine. The block has a hard placement blockage and routing blockages on every layer over that quarter, and no cell, pin, wire or supply strap of the block enters it. Note that the quarter still lies inside the block's outline in the abstract view, so your floorplan must let the DMA engine overlap the block there.
 
 ========================= =======================================
 Pins                      Edge

@@ -343,4 +343,18 @@ Worst 100 endpoints against sign-off slack         Within 25 ps
 Slack lost from each stage to sign-off             Within that stage's margin, at both levels
 ================================================== ====================================================
 
-The limits of both levels (kit, cell ceiling, clocks and port budgets by mode, routing layers, IR-drop shares, SRAM power, and at the top the throughput and workload-ratio goals) stand in the sign-off configuration. The die area joins them at RTL freeze. The cell counts, the cycle model's throughput and the die outlines come from runs, and the runs table gives them.
+The limits of both levels (kit, cell ceiling, clocks and port budgets by mode, routing layers, IR-drop shares, SRAM power, and at the top the throughput and workload-ratio goals) stand in the sign-off configuration. The die area joined them at RTL freeze. The cell counts, the cycle model's throughput and the die outlines come from runs, and the runs table gives them.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that last changed ``rtl/`` before the first whole sign-off run of the top (``top-final-1``), which was the copy phase of the control registers' counters. A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it in the runs.
+
+================ ======================== ============== =============================================================
+Level            Die outline              Area           Derivation
+================ ======================== ============== =============================================================
+``lzd_lane``     166.374 by 147.96 um     24,617 um²     Six SRAMs and the synthesized cells at 52.0% of the core (run ``lane-place-2``, outline unchanged since)
+``lzd_top``      540.216 by 774.36 um     418,322 um²    Three lane columns and the 120.96 um spine with 10 um channels, an L of 313,741 um² at 65.5% with the lanes as macros (run ``top-floorplan-1``)
+================ ======================== ============== =============================================================
+
+The top's outline is set by the lanes, the channels and the spine's routing, not by 52% utilization, which at the top would leave most of the L empty. Each level's sign-off configuration holds its die area as a goal.

@@ -91,3 +91,8 @@ names = [
   "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wstrb[1]", "s_axil_wstrb[2]",
 ]
 reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data and strobes of bits that no register holds"
+
+# Die outline at RTL freeze, 540.216 by 774.36 um (specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 418330
