@@ -88,7 +88,7 @@ First review
      - The cell ceilings in the sign-off limits are 52,000 for the lane and 34,000 for the top, twice the estimates of 26,000 and 17,000, so the size check passes a design far larger than planned.
      - Serious as reported
      - No change. The requirements give the cell counts as estimates, not as targets, and synthesis settings alone move a count by half. The size is corrected from the first synthesis, LANES is then set to come nearest 225,000 placed cells, and every run reports placed cells against the estimates.
-     - The cell counts in the runs table, from the first synthesis on. Run ``top-final-1``: 29,542 placed cells in a lane and 76,101 at the top, 312,437 in all (without taps, fill and decaps) against the requirements' 225,000. LANES stays at 8, because the workload gives 0.673 byte a cycle at eight lanes and the goal of 0.6 needs all eight (six would give about 237,000 cells and 0.50 byte a cycle)
+     - The cell counts in the runs table, from the first synthesis on. Run ``top-final-1``: 29,542 placed cells in a lane and 83,351 at the top, 319,687 in all (without taps, fill and decaps) against the requirements' 225,000. LANES stays at 8, because the workload gives 0.673 byte a cycle at eight lanes and the goal of 0.6 needs all eight (six would give about 237,000 cells and 0.50 byte a cycle)
      - Reported
    * - R13
      - A lane at 52% counted on standard cells alone reads 68% on the usual measure, which sign-off and the flow use.

@@ -120,42 +120,44 @@ Where the message shows the same value twice, the corruption sat in the comparis
 Results
 -------
 
-``make -k bench`` on the RTL in the repository when this page was written, one run after another on the shared machine:
+``make bench`` on the RTL at RTL freeze, one run after another on the shared machine:
 
 =============== ======== ====== ==========================================================================================
-Run             Result   Time   Figures and first failure
+Run             Result   Time   Figures
 =============== ======== ====== ==========================================================================================
-basic           PASS     1.8 s
-chunk_types     PASS     4.4 s
-errors          FAIL     4.7 s  ``chunk_size_short_plain``: a beat before tlast has tkeep 000f (cycle 88)
-backpressure    PASS     3.3 s
-registers       PASS     1.6 s
-resets          PASS     1.5 s
-reset_lengths   FAIL     0.1 s  The RTL's assertion ``start_when_idle`` in ``lzd_symbol_decoder`` stops the run at the first edge
+basic           PASS     2.0 s
+chunk_types     PASS     4.6 s
+errors          PASS     4.4 s
+backpressure    PASS     3.5 s
+registers       PASS     1.7 s
+resets          PASS     1.7 s
+reset_lengths   PASS     2.5 s
 cross_clock     PASS     0.3 s
-review_cases    FAIL     4.0 s  ``late_error_1``: no handshake for 40,000 cycles (cycle 181,779)
-protocol        PASS     2.5 s
-workload        PASS     4.9 s  163,840 bytes out, 64,928 in, 243,557 cycles: 0.673 byte a cycle, ratio 2.52
-free_profile    PASS     27.0 s 163,840 bytes out in 1,521,976 cycles: 0.108 byte a cycle
+review_cases    PASS     3.3 s
+protocol        PASS     3.3 s
+workload        PASS     5.3 s  163,840 bytes out, 64,928 in, 243,557 cycles: 0.673 byte a cycle, ratio 2.52
+free_profile    PASS     7.7 s  32,768 bytes out in 330,547 cycles
 =============== ======== ====== ==========================================================================================
 
-The runs take 56 s together, against the 40 s that sign-off allows. The free-profile case alone takes 27 s, because a stream with lc = 3 decodes one chunk at a time. The other eleven runs take 29 s. The case must shrink to about 32 KiB for the whole bench to fit.
+The runs take about 40 s together, near the 40 s that sign-off allows, and sign-off's bench check noted 41 s on a loaded machine. The workload run gives the same figures and the same port trace, cycle for cycle, on the synthesized netlists of both levels (run ``netlist-workload-1``).
 
-Misses of the RTL
-~~~~~~~~~~~~~~~~~
+Sign-off's gate-level simulation runs the bench on the lane's and the top's netlists from random start states. It found one miss of the RTL, now fixed: the control registers copied their counters on a phase counted from the core reset's release, which from some start states made a read of BYTES_IN five cycles old (``registers`` run, "BYTES_IN reads 3112 during traffic, expected 3128 to 3128"). The earlier misses of the error runs and of ``late_error_1`` were fixed in the RTL and are covered by the runs above.
 
-* An error packet whose prefix is not a whole number of beats ends with a partial beat before the empty tlast beat (``chunk_size_short_plain``, tkeep 000f, and ``chunk_size_short_lzma``, tkeep 00ff). The interface requires full beats before the last one.
-* After ``framing_gap_in_last_beat`` (a tlast beat with a hole in tkeep) the clean stream behind it never comes out.
-* After the first packet of the model's ``error_packed_size``, the clean stream behind it comes out as an error packet of 0 bytes with tuser 1.
-* ``late_error_1`` (a DISTANCE error 4,050 bytes into the last chunk of stream A, with stream B staged behind it) stops the engine. The model's ``late_error`` case stops it in the same way when it runs alone.
-* From a random start state, the RTL's assertion ``start_when_idle`` fails at the first ``clk`` edge, while ``rst_n`` is low, and stops the simulation. The same run passes from a start state of zeros.
-* In earlier versions of the runs, ``rc_end_overrun`` (a match that runs past the chunk) also stopped the engine. It passes in the current run order, so the stop depends on timing.
+Mutants
+~~~~~~~
+
+Sign-off's mutant check catches 27 of 30 drawn mutants at both levels (90%, bar 85%). The new cases that caught the earlier survivors are an error in every slot and after a lane's run without state reset (``errors``), the copy rate of 8 bytes a cycle seen at the output port (``review_cases``, at most 5/4 of the time of 16 beats of an uncompressed chunk), and restaging under writes and short last rows under late drain reads (``protocol``). Each was seen to fail on its mutant. The three survivors at each level are not visible at the ports within the interface specification:
+
+* top: the parser's lc+lp sum, whose flipped bit never changes the comparison with 3; the decoder's match byte after a context step, which every context reply reloads before a matched literal; and the lanes' reset register stage, one cycle that stays within the reset windows of the interface.
+* lane: bits 15:11 of the probability table's row fields, which are always written as 0; the SRAM enable held at 1, which only adds reads whose data is not used; and the fetch's fill index, which a decoder would reach only by consuming 56 packed bytes during one fetch read.
+
+The tests for the restage and the late drain catch their mutants only when the rounds land on the right cycle, so a change of pipeline depth may leave them passing without catching.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
 * The model's cases except ``short_and_empty``, ``long_copy``, ``workload`` and ``free_profile``, and two packets each of ``error_in_place`` and ``error_packed_size``. The others take 50,000 to 390,000 cycles each and do not fit the time limit. The bench's own streams cover the same rules with chunks that decode faster.
-* Whatever the ports do not show: a copy of 8 bytes a cycle, held-read and tag assertions inside the design, and which lane takes a chunk.
+* Whatever the ports do not show: held-read and tag assertions inside the design, and which lane takes a chunk.
 * The protocol counterexample "release read from the slot table" runs 8 times instead of 32. In "copy reads held in the request port", chunk 1 has about 600 packed bytes instead of 3,000.
 * A write of 1 to ERROR.VALID in the cycle of a new error, which the ports cannot place in one cycle.
 * Only four byte values of each LZMA control range whose size bits are too long.
