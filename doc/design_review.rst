@@ -22,7 +22,7 @@ First review
      - With lc = 3 and chunks that reset the state but not the dictionary, the first literal of chunk k needs the last byte of chunk k-1, and an early match at distance 300 reads chunk k-1 near offset 3,800. Chunk k waits until chunk k-1 has nearly ended, so one lane runs at a time, at about 0.09 byte a cycle against 0.6.
      - Blocking
      - The storage format's encoder writes lc = 0 and takes every copy source from its own chunk or from an earlier chunk at or before the current offset. Throughput is specified on a workload with this profile, and every valid stream still decodes correctly.
-     - Bench runs ``workload`` (throughput goal) and ``free_profile`` (an lc = 3 stream without the distance rule decodes correctly and reports its throughput), and the cycle model's eight-lane figure in the runs table
+     - Bench runs ``workload`` (throughput goal) and ``free_profile`` (an lc = 3 stream without the distance rule decodes correctly and reports its throughput), the cycle model's eight-lane figure in the runs table, and the workload on the synthesized netlists (run ``netlist-workload-1``: 0.673 byte a cycle, the RTL's figures cycle for cycle, 3.4% under the model's 0.696 because a context byte read through the window takes 16 cycles against the model's 11 and the drain empties the last chunks at 3.2 bytes a cycle)
      - Passed
    * - R2
      - An LZMA chunk of 1,638 packed bytes is staged at offsets 2,458 to 4,095. If staging rows advance the single written pointer, the drain sends packed bytes and chunk k+1 copies them. If they do not, the lane's own fetch at offset 2,458 is held for ever.
@@ -64,13 +64,13 @@ First review
      - A 64-byte copy at distance 1,000 inside the lane's own chunk. One 64-bit port carries a read and a write for every 8 bytes, which is 4 bytes a cycle, and the single-port SRAM without write mask needs two word reads and a row write for every 16 bytes, which is 5.3 bytes a cycle.
      - Serious
      - Separate read and write channels at the lane and at the bank, and a bank buffer of the last row read from each SRAM, so a copy inside one slot costs one SRAM read and one SRAM write a row.
-     - Bench run ``review_cases``, with an assertion that a long copy inside one slot sustains 8 bytes a cycle without contention
+     - Bench run ``review_cases``, with an assertion that a long copy inside one slot sustains 8 bytes a cycle without contention, and a check at the output port that 16 beats of such a copy take at most 5/4 of the time of 16 beats of an uncompressed chunk
      - Passed
    * - R9
      - At 2.5:1 a byte carries 3.2 bits. With 30% literal bytes at nine decisions and the rest at about 0.9 bit a decision, a byte needs about 4.3 decisions, which is 12.9 cycles of the 13.3 available before any wait.
      - Serious
      - Direct bits take one cycle, the decision loop has no bubble across symbol fields, and the cycle model measures cycles a byte with eight lanes, the read grants and the ten-cycle read before the lane RTL is final.
-     - The cycle model's figure in the runs table, and bench run ``workload`` against the throughput goal
+     - The cycle model's figure in the runs table, bench run ``workload`` against the throughput goal, and the same run on the netlists (run ``netlist-workload-1``: decisions and direct bits equal the model's on all 40 chunks, and the lanes take 11.39 cycles a byte against the model's 11.15, all of it in context waits)
      - Passed
    * - R10
      - With both halves of the die equally tall, the lower half stacks two lanes and the spine and the upper half only two lanes, so one gap in the upper half is as high as the spine (about 50 um) against channels of at most 12 um.
