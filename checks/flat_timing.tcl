@@ -50,6 +50,9 @@ foreach line [split $text \n] {
     if {[llength $net]} {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    } else {
+      # An output left open, such as a full adder's CON, drives nothing
+      set loads 0
     }
   }
   if {$loads != 0} { lappend bare $name }

@@ -55,6 +55,8 @@ Channels
 
 Rows beside a lane are cut across the whole side channel (``MACRO_ROWS_HALO_X``, which the generator sets to the widest side channel plus a row height, 10.64 um). The channels between columns and along the die's left and right edges therefore hold no cells and serve as routing only. Without the cut, repair buffers of the long nets from the far lanes were legalized into the channels between columns, and global routing overflowed there (see `Results`_).
 
+The gaps between lane columns, beside the lanes, also carry routing blockages on M2 to M6, so that vertical routes from the far lanes to the spine take M7 over the near lanes. A net that ran 155 um up a gap on M3, where no row gives a repeater a place, reached 382 ps of slew at SS against 320 ps (run ``top-final-1``).
+
 The channel between a far lane and a near lane has rows, for taps and for the buffers of the far lane's pins, and a soft placement blockage, so that global placement leaves its tracks to the two rows of pins that meet there. Taps stay legal under a soft blockage, which a partial blockage did not allow.
 
 Spine and units
