@@ -48,3 +48,8 @@ load_ff = 10
 [[rebuilt]]
 committed = "flow/lane/power_sources.toml"
 built = "build/lane/signoff/power_sources.toml"
+
+# Die outline at RTL freeze, 166.374 by 147.96 um (specification, RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 24620
