@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 has been checked only on a trial placement of the top with stand-ins for the crossbar and arbiter, and R12 is reported as figures (lane 25,838 cells, top 53,466 in all) rather than passed.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``top-final-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed.
 
 First review
 ------------
@@ -171,8 +171,8 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I1
      - The top synthesizes to 53,466 cells (13,238 registers), 3.15 times the estimate of 17,000. The crossbar alone is about 33,000 to 37,000 cells, mostly its 64-bit write and response paths and the per-lane copy queues that the copy credit rule needs.
      - Serious
-     - None yet. Narrower response paths, or copy queues shared between lanes, would cut it, and each changes the plan's crossbar.
-     - ``make top-synth``, the cell count in the runs
+     - None. Narrower response paths, or copy queues shared between lanes, would cut it, and each changes the plan's crossbar and its ordering rules. The top fits its floorplan and meets timing at this size, and sign-off's size check (53,542 cells against at most 51,000) stands in the pending list.
+     - ``make top-synth``, the cell count in the runs, and sign-off's size check in run ``top-final-1``
      - Open
    * - I2
      - The crossbar's logic (about 5,800 um² of cells before scan and repair) does not fit the 60 um spine around the inner corner. Global routing of the top overflows along the crossbar's region and the parser's strip (835% at the tightest gcell, 7.0% of the die above capacity).

@@ -3,20 +3,24 @@ Runs
 
 Each row is one run that decided something. For the placement runs, slack is at the slow corner (SS, 0.63 V, 100 C) in the func mode, with the sign-off SDC, ideal clocks and parasitics estimated from the placement. For the runs that reach the GDS, slack is sign-off's, with propagated clocks and extracted parasitics: setup at SS and hold at the worst corner, in either mode. Area is the core and the placed cells, taps and SRAMs, without fill. Cells are the synthesized count for the placement runs, and the placed cells without taps and fill for the others.
 
-=================== ============ ========== ========= ====================== ========== ======= =================================== ========
-Run                 Stage        WNS (ps)   TNS (ps)  Hold (ps)              Overflow   DRC     Area (um2)                          Cells
-=================== ============ ========== ========= ====================== ========== ======= =================================== ========
-``lane-place-1``    Placement    +93.3      0         +20.7 SS               0.099      not run 24,102 core, 12,845 placed (53.4%)  26,257
-``lane-place-2``    Placement    +109.5     0         +20.8 SS, -3.2 FF      0.099      not run 23,942 core, 12,736 placed (53.2%)  25,732
-``lane-final-1``    Sign-off     +76.2      0         +14.5 FF               0          0       23,942 core, 12,934 placed (54.0%)  29,932
-``lane-final-2``    Sign-off     +91.6      0         +15.3 FF               0          0       23,942 core, 12,926 placed (54.0%)  29,941
-``lane-rc-1``       Sign-off     +78.8      0         +15.1 FF               0          0       23,942 core, 12,967 placed (54.2%)  30,379
-``lane-rc-2``       Sign-off     +84.7      0         +17.7 FF               0          0       23,942 core, 12,944 placed (54.1%)  30,005
-``lane-rc-3``       Sign-off     +72.5      0         +17.7 FF               0          0       23,942 core, 12,940 placed (54.0%)  30,136
-``top-trial-1``     Sign-off     +110.3     0         +17.1 FF               0          0       286,533 core, 5,034 cells (70.6%)   35,392
-``top-rtl-1``       Global route +5.7                 +19.5 FF               7.0%       not run 286,533 core, 8,125 cells (71.7%)   53,466
-``top-floorplan-1`` Global route +122.7               not run                0.0%       not run 310,906 core, 10,025 cells (66.7%)  53,466
-=================== ============ ========== ========= ====================== ========== ======= =================================== ========
+====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
+Run                    Stage         WNS (ps)   TNS (ps)  Hold (ps)              Overflow   DRC     Area (um2)                            Cells
+====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
+``lane-place-1``       Placement     +93.3      0         +20.7 SS               0.099      not run 24,102 core, 12,845 placed (53.4%)    26,257
+``lane-place-2``       Placement     +109.5     0         +20.8 SS, -3.2 FF      0.099      not run 23,942 core, 12,736 placed (53.2%)    25,732
+``lane-final-1``       Sign-off      +76.2      0         +14.5 FF               0          0       23,942 core, 12,934 placed (54.0%)    29,932
+``lane-final-2``       Sign-off      +91.6      0         +15.3 FF               0          0       23,942 core, 12,926 placed (54.0%)    29,941
+``lane-rc-1``          Sign-off      +78.8      0         +15.1 FF               0          0       23,942 core, 12,967 placed (54.2%)    30,379
+``lane-rc-2``          Sign-off      +84.7      0         +17.7 FF               0          0       23,942 core, 12,944 placed (54.1%)    30,005
+``lane-rc-3``          Sign-off      +72.5      0         +17.7 FF               0          0       23,942 core, 12,940 placed (54.0%)    30,136
+``top-trial-1``        Sign-off      +110.3     0         +17.1 FF               0          0       286,533 core, 5,034 cells (70.6%)     35,392
+``top-rtl-1``          Global route  +5.7                 +19.5 FF               7.0%       not run 286,533 core, 8,125 cells (71.7%)     53,466
+``top-floorplan-1``    Global route  +122.7               not run                0.0%       not run 310,906 core, 10,025 cells (66.7%)    53,466
+``netlist-workload-1`` Netlist bench 0.673 B/c                                                      Workload, RTL figures cycle for cycle 53,466
+``lane-signoff-1``     Sign-off      +106.2     0         +17.4 FF               0          0       23,942 core, 12,875 placed (53.8%)    29,542
+``lane-signoff-2``     Sign-off      +106.2     0         +17.4 FF               0          0       23,942 core, 12,875 placed (53.8%)    29,542
+``top-final-1``        Sign-off      TOPSETUP   0         TOPHOLD                0.0%       0       310,906 core, TOPAREA                 83,351
+====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
 
