@@ -81,7 +81,7 @@ Flat timing and clocks across the levels
 
 ``checks/flat_timing.py`` runs ``checks/flat_timing.tcl`` once for each mode at each corner. A session reads the corner's Liberty files, both levels' netlists, the top's SPEF and the lane's SPEF once for each lane instance (``read_spef -path``). It then reads the mode's SDC with the clock tree counted as built, propagates the clocks, and reads the parasitics again, because the SDC sets the port loads. The slow corner takes sign-off's ``SS.spef`` and the fast corner its ``FF.spef``.
 
-Before it times anything, the session counts the drivers that got no wires or only some. Any such driver with a load fails the check, because it would be timed optimistically. Unloaded drivers, such as an unused input port, are ignored.
+Before it times anything, the session counts the drivers that got no wires or only some. Any such driver with a load fails the check, because it would be timed optimistically. Unloaded drivers, such as an unused input port or a full adder's open CON output, are ignored.
 
 ``check-flat-timing`` reports the worst setup and hold slack of each mode at each corner against the period, eight figures in all, and passes when none is negative. The session log holds the worst paths.
 
@@ -92,7 +92,7 @@ Note that the SDC counts the port budgets from the mean clock arrival of the reg
 SLVT share and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SLVT share is counted by ``kit/slvt_share.py`` on each level's final DEF, with tap, filler and decap cells left out and the cap taken from ``kit/kit.mk``. The top's floorplan is checked by ``flow/top/check_top_floorplan.py`` on the top's final DEF, with the unit regions included. It fails on any channel wider than 12 um and prints the utilization on the L's area, for which the specification sets no limit at the top. The lane's utilization at the start is a floorplan target and is checked in the flow.
+The SLVT share is counted by ``kit/slvt_share.py`` on each level's final DEF, with tap, filler and decap cells left out and the cap taken from ``kit/kit.mk``. The top's floorplan is checked by ``flow/top/check_top_floorplan.py`` on the top's placed DEF, with the unit regions included, because the final DEF no longer holds the DMA quarter's routing blockages. It fails on any channel wider than 12 um and prints the utilization on the L's area, for which the specification sets no limit at the top. The lane's utilization at the start is a floorplan target and is checked in the flow.
 
 Global route against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,38 +119,28 @@ Detail route ``LZD_ROUTE_MARGIN``   ``finish__timing__setup__ws``, the flow's ex
 
 The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A margin that is not set fails the check.
 
-Results so far
---------------
+Results
+-------
 
-No level has been routed or signed off yet, so no check has run on its final inputs. Each script was developed and run on the inputs below. The placed top is the placement of run ``top-rtl-1``, exported with ``flow/export.tcl``, and the routed lane is that of run ``lane-rc-3``.
+``make own-checks`` on the whole sign-off runs ``lane-signoff-2`` and ``top-final-1``, with the routed lane in every lane instance:
 
-=================== ==================================================================== ===========================================================
-Check               Run on                                                               Result
-=================== ==================================================================== ===========================================================
-Scan shift          The placed lane netlist, after the chain was stitched                PASS: 6,609 bits came out after exactly 6,545 cycles, inverted
-Scan shift          The placed top with eight routed lanes                               PASS: 65,658 bits came out after exactly 65,594 cycles
-                                                                                         (52,360 lane flops and 13,234 top flops), inverted, in 27 s
-Four-state          The placed top with eight routed lanes, all 12 control outputs       PASS: known from the release of reset to cycle 759, three
-                                                                                         register accesses and three packets completed
-Four-state          The top after floorplan, before the chain is stitched, with eight    PASS
-                    routed lanes
-Four-state          The routed lane, valid and ready outputs, with ready low at first    PASS: 7 outputs known from the release of reset to cycle 266
-Four-state          The placed lane netlist, valid and ready outputs                     PASS: 7 outputs known from the release of reset to cycle 266
-Four-state          The synthesized lane netlist, all 8 control outputs                  PASS
-Four-state traffic  A small behavioral model with the top's ports, in place of a netlist  The three register accesses and three packets completed   
-Flat timing         A trial placement of the top with the placed lane, no clock tree,    FAIL: setup short by 165.6 ns in ``func`` at the slow
-                    wires estimated from placement                                       corner, as expected without a tree
-Clock levels        The same                                                             FAIL: each lane 26 to 97 ns from the top's mean arrival
-SLVT share          The placed lane DEF                                                  pass: 4.5% of 27,911 cells
-SLVT share          The trial placement of the top                                       pass: 5.4% of 13,228 cells
-Floorplan           The trial placement of the top and its floorplan record              pass: widest channel 10.53 um, 68.6% of the L
-Wire capacitance    One lane unit (``lzd_input_fetch``) routed in a scratch build with   FAIL: 1.309 pF estimated against 1.089 pF extracted, +20.3%
-                    the kit's stock layer RC, against sign-off's extraction of it
-Endpoints           The same unit                                                        PASS: 104 endpoints, largest difference 12.6 ps
-Stage slack         The same unit, with the stage margins of 60, 40, 25 and 10 ps         PASS: lost 54.6, -11.6, -8.7 and -2.0 ps
-=================== ==================================================================== ===========================================================
+=================== ============================================================================================== ========
+Check               Figures                                                                                        Result
+=================== ============================================================================================== ========
+Scan shift, lane    6,605 bits out of ``scan_out``, inverted, after exactly 6,541 cycles                            PASS
+Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes and the top's own flops)              PASS
+Four-state, top     12 control outputs known from the release of reset to cycle 759                                PASS
+Flat timing         Worst setup +116.3 ps (func, SS), worst hold +6.9 ps (func, FF), 8 checks                      PASS
+Clock levels        Insertion on clk 423.1 to 503.2 ps at SS, skew 80.1 ps over 65,498 registers of both levels,  PASS
+                    every lane and ``ctl_clk`` within 62.5 ps of the top's mean arrival
+SLVT share          Lane 2.8% of 29,542 cells, top 6.0% of 83,351 cells (cap 35%)                                  PASS
+Top floorplan       Widest channel 10.37 um, 66.1% of the L on the placed top                                      PASS
+Wire capacitance    Lane -2.95%, top -5.91% (240.5 pF estimated against 255.6 pF extracted, limit 5%)              FAIL at the top
+Endpoints           Lane 20.6 ps at most, top 107.6 ps at most (16 of 114 over 25 ps, 1 absent at global route)     FAIL at the top
+Stage slack         Lane and top within every stage's margin (top: placement lost 42.3 ps of 60)                   PASS
+=================== ============================================================================================== ========
 
-The failures of flat timing and clock levels come from a placement without a clock tree, so they only show that the checks run end to end. The wire capacitance failure is real for the kit's stock RC, which the layer RC table of the kit set-up replaces.
+The two correlation misses at the top have one cause. The layer RC table is fitted to the lane's extraction, whose wires run on M2 to M6, and its M7 row is still the platform's. At the top the far lanes reach the spine on M7, and the endpoints that differ most are lane inputs at the end of those nets (``u_lane_2/bwr_data[26]``, 246.9 ps at global route against 139.3 ps at sign-off), where global route is optimistic. Fitting the M7 row to the top's extraction (``make kit-rc-fit`` with ``KIT_RC_LEVEL``, ``KIT_RC_DB`` and ``KIT_RC_SIGNOFF`` of the top) is the next step, and it changes only the top's estimates, since the lane routes no M7.
 
 Failures on bad inputs
 ----------------------
@@ -183,15 +173,6 @@ Every check         No sign-off run                                             
 =================== ================================================================== =================================================================
 
 The bad netlists of the top were copies of the placed netlist with one connection changed in each. They are not kept, because the project commits no netlist.
-
-Not yet run
------------
-
-These wait for the routed levels and sign-off's runs of them:
-
-* every check on the final netlists, DEF files, parasitics and timing records of both levels
-* the wire capacitance, endpoint and stage slack checks on the lane's and the top's own global route and stage records
-* the stage slack check with the margins of the clock tree, global route and detail route, which the flow settings don't set yet
 
 Known limits
 ------------
