@@ -19,7 +19,7 @@ Run                    Stage         WNS (ps)   TNS (ps)  Hold (ps)             
 ``netlist-workload-1`` Netlist bench 0.673 B/c                                                      Workload, RTL figures cycle for cycle 53,466
 ``lane-signoff-1``     Sign-off      +106.2     0         +17.4 FF               0          0       23,942 core, 12,875 placed (53.8%)    29,542
 ``lane-signoff-2``     Sign-off      +106.2     0         +17.4 FF               0          0       23,942 core, 12,875 placed (53.8%)    29,542
-``top-final-1``        Sign-off      TOPSETUP   0         TOPHOLD                0.0%       0       310,906 core, TOPAREA                 83,351
+``top-final-1``        Sign-off      +122.7     0         +17.3 FF               0.0%       0       310,906 core, 10,805 cells (66.8%)    83,351
 ====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.

@@ -16,3 +16,23 @@ lzd_lane,setup_slack_ns,0.106175
 lzd_lane,synth_cells,25838
 lzd_lane,timed_endpoints,28282
 lzd_lane,wire_length_um,222874
+lzd_top,bench_cycles,243557
+lzd_top,bench_free_profile_cycles,330547
+lzd_top,bench_free_profile_output_bytes,32768
+lzd_top,bench_input_bytes,64928
+lzd_top,bench_output_bytes,163840
+lzd_top,cell_area_um2,10805.2
+lzd_top,core_area_um2,415487
+lzd_top,die_area_um2,418322
+lzd_top,excepted_endpoints,16
+lzd_top,exceptions,6
+lzd_top,hold_slack_ns,0.017317
+lzd_top,max_delays_ns,0.625
+lzd_top,period_ns,1.25
+lzd_top,power_mw,268.051
+lzd_top,setup_slack_ns,0.12265
+lzd_top,synth_cells,53608
+lzd_top,throughput_bytes_per_cycle,0.672697
+lzd_top,timed_endpoints,57239
+lzd_top,wire_length_um,1.55096e+06
+lzd_top,workload_ratio,2.52341
