@@ -384,11 +384,15 @@ Once the layout is clean, you run every group but the function checks, in about 
 
     signoff run signoff/lzd_lane.toml --only layout,timing,logic,decks --out build/signoff/lane_full -j 8
 
-The function checks are left out because the lane's design file names no bench yet. For the same reason the ``power`` and ``ir`` checks of the layout group cannot run, and fail. The project's own checks in ``checks/checks.mk`` read sign-off's results from ``build/signoff/lzd_lane/``, the command's default folder, unless ``CHECK_SIGNOFF_LANE`` names another.
+``make signoff-lane`` runs the lane's whole sign-off, every group, after writing the lane's supply sources where the top's M7 straps cross its M6 supply pins (``flow/lane/power_sources.py``). Power and IR drop take the activity of the testbench's workload run at the lane instance ``dut.u_lane_0``. The project's own checks in ``checks/checks.mk`` read sign-off's results from ``build/signoff/lzd_lane/``, the command's default folder, unless ``CHECK_SIGNOFF_LANE`` names another.
 
 Runs
 ----
 
 You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``ci-floorplan-check`` repeats the floorplan and scan check on the placed lane. ``make lane-final lane-views`` goes on to the GDS and the views for the top. From a clean build folder, synthesis included, that takes about a minute and a half, and two such builds gave the same final DEF.
 
-The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-final-2``, takes the lane to GDS with sign-off's setup slack at +91.6 ps at SS and hold slack at +15.3 ps at FF, and a clean layout. Its open items are listed in its record.
+Synthesis of each level depends on a checksum of its sources (``sources.sha256`` in the synthesis folder), which make rewrites only when their content changes. A checkout, or an edit of a unit that only the top uses, therefore does not rebuild the routed lane. The later stages follow the dates of their inputs.
+
+``make signoff`` builds both levels to GDS and runs the lane's whole sign-off, then the top's. The top is first routed without an ECO and its extraction and electrical checks are run. The ECO stage (``flow/top/eco.tcl``, on sign-off's extraction) and a new final layout follow only when that check fails. The top's whole sign-off and the project's own checks end the target.
+
+The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-signoff-2`` and ``top-final-1``, give the whole sign-off of both levels at RTL freeze.
