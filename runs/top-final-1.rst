@@ -99,6 +99,6 @@ Figures of the report::
     throughput_bytes_per_cycle=0.6727
     workload_ratio=2.5234
 
-Every check but two passed, DRC and LVS of the GDS with the eight lanes merged in, IR drop (1.27% on VDD and 1.19% on VSS at the bumps, limit 2%), power (268 mW on the workload, the lanes counted by their Liberty views and the SRAMs at the specified 1.5 mW each), levels on the lane's passing run, and the die-area goal. The size check is open on the pending list (53,542 cells against at most 51,000, design review I1). The gate-level check failed its 12 runs on the synthesized top from the second random start. There the lanes run as RTL, and the probability table's assertion ``read_port_free``, which is gated by ``rst_n`` alone, fired in ``u_lane_3`` on a random state before the lane's registered reset arrived. The final netlist passed all 12 runs from every start, and the lane's own gate-level check runs the lane as a netlist and passed. The item was entered on the pending list after this run had started, so this run reports it as failed. The assertion needs a seen-reset flag like the one of the symbol decoder, which changes the lane's RTL after freeze and was left for the next runs.
+Every check but two passed, DRC and LVS of the GDS with the eight lanes merged in, IR drop (1.27% on VDD and 1.19% on VSS at the bumps, limit 2%), power (268 mW on the workload, the lanes counted by their Liberty views and the SRAMs at the specified 1.5 mW each), levels on the lane's passing run, and the die-area goal. The size check is open on the pending list (53,542 cells against at most 51,000, design review I1). The gate-level check failed its 12 runs on the synthesized top from the second random start. There the lanes run as RTL, and the probability table's assertion ``read_port_free``, which is gated by ``rst_n`` alone, fired in ``u_lane_3`` on a random state before the lane's registered reset arrived. The final netlist passed all 12 runs from every start, and the lane's own gate-level check runs the lane as a netlist and passed. The item was entered on the pending list after this run had started, so this run reports it as failed. A run of that check alone with the row in place (``signoff run signoff/lzd_top.toml --only gatesim``) reported it open, with the same 12 runs failing, so every item that failed in the whole run now stands on the pending list. The assertion needs a seen-reset flag like the one of the symbol decoder, which changes the lane's RTL after freeze and was left for the next runs.
 
 The run took 66 minutes, of which the DRC deck took 66 (858 windows).
