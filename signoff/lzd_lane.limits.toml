@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Die outline at RTL freeze, 166.374 by 147.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 24620

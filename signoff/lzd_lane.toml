@@ -49,7 +49,3 @@ load_ff = 10
 committed = "flow/lane/power_sources.toml"
 built = "build/lane/signoff/power_sources.toml"
 
-# Die outline at RTL freeze, 166.374 by 147.96 um (specification, RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 24620

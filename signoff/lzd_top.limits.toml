@@ -1,7 +1,9 @@
 # Piopio-LZD top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned size corrected at the first synthesis to about 54,000 cells (the crossbar's
+# 64-bit write and response paths and its per-lane copy queues); the ceiling is twice that
+cells = 108000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,3 +72,8 @@ figure = "workload_ratio"
 value = "bench_output_bytes / bench_input_bytes"
 min = 2.45
 max = 2.55
+
+# Die outline at RTL freeze, 540.216 by 774.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 418330

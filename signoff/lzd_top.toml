@@ -92,7 +92,3 @@ names = [
 ]
 reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data and strobes of bits that no register holds"
 
-# Die outline at RTL freeze, 540.216 by 774.36 um (specification, RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 418330
