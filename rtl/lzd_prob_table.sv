@@ -151,8 +151,18 @@ module lzd_prob_table (
   end
 
   // The decision loop never reads in a cycle that writes.
+  // Check only once a reset has reached the table. Before that, a random
+  // start state can hold a pending write and a read together.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       read_port_free: assert (!(read_valid && (write_pending || clear_busy)));
     end
   end
