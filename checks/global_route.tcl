@@ -14,11 +14,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing -spef_file $::env(GRT_SPEF)
 report_worst_slack -max
 
-# Record the setup slack of every register input, SRAM inputs included, and every output port
+# Record the setup slack of every register input, SRAM inputs included, every clock gate's enables and every
+# output port. Sign-off times the gates' enables too, and a gate is no register.
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
+  if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]} { lappend gate_pins $pin }
+}
 set out [open $::env(GRT_OUT) w]
 puts $out "time_unit\t[sta::unit_scale time]"
 set count 0
-foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+foreach pin [concat [all_registers -data_pins] $gate_pins [all_outputs]] {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || [string match *INF* $slack]} continue
   puts $out "slack\t[get_full_name $pin]\t$slack"
