@@ -12,6 +12,7 @@ export ROOT BUILD
 -include flow/flow.mk
 -include flow/top/top.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include checks/checks.mk
 -include checks/coverage.mk
@@ -30,6 +31,7 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff   the hand-off views of the routed levels, for the run named in HANDOFF_RUN"
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -66,15 +68,20 @@ ci-early: lane-place top-synth
 # Every level to GDS, then sign-off and the own checks
 # The lane is signed off first, since the top's sign-off needs the lane's passing run. The top's ECO is timed on
 # sign-off's extraction of the routed top, so the top is routed and extracted before the ECO and its final run.
-SIGNOFF_TOP_JOBS := 6
+# The top is built and extracted on the lane's views while the lane's sign-off runs.
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_TOP_ARGS ?=
 SIGNOFF_TOP_EXTRACTION := $(BUILD)/signoff/lzd_top-extraction
 
-.PHONY: signoff-top
-signoff: signoff-lane signoff-top
+.PHONY: signoff-top top-extracted
+signoff:
+	$(MAKE) --no-print-directory -j 2 signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-signoff-top: signoff-lane
+top-extracted: $(LANE_FINAL_FILES) top-lane-views
 	$(MAKE) --no-print-directory TOP_ECO=0 top-final
 	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --only parasitics,electrical --out $(SIGNOFF_TOP_EXTRACTION) \
 	  || $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$(SIGNOFF_TOP_EXTRACTION) top-final
-	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/lzd_top
+
+signoff-top: signoff-lane top-extracted
+	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/lzd_top $(SIGNOFF_TOP_ARGS)
