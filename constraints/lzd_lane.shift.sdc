@@ -18,8 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Hold scan_en high, which selects the scan path of every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches between shift and capture at this clock, so it is timed from its port with the shift budget
+# below and not held by case analysis. Capture paths are then timed at the tester's period too.
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

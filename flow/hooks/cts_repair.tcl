@@ -88,6 +88,11 @@ read_sdc $::env(LZD_SDC)
 source $::env(LZD_ROOT)/flow/hooks/scan_free.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Start scan_en at the registers' mean arrival, as sign-off's shift mode does. From the ideal clock edge, hold repair
+# would put a delay line as long as the tree on it.
+unset_input_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+
 # Legalize the SRAM clock buffers
 detailed_placement
 estimate_parasitics -placement
