@@ -68,6 +68,9 @@ export LZD_CLOCK_CELLS = $(KIT_CLOCK_BUFFERS) $(KIT_CLOCK_INVERTERS)
 export LZD_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export LZD_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export LZD_CLOCK_DELAY_LIMIT = 40
+# Change of ctl_clk's offset from clk between the tree and sign-off's extraction, measured on run top-final-1
+export LZD_CLOCK_DRIFT_SLOW = -31
+export LZD_CLOCK_DRIFT_FAST = -23
 export LZD_CLOCK_SLEW = 50
 export LZD_CLOCK_SLEW_ROUNDS = 6
 export LZD_CLOCK_LANE_REACH = 10
@@ -79,6 +82,8 @@ export POST_CTS_TCL = $(LZD_ROOT)/flow/top/cts_repair.tcl
 export LZD_SDC = $(SDC_FILE)
 export LZD_CTS_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
+# Extra hold on the core clock's inputs for flat timing, whose mean arrival the earlier lanes pull 17.7 ps ahead at FF
+export LZD_PORT_HOLD_LEAD = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/top/grt_prepare.tcl

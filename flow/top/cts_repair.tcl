@@ -38,9 +38,18 @@ source $::env(LZD_ROOT)/flow/hooks/scan_free.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# Leave scan_en untimed again, as from the floorplan on. It changes only while the tester's clock is stopped between
-# shift and capture, and at the clock edge in the flow it would otherwise be padded by the tree latency of 400 ps.
-set_false_path -from [get_ports scan_en]
+# Time scan_en for hold only, from the registers' mean arrival, as sign-off's shift mode does. Its setup is checked
+# there at the tester's clock with 7.5 ns to spare, and at the flow's clock it would be padded to the lanes' 95 ps.
+# Registers clocked after the mean beside the port missed hold by 6 ps at FF while it was left untimed.
+# The hook above starts it at the ideal clock edge, which would ask for a delay line as long as the tree.
+unset_input_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Give the core clock's inputs a hold lead over the top's own mean arrival. Flat timing takes the mean over the lanes'
+# registers too, which are clocked about 18 ps earlier at FF, and the port paths then lost that much hold there.
+set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(LZD_PORT_HOLD_LEAD) \
+  [get_ports -filter "direction == input" {s_axis_* m_axis_* scan_in scan_en}]
 
 # Move each buffer that feeds a lane alone beside the lane's clock pin. The tree builder fed one lane across 50 um of
 # channel, which later legalization stretched to 79 um and 82 ps of slew at SS.
@@ -88,17 +97,33 @@ for {set round 1} {$round <= $::env(LZD_CLOCK_SLEW_ROUNDS)} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay the root of ctl_clk by a chain of buffers until its registers are clocked with those of clk at the slow
-# corner. The tree builder balances each clock on its own, and the smaller control tree would otherwise be early,
-# which costs hold on every path between the two.
-set core_arrival [mean_clock_arrival clk slow]
-set control_arrival [mean_clock_arrival ctl_clk slow]
-puts [format "clock tree: mean arrival at SS, clk %.1f ps, ctl_clk %.1f ps" $core_arrival $control_arrival]
+# Delay the root of ctl_clk by a chain of buffers until its registers are clocked with those of clk at both corners.
+# The tree builder balances each clock on its own, and the smaller control tree would otherwise be early, which costs
+# hold on every path between the two. The chain's small cells speed up more at FF than clk's loaded trunk, and routing
+# slows that trunk, so the chain stops where the larger offset at either corner is least once the drift that routing
+# adds at each corner is counted.
+proc control_offsets {} {
+  list [expr {[mean_clock_arrival ctl_clk slow] - [mean_clock_arrival clk slow]}] \
+    [expr {[mean_clock_arrival ctl_clk fast] - [mean_clock_arrival clk fast]}]
+}
+proc routed_offset {slow fast} {
+  expr {max(abs($slow + $::env(LZD_CLOCK_DRIFT_SLOW)), abs($fast + $::env(LZD_CLOCK_DRIFT_FAST)))}
+}
+lassign [control_offsets] slow fast
+puts [format "clock tree: ctl_clk from clk %.1f ps at SS and %.1f ps at FF" $slow $fast]
 set master [[ord::get_db] findMaster $::env(LZD_CLOCK_DELAY_BUFFER)]
 set port_net [[$block findBTerm ctl_clk] getNet]
-set step 0.0
+set step_slow 0.0
+set step_fast 0.0
 set count 0
-while {$core_arrival - $control_arrival > $step / 2 && $count < $::env(LZD_CLOCK_DELAY_LIMIT)} {
+while {$count < $::env(LZD_CLOCK_DELAY_LIMIT)} {
+  # Stop once the next buffer, at the last one's steps, would leave the routed offset no smaller
+  if {$count == 0} {
+    if {$slow + $::env(LZD_CLOCK_DRIFT_SLOW) + $fast + $::env(LZD_CLOCK_DRIFT_FAST) >= 0} break
+  } elseif {[routed_offset [expr {$slow + $step_slow}] [expr {$fast + $step_fast}]] >= [routed_offset $slow $fast]} {
+    break
+  }
+
   # Put the buffer between the port and all that it drove, beside the first load
   set loads {}
   foreach iterm [$port_net getITerms] {
@@ -118,14 +143,16 @@ while {$core_arrival - $control_arrival > $step / 2 && $count < $::env(LZD_CLOCK
   $buffer setPlacementStatus PLACED
   incr count
 
-  # Measure the new arrival, and take the buffer's own delay from the step it made
+  # Measure the new offsets, and take the buffer's own delay at each corner from the step it made
   estimate_parasitics -placement
-  set arrival [mean_clock_arrival ctl_clk slow]
-  set step [expr {$arrival - $control_arrival}]
-  set control_arrival $arrival
+  lassign [control_offsets] new_slow new_fast
+  set step_slow [expr {$new_slow - $slow}]
+  set step_fast [expr {$new_fast - $fast}]
+  set slow $new_slow
+  set fast $new_fast
 }
-puts [format "clock tree: %d delay buffers at the root of ctl_clk, which then arrives %.1f ps from clk at SS" \
-  $count [expr {$control_arrival - $core_arrival}]]
+puts [format "clock tree: %d delay buffers at the root of ctl_clk, which then arrives %.1f ps from clk at SS and %.1f ps at FF, %.1f ps at most once routed" \
+  $count $slow $fast [routed_offset $slow $fast]]
 global_connect
 
 # Restore the unit regions, and let every cell of the trees that stands in one join it
