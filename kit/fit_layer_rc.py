@@ -133,16 +133,23 @@ def wire_delays(networks, pin_caps):
     return delays
 
 
-def fit(columns, values, first, sizes):
+def fit(columns, values, first, sizes, share):
     """Least squares per layer, held at or above a tenth of the first value.
 
     Each sample's error is taken to grow with the square root of its size, as a sum of independent errors along the wire
     would. Without that weight the longest nets set the fit, and the short nets that make up most timing paths come out
-    about 10% high.
+    about 10% high. Each sample's share then gives every level the same total weight, so that the top's many nets do not
+    set the lane's values.
     """
-    weight = 1.0 / np.sqrt(np.maximum(sizes, 1e-3 * sizes.max()))
+    weight = np.sqrt(share / np.maximum(sizes, 1e-3 * sizes.max()))
     solution, *_ = np.linalg.lstsq(columns * weight[:, None], values * weight, rcond=None)
     return np.maximum(solution, 0.1 * first)
+
+
+def shares(counts):
+    """Return each sample's share, so that every level's samples weigh the same in total."""
+    total = sum(counts)
+    return np.concatenate([np.full(count, total / (len(counts) * count)) for count in counts])
 
 
 def describe(label, estimate, extracted, least, unit):
@@ -154,15 +161,60 @@ def describe(label, estimate, extracted, least, unit):
           f"residual {rms:.3g} {unit} rms, quartiles {' '.join(f'{100 * q:+.1f}%' for q in quartiles)}")
 
 
+def read_level(samples, extracted_path, layers):
+    """Return a level's nets with their lengths by layer, extracted capacitance and resistances, and the SPEF files."""
+    print(f"fit: reading {extracted_path}", flush=True)
+    extracted = read_spef(extracted_path)
+
+    # Read the estimates that price one layer at 1 fF/um, so that each net's capacitance there is its length on that layer
+    print(f"fit: reading the lengths in {samples}", flush=True)
+    vias = read_spef(samples / "global_route.vias.spef")
+    nets = sorted(name for name in vias if name in extracted)
+    print(f"fit: {len(nets)} nets in both, {len(vias) - len(nets)} only at global route, "
+          f"{len(extracted) - len(nets)} only extracted")
+    if len(nets) < 0.999 * max(len(vias), len(extracted)):
+        sys.exit(f"error: the global route in {samples} and {extracted_path} are not of the same layout")
+    length_c = np.zeros((len(nets), len(layers)))
+    length_r = np.zeros((len(nets), len(layers)))
+    for column, layer in enumerate(layers):
+        priced = read_spef(samples / f"global_route.{layer}.spef")
+        length_c[:, column] = [priced[name].total - vias[name].total for name in nets]
+        length_r[:, column] = [(summed(priced[name]) - summed(vias[name])) / 1e3 for name in nets]
+    return {
+        "samples": samples, "extracted": extracted, "vias": vias, "nets": nets,
+        "length_c": length_c, "length_r": length_r,
+        "capacitance": np.array([extracted[name].total for name in nets]),
+        "resistance": np.array([summed(extracted[name]) for name in nets]),
+        "via_resistance": np.array([summed(vias[name]) for name in nets]),
+    }
+
+
+def level_delays(level, layers, used):
+    """Return a level's Elmore delays at every load pin: extracted, vias only, and the part of each fitted layer at 1 kohm/um."""
+    samples = level["samples"]
+    pin_caps = read_pin_caps(samples / "pin_caps.txt")
+    routed = wire_delays(level["extracted"], pin_caps)
+    base = wire_delays(read_spef(samples / "delay.vias.spef"), pin_caps)
+    pins = [key for key in base if key in routed]
+    by_layer = np.zeros((len(pins), len(layers)))
+    for column, layer in enumerate(layers):
+        if used[column]:
+            priced = wire_delays(read_spef(samples / f"delay.{layer}.spef"), pin_caps)
+            by_layer[:, column] = [priced[key] - base[key] for key in pins]
+    print(f"fit: {samples.name}: {len(pins)} load pins", flush=True)
+    return by_layer, np.array([base[key] for key in pins]), np.array([routed[key] for key in pins])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--step", choices=["capacitance", "table"], required=True,
                         help="fit the capacitance for the delay samples, or fit the whole table from both samples")
     parser.add_argument("--platform", type=Path, required=True, help="the installed platform, for the rows that are not fitted")
-    parser.add_argument("--samples", type=Path, required=True, help="the folder that layer_rc_samples.tcl wrote")
-    parser.add_argument("--extracted", type=Path, required=True, help="sign-off's SPEF of the same layout")
-    parser.add_argument("--run", help="the run whose layout and extraction are fitted")
-    parser.add_argument("--level")
+    parser.add_argument("--level", nargs="+", required=True, help="the levels fitted together")
+    parser.add_argument("--samples", type=Path, nargs="+", required=True,
+                        help="the folder that layer_rc_samples.tcl wrote, one a level")
+    parser.add_argument("--extracted", type=Path, nargs="+", required=True, help="sign-off's SPEF of the same layout, one a level")
+    parser.add_argument("--run", nargs="+", help="the run whose layout and extraction are fitted, one a level")
     parser.add_argument("--layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--clock-layer", default="M5")
     parser.add_argument("--least-length", type=float, default=2000.0, help="um of wire that a row needs to be fitted")
@@ -170,30 +222,20 @@ def main():
     parser.add_argument("--out", type=Path)
     args = parser.parse_args()
     layers = args.layers
-    if args.step == "table" and not (args.run and args.level and args.out):
-        parser.error("the table needs --run, --level and --out")
+    if not len(args.level) == len(args.samples) == len(args.extracted):
+        parser.error("give one --samples and one --extracted for each --level")
+    if args.step == "table" and not (args.run and len(args.run) == len(args.level) and args.out):
+        parser.error("the table needs one --run for each --level, and --out")
 
-    # read the extraction
-    print(f"fit: reading {args.extracted}", flush=True)
-    extracted = read_spef(args.extracted)
-
-    # Read the estimates that price one layer at 1 fF/um, so that each net's capacitance there is its length on that layer
-    print(f"fit: reading the lengths in {args.samples}", flush=True)
-    vias = read_spef(args.samples / "global_route.vias.spef")
-    nets = sorted(name for name in vias if name in extracted)
-    print(f"fit: {len(nets)} nets in both, {len(vias) - len(nets)} only at global route, "
-          f"{len(extracted) - len(nets)} only extracted")
-    if len(nets) < 0.999 * max(len(vias), len(extracted)):
-        sys.exit("error: the global route and the extraction are not of the same layout")
-    length_c = np.zeros((len(nets), len(layers)))
-    length_r = np.zeros((len(nets), len(layers)))
-    for column, layer in enumerate(layers):
-        priced = read_spef(args.samples / f"global_route.{layer}.spef")
-        length_c[:, column] = [priced[name].total - vias[name].total for name in nets]
-        length_r[:, column] = [(summed(priced[name]) - summed(vias[name])) / 1e3 for name in nets]
-    capacitance = np.array([extracted[name].total for name in nets])
-    resistance = np.array([summed(extracted[name]) for name in nets])
-    via_resistance = np.array([summed(vias[name]) for name in nets])
+    # read every level and stack their nets
+    levels = [read_level(samples, extracted, layers) for samples, extracted in zip(args.samples, args.extracted)]
+    length_c = np.vstack([level["length_c"] for level in levels])
+    length_r = np.vstack([level["length_r"] for level in levels])
+    capacitance = np.concatenate([level["capacitance"] for level in levels])
+    resistance = np.concatenate([level["resistance"] for level in levels])
+    via_resistance = np.concatenate([level["via_resistance"] for level in levels])
+    net_count = len(capacitance)
+    net_share = shares([len(level["nets"]) for level in levels])
 
     # fit the capacitance of the layers with enough wire, and keep the platform's values for the others
     first = {row["layer"]: row for row in first_table(args.platform, layers, args.clock_layer)}
@@ -201,24 +243,29 @@ def main():
     first_r = np.array([float(first[name]["r_kohm_per_um"]) for name in layers])
     used = length_c.sum(axis=0) >= args.least_length
     fitted_c, fitted_r = first_c.copy(), first_r.copy()
-    fitted_c[used] = fit(length_c[:, used], capacitance - length_c[:, ~used] @ first_c[~used], first_c[used], capacitance)
+    fitted_c[used] = fit(length_c[:, used], capacitance - length_c[:, ~used] @ first_c[~used], first_c[used], capacitance, net_share)
     wire = dict(zip(layers, length_c.sum(axis=0)))
-    print("fit: global route wire " + ", ".join(f"{name} {wire[name]:.0f} um" for name in layers))
+    for name, level in zip(args.level, levels):
+        level_wire = level["length_c"].sum(axis=0)
+        print(f"fit: {name}: global route wire " + ", ".join(f"{layer} {value:.0f} um" for layer, value in zip(layers, level_wire)))
     print(f"fit: layers fitted: {' '.join(n for n, u in zip(layers, used) if u)}")
-    describe("capacitance before", length_c @ first_c, capacitance, 1.0, "fF")
-    describe("capacitance after", length_c @ fitted_c, capacitance, 1.0, "fF")
+    for name, level in zip(args.level, levels):
+        describe(f"{name} capacitance before", level["length_c"] @ first_c, level["capacitance"], 1.0, "fF")
+        describe(f"{name} capacitance after", level["length_c"] @ fitted_c, level["capacitance"], 1.0, "fF")
 
-    # hand the fitted capacitance to the delay samples
+    # hand the fitted capacitance to every level's delay samples
     if args.step == "capacitance":
         values = " ".join(f"{name} {value:.6g}" for name, value in zip(layers, fitted_c))
         fitted = " ".join(name for name, flag in zip(layers, used) if flag)
-        (args.samples / "capacitance.tcl").write_text(f"set fitted_capacitance [dict create {values}]\nset fitted_layers {{{fitted}}}\n")
-        print(f"fit: capacitance for the delay samples in {args.samples / 'capacitance.tcl'}")
+        for level in levels:
+            (level["samples"] / "capacitance.tcl").write_text(
+                f"set fitted_capacitance [dict create {values}]\nset fitted_layers {{{fitted}}}\n")
+            print(f"fit: capacitance for the delay samples in {level['samples'] / 'capacitance.tcl'}")
         return
 
     # fit the resistance of each layer to the summed resistance of the nets, less the estimate's own vias
     fitted_r[used] = fit(length_r[:, used], (resistance - via_resistance) / 1e3 - length_r[:, ~used] @ first_r[~used], first_r[used],
-                         resistance)
+                         resistance, net_share)
     describe("summed resistance before", 1e3 * length_r @ first_r + via_resistance, resistance, 100.0, "ohm")
     describe("summed resistance after", 1e3 * length_r @ fitted_r + via_resistance, resistance, 100.0, "ohm")
 
@@ -226,69 +273,77 @@ def main():
     # reaches the pins with short branches and via stacks that the estimate places elsewhere in its tree, so equal
     # sums of resistance still give unequal delays. One factor keeps the layers in the proportions that the sums give.
     print("fit: wire delays at every load pin", flush=True)
-    pin_caps = read_pin_caps(args.samples / "pin_caps.txt")
-    routed = wire_delays(extracted, pin_caps)
-    base = wire_delays(read_spef(args.samples / "delay.vias.spef"), pin_caps)
-    pins = [key for key in base if key in routed]
-    by_layer = np.zeros((len(pins), len(layers)))
-    for column, layer in enumerate(layers):
-        if used[column]:
-            priced = wire_delays(read_spef(args.samples / f"delay.{layer}.spef"), pin_caps)
-            by_layer[:, column] = [priced[key] - base[key] for key in pins]
-    via_delay = np.array([base[key] for key in pins])
-    targets = np.array([routed[key] for key in pins])
-    factor = fit((by_layer @ fitted_r)[:, None], targets - via_delay, np.ones(1), targets)[0]
-    print(f"fit: {len(pins)} load pins, resistance factor {factor:.3f}")
-    describe("wire delay at the platform resistance", by_layer @ first_r + via_delay, targets, 0.5, "ps")
-    describe("wire delay at the summed resistance", by_layer @ fitted_r + via_delay, targets, 0.5, "ps")
+    delays = [level_delays(level, layers, used) for level in levels]
+    by_layer = np.vstack([part[0] for part in delays])
+    via_delay = np.concatenate([part[1] for part in delays])
+    targets = np.concatenate([part[2] for part in delays])
+    pin_count = len(targets)
+    summed_r = fitted_r.copy()
+    pin_share = shares([len(part[2]) for part in delays])
+    factor = fit((by_layer @ fitted_r)[:, None], targets - via_delay, np.ones(1), targets, pin_share)[0]
+    print(f"fit: {pin_count} load pins, resistance factor {factor:.3f}")
     fitted_r[used] *= factor
-    describe("wire delay after", by_layer @ fitted_r + via_delay, targets, 0.5, "ps")
+    for name, (level_by_layer, level_vias, level_targets) in zip(args.level, delays):
+        describe(f"{name} wire delay at the platform resistance", level_by_layer @ first_r + level_vias, level_targets, 0.5, "ps")
+        describe(f"{name} wire delay at the summed resistance", level_by_layer @ summed_r + level_vias, level_targets, 0.5, "ps")
+        describe(f"{name} wire delay after", level_by_layer @ fitted_r + level_vias, level_targets, 0.5, "ps")
 
     # Fit the clock row to the clock nets at placement, the only estimate that takes it, by their totals. Vias are left
     # out of the resistance because they stand mostly at the pins, where a resistance spread along the wire would
     # overstate the delay.
-    placement = read_spef(args.samples / "placement.spef")
-    clocks = set((args.samples / "clock_nets.txt").read_text().split())
-    clock_nets = [name for name in nets if name in clocks and name in placement]
-    if not clock_nets:
+    clock_length_c, clock_length_r, clock_c, clock_r, signal_length, signal_c, clock_sets = [], [], [], [], [], [], []
+    for level in levels:
+        placement = read_spef(level["samples"] / "placement.spef")
+        clocks = set((level["samples"] / "clock_nets.txt").read_text().split())
+        clock_sets.append(clocks)
+        extracted, vias = level["extracted"], level["vias"]
+        for name in level["nets"]:
+            if name not in placement:
+                continue
+            if name in clocks:
+                clock_length_c.append(placement[name].total)
+                clock_length_r.append(summed(placement[name]) / 1e3)
+                clock_c.append(extracted[name].total)
+                clock_r.append(summed(extracted[name]) - summed(vias[name]))
+            else:
+                signal_length.append(placement[name].total)
+                signal_c.append(extracted[name].total)
+    if not clock_c:
         sys.exit("error: no clock net is both estimated at placement and extracted")
-    clock_length_c = np.array([placement[name].total for name in clock_nets])
-    clock_length_r = np.array([summed(placement[name]) / 1e3 for name in clock_nets])
-    clock_c = np.array([extracted[name].total for name in clock_nets])
-    clock_r = np.array([summed(extracted[name]) - summed(vias[name]) for name in clock_nets])
-    clock_row = {"r_kohm_per_um": clock_r.sum() / clock_length_r.sum() / 1e3, "c_ff_per_um": clock_c.sum() / clock_length_c.sum()}
-    print(f"fit: {len(clock_nets)} clock nets, {clock_length_c.sum():.0f} um at placement")
+    clock_length_c, clock_c, signal_length, signal_c = map(np.array, (clock_length_c, clock_c, signal_length, signal_c))
+    clock_row = {"r_kohm_per_um": sum(clock_r) / sum(clock_length_r) / 1e3, "c_ff_per_um": clock_c.sum() / clock_length_c.sum()}
+    print(f"fit: {len(clock_c)} clock nets, {clock_length_c.sum():.0f} um at placement")
     describe("clock capacitance before", clock_length_c * float(first["clock"]["c_ff_per_um"]), clock_c, 1.0, "fF")
     describe("clock capacitance after", clock_length_c * clock_row["c_ff_per_um"], clock_c, 1.0, "fF")
 
     # show the signal wire at placement, which keeps the platform's row
-    signal_nets = [name for name in nets if name not in clocks and name in placement]
-    signal_length = np.array([placement[name].total for name in signal_nets])
-    signal_c = np.array([extracted[name].total for name in signal_nets])
     describe("signal capacitance at placement", signal_length * float(first["signal"]["c_ff_per_um"]), signal_c, 1.0, "fF")
 
     # keep the samples
     if args.record:
         with args.record.open("w", newline="") as stream:
             writer = csv.writer(stream)
-            writer.writerow(["net", "clock"] + [f"length_{name}" for name in layers] + ["c_ff"])
-            for index, name in enumerate(nets):
-                writer.writerow([name, int(name in clocks)] + [f"{value:.3f}" for value in length_c[index]]
-                                + [f"{capacitance[index]:.4f}"])
+            writer.writerow(["level", "net", "clock"] + [f"length_{name}" for name in layers] + ["c_ff"])
+            for name, level, clocks in zip(args.level, levels, clock_sets):
+                for index, net in enumerate(level["nets"]):
+                    writer.writerow([name, net, int(net in clocks)] + [f"{value:.3f}" for value in level["length_c"][index]]
+                                    + [f"{level['capacitance'][index]:.4f}"])
 
     # write the table
+    runs = " and ".join(args.run)
     rows = []
     for index, name in enumerate(layers):
-        source = f"fitted to {len(nets)} nets and {len(pins)} load pins of {args.run}"
+        source = f"fitted to {net_count} nets and {pin_count} load pins of {runs}"
         rows.append({"layer": name, "r_kohm_per_um": f"{fitted_r[index]:.6g}", "c_ff_per_um": f"{fitted_c[index]:.6g}",
-                     "source": source if used[index] else f"{first[name]['source']}, {wire[name]:.0f} um in {args.run}"})
+                     "source": source if used[index] else f"{first[name]['source']}, {wire[name]:.0f} um in {runs}"})
     rows.append(first["signal"])
     rows.append({"layer": "clock", "r_kohm_per_um": f"{clock_row['r_kohm_per_um']:.6g}",
                  "c_ff_per_um": f"{clock_row['c_ff_per_um']:.6g}",
-                 "source": f"fitted to {len(clock_nets)} clock nets of {args.run} at placement"})
+                 "source": f"fitted to {len(clock_c)} clock nets of {runs} at placement"})
+    inputs = " and ".join(f"of {level} in run {run}" for level, run in zip(args.level, args.run))
     with args.out.open("w", newline="") as stream:
         stream.write(f"# Generated by kit/fit_layer_rc.py (make kit-rc-fit) from the global route and the sign-off extraction "
-                     f"of {args.level} in run {args.run}. Do not edit.\n")
+                     f"{inputs}. Do not edit.\n")
         writer = csv.DictWriter(stream, COLUMNS)
         writer.writeheader()
         writer.writerows(rows)
