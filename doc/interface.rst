@@ -159,7 +159,7 @@ Both resets are asserted asynchronously and released synchronously. Each reset's
      - 4 ``ctl_clk`` cycles (8 ``clk`` cycles)
      - CONTROL returns to ENABLE = 1. The AXI4-Lite port accepts nothing and has no response pending. Streams continue to decode and the core's counters keep counting
 
-The minimum lengths cover the synchronizer and retiming flops (four cycles of the domain's clock), the registered reset of the lanes (two more ``clk`` cycles) and the pipelines that the reset must empty, with margin for a reset that is asserted close to a clock edge.
+The minimum lengths cover the synchronizer and retiming flops (four cycles of the domain's clock), the registered reset of the lanes (three more ``clk`` cycles) and the pipelines that the reset must empty, with margin for a reset that is asserted close to a clock edge.
 
 Both clocks run during reset. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from at most three ``clk`` edges after ``rst_n`` falls until the core has left reset, which is at most 6 ``clk`` cycles after ``rst_n`` rises. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from at most three ``ctl_clk`` edges after ``ctl_rst_n`` falls until at most 4 ``ctl_clk`` cycles after it rises. A transfer taken in the cycles between the fall of a reset and its arrival at the logic is dropped with the rest of the traffic. A transfer that was offered during reset is taken once the port leaves reset. A control write that is in flight between the clocks when either domain is reset is either completed or lost whole, never applied in part.
 

@@ -237,14 +237,14 @@ every port      shift     2,500 ps    7,460 ps
 Resets
 ~~~~~~
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are asserted asynchronously and released through a synchronizer of two ``DFFASRHQNx1`` flops. Each synchronizer is followed by two ordinary flops, so the assertion also reaches the logic in step with the clock. Without them, an assertion that arrives between edges would reach some synchronous resets one cycle before others while the other domain keeps running. Every other register is reset synchronously, and the lanes receive a registered copy of the core reset.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are asserted asynchronously and released through a synchronizer of two ``DFFASRHQNx1`` flops. Each synchronizer is followed by two ordinary flops, so the assertion also reaches the logic in step with the clock. Without them, an assertion that arrives between edges would reach some synchronous resets one cycle before others while the other domain keeps running. Every other register is reset synchronously. The lanes receive the core reset through two register stages at the top, placed next to each lane, and one more inside the lane.
 
 =================================================== ======================
 Step                                                Cycles of its clock
 =================================================== ======================
 Assertion, through the two retiming flops           2
 Release, through the synchronizer and retiming      4
-Registered copy to the lanes (core reset)           1 more
+Registered copies to the lanes (core reset)         3 more
 =================================================== ======================
 
 The minimum reset lengths in :doc:`the interface specification <interface>` are counted at the ports, so they include these cycles. What a reset of one domain alone does is also given there.
@@ -289,7 +289,7 @@ Width       Three lanes of 160 um and four channels of 10 um                 520
 Height      Four lanes of 142 um, the 120 um spine and six channels of 10 um about 750 um
 =========== ================================================================ ==========
 
-The DMA quarter is then about 260 by 345 um. The top's 17,000 cells take about 2,200 um² (estimate) of a spine of about 23,400 um² and the parser's strip, so the top's area is set by the lanes and the routing, not by its cells. These figures are recomputed from the first synthesis, and the runs table gives the die outline at RTL freeze.
+The DMA quarter is then about 260 by 345 um. The plan estimated the top at 17,000 cells. Its first synthesis gave 53,466 (run ``top-rtl-1``), because the crossbar's 64-bit write and response paths and its per-lane copy queues of 16 entries, which the copy credit rule needs, take about 33,000 to 37,000 cells on their own. The planned size of the top is therefore corrected to about 54,000 synthesized cells, and sign-off's ceiling is twice that, 108,000. The crossbar keeps its function, and nothing is padded or cut. With the lanes' 8 x 26,000 the design plans about 262,000 synthesized cells against the requirements' 225,000 placed, and the placed count at sign-off is in the runs table. Even at 54,000 the top's cells take about 7,000 um² of a spine of about 23,400 um² and the parser's strip, so the top's area is set by the lanes and the routing, not by its cells. The runs table gives the die outline at RTL freeze.
 
 Spine height
 ~~~~~~~~~~~~
