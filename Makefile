@@ -39,19 +39,63 @@ cases:
 unit: unit-decoder unit-lane unit-top
 
 # Landing checks
+# The top's mutants take longest, so they start at once on threads of their own. The other jobs follow one another on
+# the other threads, the two benches first. The bench note counts the processor time of the bench runs, which grows on a
+# loaded machine, so the benches run while the top's mutants are still being prepared and before the layout starts.
 CI := $(BUILD)/ci
 SIGNOFF := signoff
-SIGNOFF_JOBS := 8
-CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_MUTANTS_THREADS := 8
+CI_SIDE_THREADS := 7
+CI_SIGNOFF_LINES := ^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF) |^figures:|note:
+CI_LAYOUT_LINES := ^(kit|synthesis|cells|slvt|floorplan|check place|check floorplan|check top floorplan|equivalence|bumps):
 
-.PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early
+# ci_job(name, lines to show, command) runs a command with its log in $(CI)
+ci_job = $(ROOT)/ci/job $(1) $(CI)/$(1).log '$(2)' $(3)
 
+CI_TOP_BENCH = $(SIGNOFF) run signoff/lzd_top.toml -j $(CI_SIDE_THREADS) --only lock,design,bench --out $(CI)/top-bench
+CI_TOP_MUTANTS = $(SIGNOFF) run signoff/lzd_top.toml -j $(CI_MUTANTS_THREADS) --only mutants,coverage --out $(CI)/top-mutants
+CI_LANE_BENCH = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --only lock,design,bench --out $(CI)/lane-bench
+CI_LANE_MUTANTS = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --only mutants,coverage --out $(CI)/lane-mutants
+CI_LANE_EARLY = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early
+CI_TOP_EARLY = $(SIGNOFF) run signoff/lzd_top.toml -j $(CI_SIDE_THREADS) --early $(TOP_NETLIST) --out $(CI)/top-early
+
+.PHONY: ci ci-top-mutants ci-side ci-function ci-layout ci-early
+
+# Run both streams, each job to its end, then list the jobs
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/*.log $(CI)/jobs.tsv
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 ci-top-mutants ci-side || status=$$?; \
+	echo "ci: jobs"; \
+	test -f $(CI)/jobs.tsv && awk -F'\t' '{ printf "  %-14s %s to %s %6s min  %s\n", $$1, $$2, $$3, $$4, $$5 }' $(CI)/jobs.tsv; \
+	exit $$status
+
+ci-top-mutants:
+	@$(call ci_job,top-mutants,$(CI_SIGNOFF_LINES),$(CI_TOP_MUTANTS))
+
+# Start the layout as a make of its own, so that it keeps its thread counts and make -n here runs nothing.
+# A failed job leaves the next ones to run.
+ci-side:
+	@status=0; \
+	$(call ci_job,top-bench,$(CI_SIGNOFF_LINES),$(CI_TOP_BENCH)) || status=1; \
+	$(call ci_job,lane-bench,$(CI_SIGNOFF_LINES),$(CI_LANE_BENCH)) || status=1; \
+	$(call ci_job,layout,$(CI_LAYOUT_LINES),make --no-print-directory FLOW_THREADS=$(CI_SIDE_THREADS) \
+	  TOP_THREADS=$(CI_SIDE_THREADS) ci-layout) || status=1; \
+	$(call ci_job,lane-early,$(CI_SIGNOFF_LINES),$(CI_LANE_EARLY)) || status=1; \
+	$(call ci_job,top-early,$(CI_SIGNOFF_LINES),$(CI_TOP_EARLY)) || status=1; \
+	$(call ci_job,lane-mutants,$(CI_SIGNOFF_LINES),$(CI_LANE_MUTANTS)) || status=1; \
+	exit $$status
+
+# The parts one at a time, by hand
 ci-function:
-	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/top-function
-	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI)/lane-function
+	$(CI_TOP_BENCH)
+	$(CI_LANE_BENCH)
+	$(CI_TOP_MUTANTS)
+	$(CI_LANE_MUTANTS)
 
-ci-layout: lane-place ci-floorplan-check lane-equivalence ci-top-floorplan
+# The placed lane's own checks include the floorplan and scan check
+ci-layout: lane-place lane-equivalence ci-top-floorplan
 
 # The top's floorplan on its synthesized netlist and the placed lane's views, held to the floorplan targets
 CI_LANE_VIEWS = TOP_LANE_LEF=$(LANE_PLACED_VIEWS)/lzd_lane.lef TOP_LANE_LIB_SLOW=$(LANE_PLACED_VIEWS)/lzd_lane.slow.lib \
@@ -62,8 +106,8 @@ ci-top-floorplan: top-synth $(LANE_PLACED_VIEWS)/lzd_lane.lef $(LANE_PLACED_VIEW
 	$(MAKE) --no-print-directory TOP=$(CI)/top TOP_NETLIST=$(TOP_NETLIST) $(CI_LANE_VIEWS) top-floorplan
 
 ci-early: lane-place top-synth
-	$(SIGNOFF) run signoff/lzd_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early
-	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(CI)/top-early
+	$(CI_LANE_EARLY)
+	$(CI_TOP_EARLY)
 
 # Every level to GDS, then sign-off and the own checks
 # The lane is signed off first, since the top's sign-off needs the lane's passing run. The top's ECO is timed on
