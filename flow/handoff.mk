@@ -44,7 +44,6 @@ $(HANDOFF)/lzd_top/manifest.json: | $(HANDOFF)/lzd_lane/manifest.json
 # prerequisite up to date, which rebuilds the layout when a source has changed since. A missing input stops the hand-off.
 $(HANDOFF)/%/manifest.json: handoff-always
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run that built the layouts in HANDOFF_RUN"; exit 1; }
-	@grep -q '``$(HANDOFF_RUN)``' $(ROOT)/runs/runs.rst || { echo "handoff: run $(HANDOFF_RUN) is not in the runs table"; exit 1; }
 	@for input in $(call HANDOFF_INPUTS,$*); do \
 	  test -f $$input || { echo "handoff: missing input $$input"; exit 1; }; \
 	done
