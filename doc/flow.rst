@@ -72,21 +72,7 @@ Column            Unit    Meaning
 ``source``                Where the row comes from
 ================= ======= ==========================================================
 
-The table in use was fitted to run ``lane-rc-2``:
-
-========= =========== ========= ==========================================================
-Row       kohm/um     fF/um     Source
-========= =========== ========= ==========================================================
-M1        0.0704      0         Platform, since the lane has no wire on M1 at global route
-M2        0.0204      0.148     Fitted
-M3        0.0195      0.138     Fitted
-M4        0.0144      0.155     Fitted
-M5        0.0159      0.140     Fitted
-M6        0.0096      0.142     Fitted
-M7        0.0125      0.147     Platform, since the lane routes no signal on M7
-signal    0.0323      0.173     Platform
-clock     0.0317      0.188     Fitted to the clock nets at placement
-========= =========== ========= ==========================================================
+The table in use, fitted to both levels in record ``rc-fit-2``, and its correlation figures at both levels are given in :doc:`technology`.
 
 How the table is fitted
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -99,46 +85,29 @@ How the table is fitted
 #. The resistance of each layer is fitted in the same way to each net's summed extracted resistance, less the resistance of the estimate's own vias. The estimate puts that resistance into a different tree from the router's, which reaches the pins through short branches and via stacks, so equal sums still gave 15% more Elmore delay at the load pins. One factor for all fitted layers (0.713) is therefore fitted to the Elmore delay of every load pin. The table's resistance is an effective value for the global-route estimate, below the routed wires' own resistance per um.
 #. The clock row takes the clock nets' extracted capacitance and their wire resistance, without vias, over their length at placement, the only estimate that uses it. Global routing prices clock wires by their layers.
 
-You refit from a signed-off lane by naming its sign-off folder and its run, for example::
+The fit takes both levels together, since one table serves both. Each level's samples get the same total weight, because the top's many nets would otherwise set the lane's values (record ``rc-fit-2``). You refit from signed-off layouts by naming the run of each level, for example::
 
-    make kit-rc-fit KIT_RC_SIGNOFF=build/signoff/lane_rc KIT_RC_RUN=lane-rc-3
+    make kit-rc-fit KIT_RC_RUN_lzd_lane=lane-signoff-2 KIT_RC_RUN_lzd_top=top-final-1
 
-=================== ========================================================= ================================================
-Variable            Meaning                                                   Default
-=================== ========================================================= ================================================
-``KIT_RC_RUN``      Run named in the table's header and sources               none, required
-``KIT_RC_SIGNOFF``  Sign-off folder whose ``parasitics/SS.spef`` is fitted    ``build/signoff/lzd_lane``
-``KIT_RC_DB``       Global-route database of the same layout                  the lane's ``5_1_grt.odb``
-``KIT_RC_LEVEL``    Level, which also picks the func SDC                      ``lzd_lane``
-``KIT_RC_LIBS``     Slow-corner Liberty files of the level                    the kit's cells and the SRAM
-``KIT_RC_SAMPLES``  Folder for the samples and the two sessions' logs         ``build/kit/rc_samples``
-``KIT_RC_OUT``      Table written                                             ``kit/layer_rc_fitted.csv``
-=================== ========================================================= ================================================
+============================ ========================================================= ================================================
+Variable                     Meaning                                                   Default
+============================ ========================================================= ================================================
+``KIT_RC_LEVELS``            Levels fitted together                                    ``lzd_lane lzd_top``
+``KIT_RC_RUN_LEVEL``         Run of each level, named in the table's header            none, required
+``KIT_RC_SIGNOFF_LEVEL``     Sign-off folder whose ``parasitics/SS.spef`` is fitted    ``build/signoff/LEVEL``
+``KIT_RC_DB_LEVEL``          Global-route database of the same layout                  the level's ``5_1_grt.odb``
+``KIT_RC_SDC_LEVEL``         Constraints of the sessions                               the level's func SDC
+``KIT_RC_LIBS_LEVEL``        Slow-corner Liberty files of the level                    the kit's cells and the SRAM, and at the top the lane's slow view
+``KIT_RC_SAMPLES``           Folder for the samples and the sessions' logs             ``build/kit/rc_samples``
+``KIT_RC_OUT``               Table written                                             ``kit/layer_rc_fitted.csv``
+============================ ========================================================= ================================================
 
 The global-route database and the extraction must come from the same layout, and the fit stops when more than 0.1% of the nets are found on one side only. A new table changes the RC script, so the next make rebuilds each level from its floorplan. The sessions and the fit take about 50 s.
 
 Correlation
 ^^^^^^^^^^^
 
-The correlation checks (``check-wire-cap-lane`` and ``check-endpoints-lane`` in ``checks/checks.mk``) compare the estimate from the lane's global route with sign-off's extraction and timing at SS. The platform's table failed both, and the fitted table passes both on a lane rebuilt with it:
-
-======================================================== ====================== ====================== ==========
-Figure                                                   Platform's table       Fitted table           Limit
-                                                         (``lane-final-2``)     (``lane-rc-3``)
-======================================================== ====================== ====================== ==========
-Wire capacitance at global route against extraction      +16.3%                 -2.5%                  5%
-Endpoints more than 25 ps from sign-off                  46 of 146              0 of 115               0
-Largest endpoint difference                              53.1 ps                19.5 ps                25 ps
-Mean endpoint difference                                 not recorded           5.7 ps
-Setup WNS at global route, estimated as the check does   +73.5 ps               +72.9 ps
-Setup WNS at sign-off (func, SS)                         +91.6 ps               +72.5 ps
-======================================================== ====================== ====================== ==========
-
-The platform's table made every estimate pessimistic, so repair gave the lane slack that sign-off did not need. With the fitted table, global route and sign-off agree within 0.4 ps on the worst slack, and every stage still keeps its margin.
-
-The fit of run ``lane-rc-2`` leaves 0.34 fF rms on a net's capacitance, with the error of nets above 1 fF at -11.5%, -3.6% and +4.6% at the quartiles, and 1.7 ps rms on a pin's wire delay. A refit from run ``lane-rc-3``, which was built with the table, moves no capacitance by more than 2% and no resistance by more than 5%.
-
-The table is fitted to the lane alone. The top also routes on M7, which keeps the platform's value, and the top's correlation has not been measured with this table. The signal row, which only the placement estimate uses, keeps the platform's value, and in run ``lane-rc-2`` it put the wire capacitance at placement 11% above extraction.
+The correlation checks (``check-wire-cap-*`` and ``check-endpoints-*`` in ``checks/checks.mk``) compare the estimate from each level's global route with sign-off's extraction and timing at SS, as :doc:`checks` describes. Less pessimism at global route means less repair, so a refitted table moves sign-off's slack as well. With the table of record ``rc-fit-2`` the lane's setup slack fell from +106.2 ps to +56.1 ps (record ``closure-trials-1``). The signal row, which only the placement estimate uses, keeps the platform's value.
 
 Constraints
 -----------
@@ -389,7 +358,7 @@ Once the layout is clean, you run every group but the function checks, in about 
 Runs
 ----
 
-You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``ci-floorplan-check`` repeats the floorplan and scan check on the placed lane. ``make lane-final lane-views`` goes on to the GDS and the views for the top. From a clean build folder, synthesis included, that takes about a minute and a half, and two such builds gave the same final DEF.
+You build the placed lane and prove it with ``make lane-place lane-equivalence``, from the project's Makefile, or with ``make -f flow/flow.mk lane-place lane-equivalence`` alone. On eight threads the whole lane takes about a minute from RTL to the checked placement, and the equivalence check about 20 s more. ``make lane-final lane-views`` goes on to the GDS and the views for the top. From a clean build folder, synthesis included, that takes about a minute and a half, and two such builds gave the same final DEF.
 
 Synthesis of each level depends on a checksum of its sources (``sources.sha256`` in the synthesis folder), which make rewrites only when their content changes. A checkout, or an edit of a unit that only the top uses, therefore does not rebuild the routed lane. The later stages follow the dates of their inputs.
 

@@ -1,7 +1,7 @@
 Closure trials, run closure-trials-1
 ====================================
 
-Before the clean run of ``make signoff``, each fix of the closure work was built in a scratch checkout with its own build folder, from the lane's synthesis or the top's floorplan on, by ``make -j 2 top-extracted``. The trials were judged at the clock tree stage, at global route, or by sign-off's timing group (``signoff run ... --only timing``) and the own checks on the built layouts. They are labelled A1 to A6 here. None of them is a sign-off, and their layouts were overwritten by the next trial.
+Before the clean run of ``make signoff``, each fix of the closure work was built in a scratch checkout with its own build folder, from the lane's synthesis or the top's floorplan on, by ``make -j 2 top-extracted``. The trials were judged at the clock tree stage, at global route, or by sign-off's timing group (``signoff run ... --only timing``) and the own checks on the built layouts. They are labelled A1 to A7 here. None of them is a sign-off, and their layouts were overwritten by the next trial.
 
 Trials
 ------
@@ -27,6 +27,8 @@ A5   The layer RC table of record ``rc-fit-2``, and the correlation check's     
 A6   A5 with the top's tree bounded to 60 ps of skew                               No effect: the tree builder reported 180.2 ps of latency spread
                                                                                    (181.3 in A5), and hold repair added 2,612 and 474 buffers (2,542
                                                                                    and 481 in A5). The bound was dropped.
+A7   On A5's global-route database of the top, the correlation checks with the    Worse: wire capacitance +5.63% (limit 5%), and 132 of 143
+     router's estimate from the kit's extraction rules in place of the table       endpoints more than 25 ps from sign-off, by up to 113.8 ps.
 ==== ============================================================================ ================================================================
 
 Figures of A5
@@ -54,7 +56,7 @@ Top worst endpoints                                  107.6 ps (16 over 25 ps)   
 
 The lane's setup slack fell by 50 ps with the fitted table, because global route no longer overestimates the lane's wires and the flow repairs less. The stage slack check, which compares each stage with sign-off, was not run on the trials.
 
-The top's endpoints still miss. The worst of A5 are registers of the drain whose data paths global route makes 50 to 60 ps slower than sign-off, through many short nets whose capacitance it overestimates by 15 to 25%. The worst of ``top-final-1`` were lane inputs that global route placed on M6 and M7 and the router laid on M4 and M5 (record ``rc-fit-2``). A table per layer can't fix either. The lanes' clock arrival moved from 48.2 to 54.0 ps after the top's mean, which leaves 8.5 ps to the 62.5 ps limit. The far lanes (``u_lane_3``, ``u_lane_5`` and ``u_lane_7``) are clocked latest.
+The top's endpoints still miss. The worst of A5 are registers of the drain whose data paths global route makes 50 to 60 ps slower than sign-off, through many short nets whose capacitance it overestimates by 15 to 25%. The worst of ``top-final-1`` were lane inputs that global route placed on M6 and M7 and the router laid on M4 and M5 (record ``rc-fit-2``). A table per layer can't fix either, and the router's estimate from the extraction rules (A7) correlates worse than the table. The lanes' clock arrival moved from 48.2 to 54.0 ps after the top's mean, which leaves 8.5 ps to the 62.5 ps limit. The far lanes (``u_lane_3``, ``u_lane_5`` and ``u_lane_7``) are clocked latest.
 
 Not run
 -------
