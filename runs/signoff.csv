@@ -4,35 +4,35 @@ lzd_lane,bench_free_profile_cycles,330547
 lzd_lane,bench_free_profile_output_bytes,32768
 lzd_lane,bench_input_bytes,64928
 lzd_lane,bench_output_bytes,163840
-lzd_lane,cell_area_um2,4360.22
+lzd_lane,cell_area_um2,4361.29
 lzd_lane,core_area_um2,23942.4
 lzd_lane,die_area_um2,24616.7
 lzd_lane,excepted_endpoints,0
-lzd_lane,exceptions,2
-lzd_lane,hold_slack_ns,0.017445
+lzd_lane,exceptions,1
+lzd_lane,hold_slack_ns,0.016081
 lzd_lane,period_ns,1.25
-lzd_lane,power_mw,31.4768
-lzd_lane,setup_slack_ns,0.106175
+lzd_lane,power_mw,31.4686
+lzd_lane,setup_slack_ns,0.0561
 lzd_lane,synth_cells,25838
-lzd_lane,timed_endpoints,28282
-lzd_lane,wire_length_um,222874
+lzd_lane,timed_endpoints,34824
+lzd_lane,wire_length_um,221507
 lzd_top,bench_cycles,243557
 lzd_top,bench_free_profile_cycles,330547
 lzd_top,bench_free_profile_output_bytes,32768
 lzd_top,bench_input_bytes,64928
 lzd_top,bench_output_bytes,163840
-lzd_top,cell_area_um2,10805.2
+lzd_top,cell_area_um2,10425.3
 lzd_top,core_area_um2,415487
 lzd_top,die_area_um2,418322
 lzd_top,excepted_endpoints,16
-lzd_top,exceptions,6
-lzd_top,hold_slack_ns,0.017317
+lzd_top,exceptions,5
+lzd_top,hold_slack_ns,0.01828
 lzd_top,max_delays_ns,0.625
 lzd_top,period_ns,1.25
-lzd_top,power_mw,268.051
-lzd_top,setup_slack_ns,0.12265
+lzd_top,power_mw,268.183
+lzd_top,setup_slack_ns,0.134245
 lzd_top,synth_cells,53608
 lzd_top,throughput_bytes_per_cycle,0.672697
-lzd_top,timed_endpoints,57239
-lzd_top,wire_length_um,1.55096e+06
+lzd_top,timed_endpoints,70492
+lzd_top,wire_length_um,1.5279e+06
 lzd_top,workload_ratio,2.52341
