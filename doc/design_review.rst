@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``top-final-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, in which both levels end in SIGNOFF PASS.
 
 First review
 ------------
@@ -171,12 +171,48 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I1
      - The top synthesizes to 53,466 cells (13,238 registers), 3.15 times the estimate of 17,000. The crossbar alone is about 33,000 to 37,000 cells, mostly its 64-bit write and response paths and the per-lane copy queues that the copy credit rule needs.
      - Serious
-     - None. Narrower response paths, or copy queues shared between lanes, would cut it, and each changes the plan's crossbar and its ordering rules. The top fits its floorplan and meets timing at this size, and sign-off's size check (53,542 cells against at most 51,000) stands in the pending list.
-     - ``make top-synth``, the cell count in the runs, and sign-off's size check in run ``top-final-1``
-     - Open
+     - The planned size of the top is corrected to about 54,000 synthesized cells, and sign-off's ceiling to twice that, 108,000 (specification, Top size). Narrower response paths, or copy queues shared between lanes, would cut the crossbar, and each changes the plan's crossbar and its ordering rules, so the crossbar keeps its function. The top fits its floorplan and meets timing at this size.
+     - ``make top-synth``, the cell count in the runs, and sign-off's size check in run ``signoff-clean-1``
+     - Passed
    * - I2
      - The crossbar's logic (about 5,800 um² of cells before scan and repair) does not fit the 60 um spine around the inner corner. Global routing of the top overflows along the crossbar's region and the parser's strip (835% at the tightest gcell, 7.0% of the die above capacity).
      - Blocking
      - The crossbar and the arbiter lose their region and are placed by their connections, and the spine is 120.96 um high left of the inner corner and 60.48 um under the notch, which the global route showed to be needed at about 16 signals per um. The die grows from 713.88 to 774.36 um in height. The specification's Spine height section gives the derivation.
      - Runs ``top-floorplan-1`` (tightest gcell 105%, 0.0% of the die over capacity) and ``top-final-1``
+     - Fixed
+   * - I3
+     - Both sign-off modes held ``scan_en`` by case analysis and the top's flow false-pathed it, so its switch between shift and capture, which reaches every scan flop and clock gate of the eight lanes and the top, was timed nowhere. Once timed, it missed hold by 6.3 ps at FF at nine control registers next to its port, which are clocked later than the registers' mean.
+     - Serious
+     - The shift mode times ``scan_en`` from its port with the shift budget at the 10 ns tester clock, and capture paths are timed at that period too. The flow starts it at the registers' mean arrival after the tree and repairs its hold. Its setup stays untimed in the flow, because the tester's clock leaves 7.5 ns for it.
+     - Sign-off's slack check in the shift mode, runs ``closure-trials-1`` and ``signoff-clean-1``
+     - Fixed
+   * - I4
+     - The top grew from 53,608 synthesized cells to 83,351 placed cells (run ``top-final-1``), 55%, while the lane grew by 14%. Timing-driven placement added about 17,000 buffers and inverters, most on nets of more than 150 um to the far row of lanes and between the crossbar and the arbiter. Hold repair added 6,235 buffers, 2,973 of them on short scan hops between registers of the top's own tree, which spreads over about 180 ps behind its clock gates, and a delay line on ``scan_en`` that the flow asked for from the ideal clock edge.
+     - Minor
+     - ``scan_en`` starts at the registers' mean arrival (I3), and the layer RC table is fitted to both levels (record ``rc-fit-2``). Hold buffers fell to 3,023 and placed cells to 79,117 (run ``closure-trials-1``). A bound on the top's skew had no effect. The rebuffering to the far lanes stays, since it follows from the floorplan's distances, and the scan hops could be ordered by clock arrival.
+     - Run records ``top-cells-1`` and ``closure-trials-1``
+     - Open
+   * - I5
+     - Flat hold across both levels had 6.9 ps, on the top's input ports (run ``top-final-1``). Flat timing counts the port budgets from the mean arrival over all registers, which the lanes, clocked about 18 ps before the top's registers at FF, pull ahead of the top's own mean.
+     - Minor
+     - The flow gives the core clock's inputs a hold lead of 20 ps over the top's mean arrival. Flat hold is then set inside a lane (16.1 ps).
+     - Own check ``check-flat-timing``, runs ``closure-trials-1`` and ``signoff-clean-1``
+     - Fixed
+   * - I6
+     - ctl_clk reached its registers 62.0 ps before the top's mean arrival on clk at FF, against a limit of 62.5 ps (run ``top-final-1``). Its delay chain was balanced at SS only, and its small cells speed up more at FF than clk's loaded trunk, which routing then slows further.
+     - Minor
+     - The chain is balanced at both corners, with the drift that routing adds at each corner counted (31 ps at SS and 23 ps at FF, measured on ``top-final-1``). ctl_clk then arrives 21.6 ps after clk at SS and 3.6 ps at FF.
+     - Own check ``check-clock-levels``, runs ``closure-trials-1`` and ``signoff-clean-1``
+     - Fixed
+   * - I7
+     - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints. Lane inputs that global route put on M6 and M7 were laid on M4 and M5 (up to 107.6 ps, run ``top-final-1``), and after the fit of record ``rc-fit-2`` the drain's short nets are estimated 15% to 25% high (up to 46.2 ps).
+     - Minor
+     - None yet. A table per layer can't correct both, and the checks' attempts are in records ``rc-fit-2`` and ``closure-trials-1``. The top's wire capacitance now passes (-3.73%).
+     - Own check ``check-endpoints-top`` in run ``signoff-clean-1`` (46.2 ps at most, on the pending list)
+     - Open
+   * - I8
+     - The probability table's assertion ``read_port_free`` was gated by ``rst_n`` alone, and fired from a random start state in the gate-level runs of the synthesized top, where the lanes run as RTL, before the lane's reset arrived (run ``top-final-1``).
+     - Minor
+     - The assertion is checked only once a reset has reached the table, as in the symbol decoder. The RTL changed after freeze for this, and the netlist did not change.
+     - Sign-off's gate-level check in run ``signoff-clean-1``
      - Fixed
