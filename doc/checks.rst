@@ -122,25 +122,27 @@ The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A 
 Results
 -------
 
-``make own-checks`` on the whole sign-off runs ``lane-signoff-2`` and ``top-final-1``, with the routed lane in every lane instance:
+``make own-checks`` in run ``signoff-clean-1``, on the sign-off results of both levels and with the routed lane in every lane instance, ran 14 checks, and one of them failed:
 
 =================== ============================================================================================== ========
 Check               Figures                                                                                        Result
 =================== ============================================================================================== ========
-Scan shift, lane    6,605 bits out of ``scan_out``, inverted, after exactly 6,541 cycles                            PASS
-Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes and the top's own flops)              PASS
+Scan shift, lane    6,605 bits out of ``scan_out``, inverted, after exactly 6,541 cycles                           PASS
+Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes and the top's own flops)             PASS
 Four-state, top     12 control outputs known from the release of reset to cycle 759                                PASS
-Flat timing         Worst setup +116.3 ps (func, SS), worst hold +6.9 ps (func, FF), 8 checks                      PASS
-Clock levels        Insertion on clk 423.1 to 503.2 ps at SS, skew 80.1 ps over 65,498 registers of both levels,  PASS
-                    every lane and ``ctl_clk`` within 62.5 ps of the top's mean arrival
-SLVT share          Lane 2.8% of 29,542 cells, top 6.0% of 83,351 cells (cap 35%)                                  PASS
+Flat timing         Worst setup +56.1 ps (func, SS), worst hold +16.1 ps (func, FF), both inside ``u_lane_7``,     PASS
+                    8 checks
+Clock levels        Insertion on clk 336.4 to 418.3 ps at SS, skew 81.9 ps over 65,498 registers of both levels.   PASS
+                    Lanes up to 54.0 ps after the top's mean arrival (``u_lane_3``, SS), ``ctl_clk`` 21.6 ps
+                    after it at SS and 3.6 ps at FF, against 62.5 ps
+SLVT share          Lane 1.5% of 29,408 cells, top 7.2% of 79,117 cells (cap 35%)                                  PASS
 Top floorplan       Widest channel 10.37 um, 66.1% of the L on the placed top                                      PASS
-Wire capacitance    Lane -2.95%, top -5.91% (240.5 pF estimated against 255.6 pF extracted, limit 5%)              FAIL at the top
-Endpoints           Lane 20.6 ps at most, top 107.6 ps at most (16 of 114 over 25 ps, 1 absent at global route)     FAIL at the top
-Stage slack         Lane and top within every stage's margin (top: placement lost 42.3 ps of 60)                   PASS
+Wire capacitance    Lane -0.07%, top -3.73% (239.5 pF estimated against 248.8 pF extracted, limit 5%)              PASS
+Endpoints           Lane 17.1 ps at most (0 of 111 over 25 ps), top 46.2 ps at most (39 of 131 over 25 ps)         FAIL at the top
+Stage slack         Lane and top within every stage's margin (top: placement lost 47.0 ps of 60)                   PASS
 =================== ============================================================================================== ========
 
-The two correlation misses at the top have one cause. The layer RC table is fitted to the lane's extraction, whose wires run on M2 to M6, and its M7 row is still the platform's. At the top the far lanes reach the spine on M7, and the endpoints that differ most are lane inputs at the end of those nets (``u_lane_2/bwr_data[26]``, 246.9 ps at global route against 139.3 ps at sign-off), where global route is optimistic. Fitting the M7 row to the top's extraction (``make kit-rc-fit`` with ``KIT_RC_LEVEL``, ``KIT_RC_DB`` and ``KIT_RC_SIGNOFF`` of the top) is the next step, and it changes only the top's estimates, since the lane routes no M7.
+The top's endpoint check is the one miss. Global route estimates the drain's short nets 15% to 25% high, which leaves the worst endpoint, ``u_drain.empty_q``, 46.2 ps less slack than sign-off gives it, and it estimates long nets on M7 low. A layer RC table holds one value per layer, so it can't correct both. The Correlation section of :doc:`technology` gives the figures and the three estimates that were tried.
 
 Failures on bad inputs
 ----------------------

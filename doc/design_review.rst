@@ -171,7 +171,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I1
      - The top synthesizes to 53,466 cells (13,238 registers), 3.15 times the estimate of 17,000. The crossbar alone is about 33,000 to 37,000 cells, mostly its 64-bit write and response paths and the per-lane copy queues that the copy credit rule needs.
      - Serious
-     - The planned size of the top is corrected to about 54,000 synthesized cells, and sign-off's ceiling to twice that, 108,000 (specification, Top size). Narrower response paths, or copy queues shared between lanes, would cut the crossbar, and each changes the plan's crossbar and its ordering rules, so the crossbar keeps its function. The top fits its floorplan and meets timing at this size.
+     - The planned size of the top is corrected to about 54,000 synthesized cells, and the sign-off limits' cell figure to twice that, 108,000 (specification, Top size). Narrower response paths, or copy queues shared between lanes, would cut the crossbar, and each changes the plan's crossbar and its ordering rules, so the crossbar keeps its function. The top fits its floorplan and meets timing at this size.
      - ``make top-synth``, the cell count in the runs, and sign-off's size check in run ``signoff-clean-1``
      - Passed
    * - I2

@@ -61,7 +61,7 @@ At most 35% of the standard cells of each level may be SLVT cells (``KIT_SLVT_CA
 Layer RC
 ~~~~~~~~
 
-Every estimate of wire resistance and capacitance in the flow reads the layer RC table that ``KIT_RC_TABLE`` in ``kit/kit.mk`` names. By default that is ``kit/layer_rc_fitted.csv``, which is fitted to the lane's own extraction and committed with its generator. ``kit/platform.py`` builds a run-time copy of the platform in ``build/kit/asap7/`` whose RC script is written from the table, so that every step of the flow and the correlation checks read the same values. The via resistances stay the platform's. ``kit/layer_rc.py`` writes the platform's own values as a first table, ``build/kit/layer_rc.csv``, and the fit takes the rows that it cannot fit from there.
+Every estimate of wire resistance and capacitance in the flow reads the layer RC table that ``KIT_RC_TABLE`` in ``kit/kit.mk`` names. By default that is ``kit/layer_rc_fitted.csv``, which is fitted to the extraction of both levels and committed with its generator. ``kit/platform.py`` builds a run-time copy of the platform in ``build/kit/asap7/`` whose RC script is written from the table, so that every step of the flow and the correlation checks read the same values. The via resistances stay the platform's. ``kit/layer_rc.py`` writes the platform's own values as a first table, ``build/kit/layer_rc.csv``, and the fit takes the rows that it cannot fit from there.
 
 ================= ======= ==========================================================
 Column            Unit    Meaning
@@ -268,7 +268,7 @@ Before the tree is built, the six SRAM clock pins are taken off the clock net. T
 
 The repair hook then refuses any buffer or inverter on the clock network that is not on the kit's clock lists. It reads the func constraints again with the tree counted as built, so that the port budgets count from the registers' mean arrival, and releases ``scan_en`` as in placement. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together, and the cells are legalized. The stage record is written again at the end, so that it holds the repaired slack rather than that from before the repair.
 
-The hold margin of 20 ps covers what extraction takes from the flow's estimate. In run ``lane-final-2`` the flow kept 20.0 ps at global route, its own extraction read 15.7 ps, and sign-off 15.3 ps at FF. What is left also serves the top, whose flat timing of hold inside the lane has not been measured yet.
+The hold margin of 20 ps covers what extraction takes from the flow's estimate. In run ``lane-final-2`` the flow kept 20.0 ps at global route, its own extraction read 15.7 ps, and sign-off 15.3 ps at FF. What is left also serves the top: in run ``signoff-clean-1`` flat timing read the same 16.1 ps of hold inside a lane as the lane's own sign-off.
 
 The tree of run ``lane-final-2``, with sign-off's figures unless marked:
 

@@ -14,6 +14,7 @@ Piopio-LZD is an eight-lane LZMA2 decompression engine on ASAP7 at 800 MHz, buil
    lane
    top
    flow
+   technology
    floorplan
    verification
    checks

@@ -1,89 +1,197 @@
 Piopio-LZD integration
 ======================
 
-Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. This page tells you what the chip must provide around the block. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`.
+Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-clean-1``, one ``make signoff`` that rebuilt both levels from a clean checkout and gave SIGNOFF PASS at both, and from the project's own checks in that run, unless another run is named.
 
-Ports
------
+Outline
+-------
 
-The ports fall into five interfaces, and the interface specification gives every port of each.
+The die is a rectangle, the bounding box of an L. Its upper-right quarter belongs to the DMA engine. The block keeps that quarter free of cells, pins, wires and supply straps with a hard placement blockage and routing blockages on every layer, so what you place there only has to keep clear of the L. The abstract view's outline is still the whole rectangle, so your floorplan must let the DMA engine overlap the block in the quarter.
 
-======================= ==================================================== =========== ==================================================================
-Interface               Ports                                                Clock       Protocol
-======================= ==================================================== =========== ==================================================================
-Compressed stream       ``s_axis_*``                                         clk         AXI4-Stream, 128 bits, one LZMA2 stream a packet
-Decompressed stream     ``m_axis_*``                                         clk         AXI4-Stream, 128 bits, one packet for every input packet, with the error flag on ``m_axis_tuser``
-Control                 ``s_axil_*``                                         ctl_clk     AXI4-Lite, 32-bit data and 8-bit address
-Clocks and resets       ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
-Scan                    ``scan_en``, ``scan_in``, ``scan_out``               shift
-======================= ==================================================== =========== ==================================================================
+=============================== ================================================================
+Figure                          Value
+=============================== ================================================================
+Die                             540.216 by 774.36 um, 418,322 um²
+DMA quarter                     270.108 by 387.18 um, from the notch's inner corner at (270.108, 387.18) to the die's upper-right corner
+Area of the L                   313,741 um²
+Core                            The L, 1.08 um inside the die's edges and the notch's edges
+Signal routing                  M1 to M7, with M7 shared with the power grid
+Power grid                      M7, M8 and M9
+=============================== ================================================================
 
-Every port of an interface has the same budget in both directions, tready included, and the specification gives the budgets with the driver and load that they assume. Your logic and wires outside the block may take up to the budget from the clock edge to the block's pin, or from the block's pin to your register.
+The outline was frozen at RTL freeze (see the RTL freeze section of :doc:`specification`), and :doc:`the top floorplan <floorplan>` derives it. The block leaves no routing layer free over the L, so your wires must go around it.
+
+Pins
+----
+
+Every signal pin lies on one of three edges. The right, top and bottom edges of the die carry no pin. The counts, layers and positions below were read from the placed DEF of the routed top (run ``signoff-clean-1``), with positions at the pin centres.
+
+============================= ======= ====== ========================================================= ============================ ==========
+Edge                          Layer   Pins   Ports                                                     Span (um)                    Pitch
+============================= ======= ====== ========================================================= ============================ ==========
+Notch's left edge, x 270.108  M4      147    ``s_axis_*``                                              y 449.676 to 519.756         0.48 um
+Notch's bottom edge, y 387.18 M5      148    ``m_axis_*``                                              x 395.100 to 536.220         0.96 um
+Notch's bottom edge, y 387.18 M5      1      ``clk``                                                   x 272.124
+Die's left edge, x 0          M4      98     ``s_axil_*``                                              y 362.220 to 408.780         0.48 um
+Die's left edge, x 0          M4      6      ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``scan_en``,        y 409.260 to 411.660         0.48 um
+                                             ``scan_in``, ``scan_out``
+Total                                 400
+============================= ======= ====== ========================================================= ============================ ==========
+
+Both streams therefore face the DMA engine across the notch, and ``clk`` enters 2 um right of the notch's inner corner. The pins on the notch edges are 0.024 um wide and 0.2 um long. Each one ends exactly on its notch edge and lies wholly on the L, so you reach it from the quarter. The pins on the left edge are 0.084 um long and start at the die edge. The LEF view gives the position of every pin.
 
 Clocks
 ------
 
-``clk`` runs at 800 MHz. ``ctl_clk`` must be ``clk`` divided by two, taken from the same source and rising with alternate ``clk`` edges. The block times every path between the two clocks as synchronous, so you must balance both trees up to the block's pins. The block's own trees are balanced from there on. The block's ``clk`` pin is placed near the notch's inner corner, where its tree starts.
+``clk`` runs at 800 MHz (1.25 ns). ``ctl_clk`` must be ``clk`` divided by two at the clock source, rising with every second rising edge of ``clk``. The block declares ``ctl_clk`` as generated from its ``clk`` pin and times every path between the two clocks as synchronous, so you must deliver both pins with the same arrival. No skew between the two pins is budgeted. In the ``shift`` mode both pins are driven by the tester's clock at 10 ns (100 MHz), in phase, so your divider needs a bypass for scan.
 
-In the ``shift`` mode both clock ports are driven by the tester's clock at 10 ns (100 MHz).
+Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked up to 54.0 ps after the top's at SS (``u_lane_3``). The mean arrival at the top's registers, as sign-off reads it from the pins, is:
+
+=========== ============ ============ ============
+Clock       SS           TT           FF
+=========== ============ ============ ============
+``clk``     356.6 ps     266.9 ps     216.5 ps
+``ctl_clk`` 378.2 ps     278.6 ps     220.1 ps
+=========== ============ ============ ============
+
+Over the registers of both levels, the insertion delay of ``clk`` runs from 336.4 to 418.3 ps at SS and from 201.1 to 267.9 ps at FF (clock-level check). The ``ctl_clk`` registers are clocked 21.6 ps after the ``clk`` registers at SS and 3.6 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are active low. You can assert them asynchronously from any source, because the block releases each one through its own synchronizer. Hold each reset low for at least the minimum length in the Resets section of the interface specification, with both clocks running. Either reset can be asserted alone, and the interface specification says what each does to the other domain and to traffic in flight. During reset no port accepts a transfer.
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are active low, and you can assert and release them at any time from any source. Each one is asserted in the block asynchronously and released through a synchronizer of two ``DFFASRHQNx1`` flops, followed by two ordinary flops that also retime the assertion. The wire from each reset pin to its synchronizer is bounded to 625 ps inside the block, and the pins have no setup or hold check against your clock.
 
-Keep both resets high while you shift scan data. The synchronizer flops are not in the scan chain, and a reset input acts on them directly.
+=============== ================================== ================================ ================================
+Reset           Minimum length, both clocks on     Assertion reaches the logic      Release reaches the logic
+=============== ================================== ================================ ================================
+``rst_n``       16 ``clk`` cycles                  After 2 ``clk`` cycles, the      After 4 ``clk`` cycles, the
+                                                   lanes 3 cycles later             lanes 3 cycles later
+``ctl_rst_n``   4 ``ctl_clk`` cycles (8 ``clk``)   After 2 ``ctl_clk`` cycles       After 4 ``ctl_clk`` cycles
+=============== ================================== ================================ ================================
+
+The cycle counts were read from the RTL. Each lane gets the synchronized core reset through two registers at the top and one next to its pin, which makes the 3 cycles. The minimum lengths and what either reset does alone are specified in the Resets section of the interface specification. No port accepts a transfer while the logic behind it is in reset.
 
 Scan
 ----
 
-The block has full scan. Its registers sit on one chain at each level, and at the block's pins you see one chain from ``scan_in`` to ``scan_out``. Drive ``scan_en`` high to shift, which also opens every clock gate, and low in functional operation, where ``scan_out`` is low. The runs table gives the chain length.
+The block has full scan with one chain at each level. At the block's pins you see one chain from ``scan_in`` to ``scan_out``. It runs through the first flop behind ``scan_in``, then through the eight lanes in order from ``u_lane_0`` to ``u_lane_7``, and then through the top's own flops. ``scan_out`` is driven through an AND with ``scan_en``, so it is low in functional operation. The four synchronizer flops have no scan version and stay out of the chain.
 
-Placement
----------
+============ ======= ============================================================ =====================================================
+Level        Chains  Scan flops                                                   Shift check (own checks)
+============ ======= ============================================================ =====================================================
+``lzd_top``  1       65,563, of which 52,328 in the lanes and 13,235 at the top   A pattern comes out straight after 65,563 cycles
+``lzd_lane`` 1       6,541                                                        A pattern comes out inverted after 6,541 cycles
+============ ======= ============================================================ =====================================================
 
-The block's die is a bounding box of 540.216 by 774.36 um, the outline at RTL freeze. The upper-right quarter, 270.108 by 387.18 um, is kept for the DMA engine. The block has a hard placement blockage and routing blockages on every layer over that quarter, and no cell, pin, wire or supply strap of the block enters it. Note that the quarter still lies inside the block's outline in the abstract view, so your floorplan must let the DMA engine overlap the block there.
+Loading the chain takes 65,563 cycles of the tester's clock, 656 us at 10 ns. Drive ``scan_en`` high to shift, which also opens every clock gate, and hold it low in functional operation. In the ``func`` mode ``scan_en`` is held at 0 by case analysis. In the ``shift`` mode it is timed from its pin with the shift budget of 2,500 ps at the 10 ns tester clock, so you may switch it between shift and capture after any tester edge, as long as it reaches the pin within 2,500 ps of that edge. Capture is timed at the tester's period, not at speed. Keep both resets high while you shift and capture, so that the synchronizers, which are outside the chain, hold a known state.
 
-========================= =======================================
-Pins                      Edge
-========================= =======================================
-Compressed stream         The notch's left edge
-Decompressed stream       The notch's bottom edge
-AXI4-Lite                 The die's left edge
-``clk``                   Near the notch's inner corner
-========================= =======================================
+The flow repairs the hold of ``scan_en`` from its pin as the ``shift`` mode times it. Sign-off's timing of that mode at FF gives ``scan_en`` a worst hold slack of +35.2 ps at the top (to ``u_arbiter.dsp_unpacked[102]``) and +48.5 ps in the lane. The layout of run ``top-final-1`` had been built with ``scan_en`` untimed and missed this hold by 6.3 ps at nine registers next to the pin. That miss is fixed in ``signoff-clean-1``. No test patterns are delivered, because no pattern generation has been run.
 
-Both streams face the DMA engine across the notch. The LEF view gives the positions of the other pins.
+Port budgets
+------------
 
-The block routes its signals on M1 to M7 and carries its power grid on M7, M8 and M9, so it leaves no layer free for chip routing over it. The grid is fed from the bump array on M9, which sign-off takes as the supply sources. The block's static IR-drop limit of 3% a rail is measured from the bumps, so the drop in the package and bumps comes on top of it. Your bump map must supply at least the bumps that the block's sign-off assumes.
+Each budget applies to every port of its interface in both directions, tready included. It is counted from the mean clock arrival at the block's registers, which the Clocks section gives. Your logic and wires may take up to the budget from that edge to an input pin, or from an output pin to your register, setup included. The least delay is 0 at every port. The flow repairs hold on the inputs of ``clk`` with a further lead of 20 ps, so that flat timing, which counts the budgets from the mean arrival over both levels, holds too. Sign-off checks the least delay of 0 only. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and every output sees 10 fF.
 
-Hand-off views
---------------
+========================================= ============= =============== ===============
+Ports                                     Clock         ``func``        ``shift``
+========================================= ============= =============== ===============
+``s_axis_*``                              ``clk``       500 ps          2,500 ps
+``m_axis_*``                              ``clk``       560 ps          2,500 ps
+``s_axil_*``                              ``ctl_clk``   1,250 ps        2,500 ps
+``scan_en``, ``scan_in``, ``scan_out``    ``clk``       812.5 ps        2,500 ps
+``rst_n``, ``ctl_rst_n``                  none          asynchronous    asynchronous
+========================================= ============= =============== ===============
 
-=============== ================================================================== =================================
-View            Content                                                            Corners and modes
-=============== ================================================================== =================================
-GDS             The block's layout, merged with the lanes and the SRAMs
-LEF             The abstract: outline, pins and blockages
-Liberty         The block's timing model                                           The slow and the fast corner
-Netlist         Verilog of the top and the lane
-SPEF            Parasitics of each level                                           Slow and fast
-SDC             The block's constraints                                            ``func`` and ``shift``
-=============== ================================================================== =================================
+The scan ports carry no data in ``func`` and are given a budget there only to stay constrained. The specification's Clocks, resets and modes section gives what each budget leaves inside the block. The constraints of both modes are handed over as SDC, and the Liberty views are written from those of ``func``.
 
-Timing through the SRAMs rests on the kit's abstract, typical-only SRAM model, so the Liberty view is an estimate on those paths at both corners. The specification gives the corners.
+The worst slack of each level, in either mode, is:
 
-``make views`` builds the views from the routed databases. ``make signoff`` rebuilds every level from a clean checkout to GDS and runs sign-off and the project's own checks. Both targets are planned and have not yet been run. Before you take the views, check the table of targets in the README, which says whether the block is signed off.
+======================================== ============== ============== ================================
+Timing                                   Setup, SS      Hold, FF       Run
+======================================== ============== ============== ================================
+Top, with the lanes' Liberty views       +134.2 ps      +18.3 ps       ``signoff-clean-1``
+Lane                                     +56.1 ps       +16.1 ps       ``signoff-clean-1``
+Both levels flat                         +56.1 ps       +16.1 ps       own checks in ``signoff-clean-1``
+======================================== ============== ============== ================================
 
-Limits of the block
--------------------
+The worst flat paths lie inside ``u_lane_7`` and are the lane's own worst paths. None of these worst paths passes through an SRAM. The top's port registers are clocked within 23.3 ps of the mean arrival at SS, against sign-off's limit of 62.5 ps.
 
-The engine is specified to yield at least 0.6 output byte a cycle, or 480 MB/s at 800 MHz, on a 2.5:1 workload that follows the storage format's profile for parallel decoding. At six lanes the goal is 0.45 byte a cycle. The bench's workload run measures the figure, and the runs table gives it. The profile asks the encoder for three things:
+Supplies
+--------
+
+The block has one supply net, VDD, and one ground net, VSS, at a nominal 0.7 V. There are no supply pins on the die's edges. The block's grid ends in vertical M9 straps, 1.6 um wide at a pitch of 6.4 um a rail, which you connect to through bumps. Sign-off takes the bumps as the supply sources, each as 12 points on the three straps of its rail under the pad, every 4 um. ``flow/top/bumps.py`` places them on the floorplan's grid and writes them to ``signoff/lzd_top.power.toml``, which holds every point.
+
+====== ======= ============================================================ ====================================================
+Rail   Bumps   Lattice                                                      Rows
+====== ======= ============================================================ ====================================================
+VDD    125     16 um pads every 50 um, first centre at (12.28, 59.08) um    7 rows of 11 across the die, then 8 rows of 6 on the
+                                                                            left arm
+VSS    110     The same, offset by 25 um in both directions, first centre   7 rows of 10 across the die, then 8 rows of 5 on the
+               at (34.68, 34.08) um                                         left arm
+====== ======= ============================================================ ====================================================
+
+Each bump is centred on the nearest M9 strap of its rail, so it can stand up to 3.2 um off the lattice. Your bump map must supply at least these bumps at these places.
+
+The power on the workload at TT is 268 mW, which is 383 mA on each rail at 0.7 V, or 3.1 mA a VDD bump and 3.5 mA a VSS bump on average. Of it, 252 mW is the eight lanes at 31.5 mW each, and 182 mW of that is their 48 SRAMs. The SRAM model of the kit, ``fakeram_256x128``, is typical only, and sign-off adds the specified 1.5 mW to its own figure for each SRAM. The power and every figure derived from it, the currents and the IR drops included, are therefore estimates. Power at the slow and fast corners, peak current, dynamic drop and electromigration have not been measured.
+
+The static IR-drop limit of 3% a rail is shared as 1% in the lanes and 2% at the top, because their drops add. Both were measured at 0.7 V with ideal sources, the lane's at the crossings of the top's M7 straps with its M6 supply pins and the top's at the bumps. Like the power, they are estimates.
+
+================== ========== ==================== ====================
+Level              Limit      VDD                  VSS
+================== ========== ==================== ====================
+Lane               1%         0.273%, 1.91 mV      0.266%, 1.86 mV
+Top                2%         1.27%, 8.86 mV       1.19%, 8.33 mV
+Sum                3%         1.54%, 10.8 mV       1.46%, 10.2 mV
+Left of the 3%                1.46%, 10.2 mV       1.54%, 10.8 mV
+================== ========== ==================== ====================
+
+The sum is an upper bound, because the worst points of the two levels need not coincide. The 3% covers the block from its bumps inward, and the drop in your package, bumps and chip grid comes on top of it. The block sets no limit on that. If your own budget counts 3% from the package to the cells, these estimates leave 1.46% on VDD and 1.54% on VSS for everything outside the block, while the block's limits alone would leave nothing.
+
+Views
+-----
+
+``make handoff`` writes the views of each level to ``build/handoff/lzd_top/`` and ``build/handoff/lzd_lane/`` from the routed databases and sign-off folders of one run. It does not rebuild a layout. You integrate ``lzd_top``, and the lane's views serve a hierarchical check.
+
+=============== ========================================================================== ===========================
+View            Content                                                                    Corners or modes
+=============== ========================================================================== ===========================
+GDS             The layout, at the top with the eight lanes merged in                      
+LEF             The abstract, with the outline, the pins, the obstructions by layer and    
+                the supply
+Liberty         The timing model, one file a corner, each written in a session of its      SS, TT and FF
+                own from the ``func`` SDC without its ``set_driving_cell`` lines
+Netlist         Verilog without physical cells, and Verilog with them for LVS
+SPEF            The extraction that sign-off used                                          SS, TT and FF
+SDC             The block's constraints                                                    ``func`` and ``shift``
+Database        The routed layout
+Manifest        The SHA-256 of every file, and the run and commit that built them          
+=============== ========================================================================== ===========================
+
+The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. Each Liberty file is written without the other corners, because a session with several corners gives every model the slow clock-to-output. The drive of the ports is left out of the models, so you add your own driver.
+
+The kit's SRAM has no layout, so the 48 SRAMs stay empty cells in the GDS. The top's LVS traces each lane to its pins, and the lane's own LVS checks inside it, with each SRAM as a black box of its LEF pins. The SRAM's timing view is typical only. Sign-off times the SRAM paths with it at both corners and derates it by 10%, twice the 5% on-chip variation of every other cell, so those paths are estimates. They lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
+
+Check the README's table of targets before you take the views. It says whether the block is signed off.
+
+Four engines
+------------
+
+No arrangement of several copies has been built or checked, so the points below follow from the single block's figures.
+
+* Placement: a copy has no pin on its right, top or bottom edge. Its left edge carries the 104 pins of AXI4-Lite, the control clock, the resets and scan between y 362 and 412 um, so leave a routing channel on the left of every copy. Each copy's streams are reached from its own notch. The grid of a copy comes within 1 to 2.4 um of its die edges, and DRC across two abutted copies has not been run.
+* Bumps: the bump sites of every copy lie on its own 50 um lattice. One chip lattice meets every copy only if you step the copies by multiples of 50 um, for example 550 um across and 800 um up, which leaves gaps of 9.784 um and 25.64 um. With any other bump map, sign-off's IR-drop check must be run again with your bump positions as its sources.
+* Clocks: every copy needs ``clk`` at its notch's inner corner and ``ctl_clk`` on its left edge, divided at the source and with the same arrival at both pins. Paths between copies exist only through your logic, so skew between copies costs only your own paths. Each copy's port budgets count from its own registers.
+* Resets: each copy synchronizes its own resets, so one reset net may reach all four copies without timing.
+* Scan: each copy is one chain of 65,563 flops. In series the four take 262,252 shift cycles, 2.6 ms at 10 ns.
+* Power: four copies draw 4 x 268 mW = 1,072 mW at TT on the workload, 1.53 A on each rail at 0.7 V. This is an estimate, for the reasons given under Supplies.
+
+Throughput
+----------
+
+Each engine is specified to yield at least 0.6 output byte a cycle on a 2.5:1 workload that follows the storage format's profile for parallel decoding. The bench's workload run gives 0.673 byte a cycle at a ratio of 2.523, which is 538 MB/s at 800 MHz and 2.15 GB/s for four engines. The profile asks the encoder for three things:
 
 * every chunk is written with lc = 0, with lc + lp of at most 3
 * every copy source lies in its own chunk or in an earlier chunk at or before the current offset
 * a chunk whose output could overwrite packed bytes that the lane has not yet read is written uncompressed
 
-A stream outside the profile still decodes correctly, but slower, and the runs table gives the throughput of an lc = 3 stream. A stream that breaks the in-place rule and is not written uncompressed ends with the error IN_PLACE. Every stream must also meet the format limits that the interface specification lists (chunks of 4,096 bytes except the last, a dictionary of at most 16 KiB, lc + lp of at most 3), or it ends with the matching format error.
-
-Back-pressure on the decompressed stream holds the drain. A long stall fills every slot of the window and then stops the compressed stream.
+A stream outside the profile still decodes correctly, but slower. A stream written with lc = 3 and no distance rule gave 0.099 byte a cycle. A stream that breaks the in-place rule and is not written uncompressed ends with the error IN_PLACE. Back-pressure on the decompressed stream holds the drain, and a long stall fills every slot of the window and then stops the compressed stream.

@@ -289,7 +289,7 @@ Width       Three lanes of 160 um and four channels of 10 um                 520
 Height      Four lanes of 142 um, the 120 um spine and six channels of 10 um about 750 um
 =========== ================================================================ ==========
 
-The DMA quarter is then about 260 by 345 um. The plan estimated the top at 17,000 cells. Its first synthesis gave 53,466 (run ``top-rtl-1``), because the crossbar's 64-bit write and response paths and its per-lane copy queues of 16 entries, which the copy credit rule needs, take about 33,000 to 37,000 cells on their own. The planned size of the top is therefore corrected to about 54,000 synthesized cells, and sign-off's ceiling is twice that, 108,000. The crossbar keeps its function, and nothing is padded or cut. With the lanes' 8 x 26,000 the design plans about 262,000 synthesized cells against the requirements' 225,000 placed, and the placed count at sign-off is in the runs table. Even at 54,000 the top's cells take about 7,000 um² of a spine of about 23,400 um² and the parser's strip, so the top's area is set by the lanes and the routing, not by its cells. The runs table gives the die outline at RTL freeze.
+The DMA quarter is then about 260 by 345 um. The plan estimated the top at 17,000 cells. Its first synthesis gave 53,466 (run ``top-rtl-1``), because the crossbar's 64-bit write and response paths and its per-lane copy queues of 16 entries, which the copy credit rule needs, take about 33,000 to 37,000 cells on their own. The planned size of the top is therefore corrected to about 54,000 synthesized cells, and the sign-off limits give twice that, 108,000, as they give the lane 52,000. Sign-off's size check allows 1.5 times that figure. The crossbar keeps its function, and nothing is padded or cut. With the lanes' 8 x 26,000 the design plans about 262,000 synthesized cells against the requirements' 225,000 placed, and the placed count at sign-off is in the runs table. Even at 54,000 the top's cells take about 7,000 um² of a spine of about 23,400 um² and the parser's strip, so the top's area is set by the lanes and the routing, not by its cells. The runs table gives the die outline at RTL freeze.
 
 Spine height
 ~~~~~~~~~~~~

@@ -55,7 +55,7 @@ route   44.0             -12.1            125.9            -8.3             10
 What changed since the earlier runs
 -----------------------------------
 
-The probability table's assertion waits for a reset (design review I8), which let the top's gate-level runs pass from every start. The shift mode times ``scan_en`` (I3). The top's clock tree stage balances ctl_clk at both corners (I6) and gives the core clock's inputs a 20 ps hold lead (I5). The layer RC table is fitted to both levels (record ``rc-fit-2``). The lane's setup slack fell by 50 ps because global route no longer overestimates its wires, so the flow repairs less. The top's size passes the ceiling corrected at RTL freeze (I1).
+The probability table's assertion waits for a reset (design review I8), which let the top's gate-level runs pass from every start. The shift mode times ``scan_en`` (I3). The top's clock tree stage balances ctl_clk at both corners (I6) and gives the core clock's inputs a 20 ps hold lead (I5). The layer RC table is fitted to both levels (record ``rc-fit-2``). The lane's setup slack fell by 50 ps because global route no longer overestimates its wires, so the flow repairs less. The top passes the size check at the cell figure corrected at RTL freeze (I1).
 
 The top's endpoint check
 ------------------------

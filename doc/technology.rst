@@ -1,0 +1,127 @@
+Technology set-up
+=================
+
+Both levels are built on the ASAP7 platform of OpenROAD-flow-scripts as it is installed on the build machine (``$FLOW_HOME/platforms/asap7``). The scripts in ``kit/`` derive the project's technology files from it at build time. They only remove cells or tighten settings, and no file of the kit is copied into the repository. ``make kit`` writes the cell lists and the platform copy to ``build/kit/``, and synthesis and every step of the layout read them from there at both levels. ``kit/kit.mk`` holds their settings.
+
+Scripts and lists
+-----------------
+
+================================ ======================================================== ====================================================================
+Script                           Writes                                                   What it removes or tightens
+================================ ======================================================== ====================================================================
+``kit/cells.py``                 ``build/kit/cells.txt``, ``removed.txt``,                Removes the delay cells, the weakest drives and the sequential cells
+                                 ``clock_buffers.txt``, ``clock_inverters.txt`` and       that only a wrapper or the scan swap may place. Keeps the clock
+                                 ``cells.mk``                                             lists to LVT
+``kit/platform.py``              ``build/kit/asap7/``                                     Replaces the platform's RC script by one written from the layer RC
+                                                                                          table, and links every other file of the platform unchanged
+``kit/layer_rc.py``              ``build/kit/layer_rc.csv``, when ``KIT_RC_TABLE``        Nothing. It gives the platform's own values as a table, and the fit
+                                 names it                                                 takes the rows that it does not fit from it
+``kit/fit_layer_rc.py`` with     ``kit/layer_rc_fitted.csv``, committed                   Fits each layer's resistance and capacitance to the block's own
+``kit/layer_rc_samples.tcl``                                                              extraction (``make kit-rc-fit``)
+``kit/slvt_share.py``            A line on the console                                    Fails a netlist or DEF whose SLVT share is above the cap
+================================ ======================================================== ====================================================================
+
+``build/kit/cells.mk`` is the file that the flow includes. It sets ``KIT_DONT_USE`` (every removed cell), ``KIT_CLOCK_BUFFERS``, ``KIT_CLOCK_INVERTERS``, and the Liberty files of each corner (``KIT_LIBS_SS``, ``KIT_LIBS_TT`` and ``KIT_LIBS_FF``). The removed cells are barred in synthesis and in every repair step of the layout, hold repair included. The SRAM (``fakeram_256x128``) is taken as installed, with its LEF and its one Liberty file, which is typical only. The constraints derate it by 10% early and late, twice the 5% on-chip variation of the other cells, to cover the slow and the fast corner.
+
+Cell list
+---------
+
+``kit/cells.py`` reads the slow-corner Liberty files of the LVT, RVT and SLVT cells (``KIT_VT``). Of their 606 cells, 399 are kept and 207 removed, as ``build/kit/removed.txt`` lists with a reason for each:
+
+================================== ================ ===================================================================
+Removed                            Cells, in all    Reason
+================================== ================ ===================================================================
+``HB1xp67`` to ``HB4xp67``         12               Delay cells
+Drives below x0.5                  105              The weakest drives (``KIT_WEAKEST_DRIVE``), 35 in each threshold
+``DFFHQx4``                        3                No scan twin, so plain flops map to ``DFFHQN`` and are swapped for ``SDFH``
+``DFFLQN*``, ``DFFLQx4``           12               Falling edge, which no register of the design uses
+``DHL*``, ``DLL*``                 18               Latches, which the design has none of outside the clock gate cells
+``DFFASRHQNx1``                    3                Placed by the reset synchronizer wrapper only
+``ICG*``                           30               Placed by the clock gate wrapper only
+``SDFH*``, ``SDFL*``               24               Put in by the scan swap after the floorplan
+================================== ================ ===================================================================
+
+The weak drives are named in the Kit set-up section of :doc:`flow`.
+
+Threshold mix
+-------------
+
+Logic may use all three thresholds, and synthesis and repair choose freely among them. The clock trees take LVT cells only. ``build/kit/clock_buffers.txt`` holds the twelve LVT ``BUF`` cells from x2 up, and ``build/kit/clock_inverters.txt`` the eight LVT ``INV`` cells from x2 up and the ten ``CKINVDC`` cells. The top's tree leaves out ``BUFx2`` and ``BUFx3`` as well (``flow/top/config.mk``), because they left leaves with too much slew at SS. The clock tree hooks refuse any buffer or inverter on a clock network that is not on these lists.
+
+The SLVT cap is 35% of the standard cells at each level (``KIT_SLVT_CAP_PCT``), counted without taps, fill and decap cells, and with the lanes not counted at the top. It is checked rather than steered. ``kit/slvt_share.py`` runs on each level's synthesized netlist, on the placed lane, and on both final DEFs among the own checks, and fails the step when the share is over the cap.
+
+=========== ================ ========= ======= ======== ============== ======================
+Level       Netlist          Cells     LVT     RVT      SLVT           Run
+=========== ================ ========= ======= ======== ============== ======================
+Lane        Synthesized      25,838    1,649   23,133   1,056 (4.1%)   ``signoff-clean-1``
+Lane        Final DEF        29,408    2,395   26,582   431 (1.5%)     ``signoff-clean-1``
+Top         Synthesized      53,608    4,142   46,886   2,580 (4.8%)   ``signoff-clean-1``
+Top         Final DEF        79,117    8,072   65,324   5,721 (7.2%)   ``signoff-clean-1``
+=========== ================ ========= ======= ======== ============== ======================
+
+Platform copy
+-------------
+
+The flow runs on the copy in ``build/kit/asap7/`` (``PLATFORM_DIR``). Every entry of the installed platform is linked there unchanged, except ``setRC.tcl``, which ``kit/platform.py`` writes from the layer RC table named by ``KIT_RC_TABLE`` (by default ``kit/layer_rc_fitted.csv``). The script keeps the platform's via resistances, which the table does not fit. No other file of the platform differs. A new table therefore changes only the wire estimates, and make rebuilds each level from its floorplan.
+
+Layer RC table
+--------------
+
+Every estimate of wire resistance and capacitance in the flow, and the correlation checks, read the same table. Its first line names the script and the runs that it was fitted to. The resistance is an effective value for the global-route estimate, which puts the resistance into a different tree from the router's. It therefore differs from the metal's own resistance, and lies below it on every layer but M6. The fit is described in the Layer RC section of :doc:`flow`.
+
+The committed table was fitted to both levels together, from the global route and the extraction of the lane in run ``lane-signoff-2`` and of the top in run ``top-final-1`` (record ``rc-fit-2``). The fit takes 116,262 nets and 316,456 load pins, and each level carries the same total weight. Run ``signoff-clean-1`` was built with this table at both levels. M1 carries no wire at global route, and the signal row serves only the placement estimate, so both keep the platform's values.
+
+========= ======================== ======================== ==============================================
+Row       Platform, kohm/um, fF/um Table, kohm/um, fF/um    Source of the table's row
+========= ======================== ======================== ==============================================
+M1        0.0704, 0                0.0704, 0                Platform, no wire on M1 at global route
+M2        0.0462, 0.185            0.0173, 0.155            Fitted to both levels
+M3        0.0363, 0.154            0.0195, 0.134            Fitted to both levels
+M4        0.0203, 0.189            0.0154, 0.158            Fitted to both levels
+M5        0.0193, 0.172            0.0159, 0.148            Fitted to both levels
+M6        0.0119, 0.176            0.0126, 0.161            Fitted to both levels
+M7        0.0125, 0.147            0.0095, 0.141            Fitted to the top's wire, since the lane routed
+                                                            only 19 um on M7
+signal    0.0323, 0.173            0.0323, 0.173            Platform, used only at placement
+clock     0.0514, 0.145            0.0361, 0.228            Fitted to 1,102 clock nets of both levels at
+                                                            placement
+========= ======================== ======================== ==============================================
+
+Correlation
+~~~~~~~~~~~
+
+The Technology set-up and margins section of :doc:`specification` holds the estimate at global route to sign-off's extraction and timing at the slow corner, at each level. The own checks ``check-wire-cap-*`` and ``check-endpoints-*`` measure it, as the Global route against sign-off section of :doc:`checks` explains.
+
+============ ======================== =================== ======================= ============= ========== ===================
+Level        Layout                   Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
+============ ======================== =================== ======================= ============= ========== ===================
+Lane         ``signoff-clean-1``      -0.07%              0 of 111                17.1 ps       7.3 ps     Pass
+Top          ``signoff-clean-1``      -3.73%              39 of 131               46.2 ps       18.2 ps    Fail on endpoints
+Limit                                 within 5%           none                    25 ps
+============ ======================== =================== ======================= ============= ========== ===================
+
+Both layouts were built with the committed table, and the figures come from the own checks of run ``signoff-clean-1``. At the top, global route estimates 239.5 pF against 248.8 pF extracted, and every endpoint that sign-off times is also timed at global route. The top's endpoints still miss, on two kinds of net that global route gets wrong in opposite directions:
+
+* The drain's many short nets are estimated 15% to 25% high (record ``closure-trials-1``), so global route makes the drain's registers slower than sign-off does. The worst endpoint is ``u_drain.empty_q``, with 138.7 ps at global route against 184.9 ps at sign-off.
+* Long nets on M7 are estimated low. ``net25487``, with 157 um of M7 in the final DEF, holds 18.3 fF at global route against 42.9 fF extracted, and ``u_xbar.bwr_data[140]`` has 261.7 ps of slack at global route against 218.1 ps at sign-off.
+
+A table holds one value per layer, so it moves both kinds of net the same way and cannot close both. Three different estimates have missed the target at the top: the table fitted to the lane alone (up to 107.6 ps on ``top-final-1``, record ``rc-fit-2``), this table fitted to both levels (46.2 ps here, and in trial A5 of record ``closure-trials-1``), and the router's estimate from the kit's extraction rules in place of the table (up to 113.8 ps, trial A7 of the same record). The top's endpoint target therefore stays open with its best figure of 46.2 ps, from this run.
+
+Stage margins
+-------------
+
+Every stage from placement on repairs setup to a margin that covers what the later stages will lose. Both levels use the same margins, set in ``flow/lane/config.mk`` and ``flow/top/config.mk``, and the Placement and margins section of :doc:`flow` derives them. Hold is repaired to ``HOLD_SLACK_MARGIN`` (20 ps) at both levels, and the top's inputs on ``clk`` get a further 20 ps (``LZD_PORT_HOLD_LEAD``) for flat timing.
+
+``checks/stage_slack.py`` compares each stage's own setup slack with sign-off's setup slack of the ``func`` mode at SS. A stage's loss is its own slack less sign-off's, so a negative loss means that sign-off found more slack than the stage did. The check fails when a loss exceeds the stage's margin.
+
+================ ====================== ========== ============================== ==============================
+Stage            Variable               Margin     Lane, slack and loss           Top, slack and loss
+================ ====================== ========== ============================== ==============================
+Placement        ``LZD_PLACE_MARGIN``   60 ps      71.4 ps, +15.3 ps              181.2 ps, +47.0 ps
+Clock tree       ``LZD_CTS_MARGIN``     40 ps      66.8 ps, +10.7 ps              115.3 ps, -18.9 ps
+Global route     ``LZD_GRT_MARGIN``     25 ps      45.6 ps, -10.5 ps              109.6 ps, -24.6 ps
+Detailed route   ``LZD_ROUTE_MARGIN``   10 ps      44.0 ps, -12.1 ps              125.9 ps, -8.3 ps
+Sign-off                                           56.1 ps                        134.2 ps
+================ ====================== ========== ============================== ==============================
+
+The figures are the stage slack check's in run ``signoff-clean-1``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins.
