@@ -136,6 +136,16 @@ check-endpoints-lane:
 check-endpoints-top:
 	$(CHECK_GRT_TOP) --judge endpoints --signoff-timing $(CHECK_SIGNOFF_TOP)/timing/func/SS/sta.tsv
 
+# Split of the top's endpoint differences by clock, data path and net, for the run records
+.PHONY: split-endpoints-top
+split-endpoints-top:
+	$(CHECK_GRT_TOP) --judge record
+	$(PYTHON) $(CHECKS_DIR)/endpoint_split.py --tool "$(CHECKS_TOOL)" --database $(CHECK_TOP_GRT_DB) --rc $(CHECK_RC) \
+	  --sdc $(ROOT)/constraints/lzd_top.func.sdc --libs $(KIT_LIBS_SS) $(CHECK_TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB) \
+	  --extracted $(CHECK_SIGNOFF_TOP)/parasitics/SS.spef --def $(CHECK_TOP_DEF) \
+	  --record $(CHECKS_OUT)/global_route_top/global_route.tsv \
+	  --signoff-timing $(CHECK_SIGNOFF_TOP)/timing/func/SS/sta.tsv --out $(CHECKS_OUT)/endpoint_split_top
+
 # Slack lost from each stage to sign-off
 CHECK_STAGES ?= place:LZD_PLACE_MARGIN:detailedplace cts:LZD_CTS_MARGIN:cts groute:LZD_GRT_MARGIN:globalroute \
   route:LZD_ROUTE_MARGIN:finish

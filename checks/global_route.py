@@ -167,7 +167,8 @@ def judge_endpoints(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--judge", choices=["wire_capacitance", "endpoints"], required=True)
+    parser.add_argument("--judge", choices=["wire_capacitance", "endpoints", "record"], required=True,
+                        help="the figure to judge, or record to write the global-route record alone")
     parser.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--database", type=Path, required=True, help="the level's database after global route")
     parser.add_argument("--rc", type=Path, required=True, help="the layer RC script that the flow used")
@@ -181,7 +182,10 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    if args.judge == "wire_capacitance":
+    if args.judge == "record":
+        session(args, "global route")
+        print(f"global route: record {args.out / 'global_route.tsv'}")
+    elif args.judge == "wire_capacitance":
         if args.extracted is None:
             fail("wire capacitance", "no extracted SPEF given")
         judge_wire_capacitance(args)
