@@ -89,10 +89,18 @@ export LZD_PORT_HOLD_LEAD = 20
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/top/grt_prepare.tcl
 export LZD_GRT_MARGIN = 25
+# Clock nets that drive only tree cells stay on M6 and M7 in both routers, so that the clock latency at global route
+# follows the routed trunks (record endpoint-split-1)
+export LZD_CLOCK_TRUNK_LAYERS = M6-M7
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(LZD_ROOT)/flow/top/route_prepare.tcl
 export LZD_ROUTE_MARGIN = 10
+# Signal nets of 20 um and more keep to the layer pair that holds at least 60% of their global route. Without that the
+# router moved a third of the long wire to other pairs, and the top's endpoint slack at global route was up to 46 ps
+# from sign-off's (record endpoint-split-1).
+export LZD_ROUTE_KEEP_LENGTH = 20
+export LZD_ROUTE_KEEP_SHARE = 0.6
 
 # ECO
 export LZD_ECO_SLEW_MARGIN = 10

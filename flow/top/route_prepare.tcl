@@ -30,3 +30,8 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_create $block $layer [expr {$x0 + $left * $pitch}] [expr {$y0 + $bottom * $pitch}] $x1 $y1
   puts "route: [$layer getName] blockage pulled back by [expr {$pitch / double([$block getDbUnitsPerMicron])}] um from the notch's [expr {$left ? "left" : "bottom"}] edge"
 }
+
+# Keep the clock trunks and the long signal nets on the layers that global route gave them
+source $::env(LZD_ROOT)/flow/top/net_layers.tcl
+keep_clock_trunks $block $::env(LZD_CLOCK_TRUNK_LAYERS)
+keep_guide_layers $block $::env(LZD_ROUTE_KEEP_LENGTH) $::env(LZD_ROUTE_KEEP_SHARE)

@@ -127,7 +127,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP
 .PHONY: top-grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/regions.tcl \
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(TOP_FLOW)/regions.tcl \
   $(ROOT)/flow/hooks/grt_prepare.tcl
 	$(TOP_ORFS) do-grt
 
@@ -135,7 +135,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl
 .PHONY: top-route
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl $(TOP_FLOW)/net_layers.tcl
 	$(TOP_ORFS) do-route
 
 # Top final layout, netlist and GDS with the eight lanes merged in
