@@ -10,6 +10,9 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Router settings that the top's floorplan hook reads
 PLACE_ROUTE_TOP_SETTINGS := $(TOOLS_DIR)/top_settings.tcl
 
+# The router's command that keeps nets on given layers, which the top's routing hooks read
+PLACE_ROUTE_NET_LAYERS := $(TOOLS_DIR)/net_layers.tcl
+
 # synthesize(top, files, sdc, out, black boxes, threads)
 define synthesize
 	@echo "synthesis: $(1)"
