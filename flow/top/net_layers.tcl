@@ -1,5 +1,7 @@
 # Routing layers that both routers keep
 
+source $::env(TOP_TOOL_NET_LAYERS)
+
 # Put each clock net that drives only tree cells on the layers given. Global route laid these trunks on M4 and M5
 # and the router on M6 and M7, so the clock latency at global route ran 10 to 20 ps late against sign-off.
 proc keep_clock_trunks {block layers} {
@@ -16,7 +18,7 @@ proc keep_clock_trunks {block layers} {
     }
     if {$trunk && $loads > 0} { lappend trunks [$net getName] }
   }
-  set_net_routing -layers $layers [get_nets $trunks]
+  keep_net_layers $layers [get_nets $trunks]
   puts "route: [llength $trunks] clock trunks kept on $layers"
 }
 
@@ -50,7 +52,7 @@ proc keep_guide_layers {block min_length min_share} {
     dict lappend groups [lindex $pairs $best] [$net getName]
   }
   dict for {layers names} $groups {
-    set_net_routing -layers $layers [get_nets $names]
+    keep_net_layers $layers [get_nets $names]
     puts "route: [llength $names] nets kept on $layers"
   }
 }

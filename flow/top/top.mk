@@ -45,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)" \
   TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) \
   TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) TOP_LANE_GDS=$(TOP_LANE_GDS) \
-  TOP_TOOL_SETTINGS=$(PLACE_ROUTE_TOP_SETTINGS)
+  TOP_TOOL_SETTINGS=$(PLACE_ROUTE_TOP_SETTINGS) TOP_TOOL_NET_LAYERS=$(PLACE_ROUTE_NET_LAYERS)
 TOP_FLOORPLAN_CHECK = $(PYTHON) $(TOP_FLOW)/check_top_floorplan.py --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json \
   --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)
 
@@ -128,14 +128,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(TOP_FLOW)/regions.tcl \
-  $(ROOT)/flow/hooks/grt_prepare.tcl
+  $(ROOT)/flow/hooks/grt_prepare.tcl $(PLACE_ROUTE_NET_LAYERS)
 	$(TOP_ORFS) do-grt
 
 # Top detailed route and fill
 .PHONY: top-route
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl $(TOP_FLOW)/net_layers.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl $(TOP_FLOW)/net_layers.tcl \
+  $(PLACE_ROUTE_NET_LAYERS)
 	$(TOP_ORFS) do-route
 
 # Top final layout, netlist and GDS with the eight lanes merged in
