@@ -103,6 +103,8 @@ Global route against sign-off
 
 ``check-endpoints-*`` reads sign-off's setup slack of every endpoint from its timing record of the main mode at the slow corner. It takes the 100 worst endpoints at global route and the 100 worst at sign-off, and every one of them must have a slack at global route within 25 ps of sign-off's. An endpoint that sign-off times and the global route doesn't fails.
 
+``make -f checks/checks.mk split-endpoints-top`` is no check, but it shows where the top's endpoint differences come from. ``checks/endpoint_split.py`` runs ``checks/endpoint_split.tcl`` on the same database, which times the compared endpoints on the estimate and on sign-off's SPEF, and splits each difference along sign-off's worst path into the launch clock, the capture clock with its reconvergence credit, the setup time and the data path. The data path is split by the net that each stage drives, and each net is put in a class by its length per layer pair in the estimate and in the routed DEF (layer, length, density or short). It writes ``split.txt`` with the totals by class, the ten worst endpoints and the nets behind them, and ``endpoints.tsv`` with a row for each endpoint, into ``build/checks/endpoint_split_top``. Record ``endpoint-split-1`` describes its use.
+
 Stage slack
 ~~~~~~~~~~~
 
@@ -122,7 +124,7 @@ The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A 
 Results
 -------
 
-``make own-checks`` in run ``signoff-clean-1``, on the sign-off results of both levels and with the routed lane in every lane instance, ran 14 checks, and one of them failed:
+``make own-checks`` in run ``signoff-2``, on the sign-off results of both levels and with the routed lane in every lane instance, ran 14 checks, and one of them failed:
 
 =================== ============================================================================================== ========
 Check               Figures                                                                                        Result
@@ -132,17 +134,17 @@ Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes an
 Four-state, top     12 control outputs known from the release of reset to cycle 759                                PASS
 Flat timing         Worst setup +56.1 ps (func, SS), worst hold +16.1 ps (func, FF), both inside ``u_lane_7``,     PASS
                     8 checks
-Clock levels        Insertion on clk 336.4 to 418.3 ps at SS, skew 81.9 ps over 65,498 registers of both levels.   PASS
-                    Lanes up to 54.0 ps after the top's mean arrival (``u_lane_3``, SS), ``ctl_clk`` 21.6 ps
-                    after it at SS and 3.6 ps at FF, against 62.5 ps
-SLVT share          Lane 1.5% of 29,408 cells, top 7.2% of 79,117 cells (cap 35%)                                  PASS
+Clock levels        Insertion on clk 340.6 to 419.5 ps at SS, skew 79.0 ps over 65,498 registers of both levels.   PASS
+                    Lanes up to 50.9 ps after the top's mean arrival (``u_lane_3``, SS), ``ctl_clk`` 21.9 ps
+                    after it at SS and 4.3 ps at FF, against 62.5 ps
+SLVT share          Lane 1.5% of 29,408 cells, top 7.2% of 79,048 cells (cap 35%)                                  PASS
 Top floorplan       Widest channel 10.37 um, 66.1% of the L on the placed top                                      PASS
-Wire capacitance    Lane -0.07%, top -3.73% (239.5 pF estimated against 248.8 pF extracted, limit 5%)              PASS
-Endpoints           Lane 17.1 ps at most (0 of 111 over 25 ps), top 46.2 ps at most (39 of 131 over 25 ps)         FAIL at the top
+Wire capacitance    Lane -0.07%, top -4.02% (239.6 pF estimated against 249.6 pF extracted, limit 5%)              PASS
+Endpoints           Lane 17.1 ps at most (0 of 111 over 25 ps), top 68.8 ps at most (4 of 117 over 25 ps)          FAIL at the top
 Stage slack         Lane and top within every stage's margin (top: placement lost 47.0 ps of 60)                   PASS
 =================== ============================================================================================== ========
 
-The top's endpoint check is the one miss. Global route estimates the drain's short nets 15% to 25% high, which leaves the worst endpoint, ``u_drain.empty_q``, 46.2 ps less slack than sign-off gives it, and it estimates long nets on M7 low. A layer RC table holds one value per layer, so it can't correct both. The Correlation section of :doc:`technology` gives the figures and the three estimates that were tried.
+The top's endpoint check is the one miss. In run ``signoff-clean-1`` it missed on 39 of 131 endpoints, by up to 46.2 ps, because the router moved long nets to other layer pairs than global route had chosen and global route laid the clock trunks on slower layers (record ``endpoint-split-1``). With both kept in the top's routers, 4 endpoints miss, the worst by 68.8 ps on a path whose nets spread over all three pairs. The Correlation section of :doc:`technology` gives the figures and the attempts.
 
 Failures on bad inputs
 ----------------------

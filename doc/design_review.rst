@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, in which both levels end in SIGNOFF PASS.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, and I7 from run ``signoff-2``, in both of which both levels end in SIGNOFF PASS.
 
 First review
 ------------
@@ -205,10 +205,10 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - Own check ``check-clock-levels``, runs ``closure-trials-1`` and ``signoff-clean-1``
      - Fixed
    * - I7
-     - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints. Lane inputs that global route put on M6 and M7 were laid on M4 and M5 (up to 107.6 ps, run ``top-final-1``), and after the fit of record ``rc-fit-2`` the drain's short nets are estimated 15% to 25% high (up to 46.2 ps).
-     - Minor
-     - None yet. A table per layer can't correct both, and the checks' attempts are in records ``rc-fit-2`` and ``closure-trials-1``. The top's wire capacitance now passes (-3.73%).
-     - Own check ``check-endpoints-top`` in run ``signoff-clean-1`` (46.2 ps at most, on the pending list)
+     - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints (39 of 131, up to 46.2 ps, run ``signoff-clean-1``), which misses the specification's correlation target. The split by cause (record ``endpoint-split-1``) found the router moving a third of the long wire to other layer pairs than global route had chosen, and the clock trunks laid on M4 and M5 at global route and on M6 and M7 by the router, which made the clock 10 to 20 ps late at global route.
+     - Serious
+     - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
+     - Own check ``check-endpoints-top`` in run ``signoff-2`` (68.8 ps at most, on the pending list)
      - Open
    * - I8
      - The probability table's assertion ``read_port_free`` was gated by ``rst_n`` alone, and fired from a random start state in the gate-level runs of the synthesized top, where the lanes run as RTL, before the lane's reset arrived (run ``top-final-1``).

@@ -209,9 +209,11 @@ The repair hook refuses any buffer or inverter on either tree that is not on the
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity, and repairs setup to ``LZD_GRT_MARGIN`` and hold to the hold margin on the wires that it estimates. You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity. Clock nets that drive only tree cells, the trunks, are kept on M6 and M7 (``LZD_CLOCK_TRUNK_LAYERS``) by ``flow/top/net_layers.tcl``, in both routers. The router lays most trunks there anyway, and global route laid them on M4 and M5, so its clock latency was 10 to 20 ps late against sign-off (record ``endpoint-split-1``). Global routing repairs setup to ``LZD_GRT_MARGIN`` and hold to the hold margin on the wires that it estimates. You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
 
-Before the detailed route, ``flow/top/route_prepare.tcl`` pulls the DMA quarter's blockage back by two tracks from each notch edge on the layer of the stream pins that end there (M4 on the left edge, M5 on the bottom edge). The router counts a pin that abuts a blockage as a short and an end-of-line fault, and one track still broke the spacing of the wide pins. The strip left free holds no wire with its spacing. Every free site is then filled with the platform's filler and decap cells.
+Before the detailed route, ``flow/top/route_prepare.tcl`` pulls the DMA quarter's blockage back by two tracks from each notch edge on the layer of the stream pins that end there (M4 on the left edge, M5 on the bottom edge). The router counts a pin that abuts a blockage as a short and an end-of-line fault, and one track still broke the spacing of the wide pins. The strip left free holds no wire with its spacing.
+
+The hook then keeps each signal net of 20 um or more that has at least 60% of its guides on one layer pair (M2 and M3, M4 and M5, or M6 and M7) on that pair (``LZD_ROUTE_KEEP_LENGTH``, ``LZD_ROUTE_KEEP_SHARE``), and the clock trunks on their layers. Left free, the router moved over a quarter of the wire to another pair on about 40% of these nets, with or without timing, and the estimate at global route, which the correlation checks judge, could not follow. Nets spread over several pairs stay free. Every free site is then filled with the platform's filler and decap cells.
 
 Final layout
 ------------

@@ -1,7 +1,7 @@
 Piopio-LZD integration
 ======================
 
-Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-clean-1``, one ``make signoff`` that rebuilt both levels from a clean checkout and gave SIGNOFF PASS at both, and from the project's own checks in that run, unless another run is named.
+Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-2``, which rebuilt the top with its routing layers kept on the stages of the clean run ``signoff-clean-1`` and gave SIGNOFF PASS at both levels, and from the project's own checks in that run, unless another run is named.
 
 Outline
 -------
@@ -45,16 +45,16 @@ Clocks
 
 ``clk`` runs at 800 MHz (1.25 ns). ``ctl_clk`` must be ``clk`` divided by two at the clock source, rising with every second rising edge of ``clk``. The block declares ``ctl_clk`` as generated from its ``clk`` pin and times every path between the two clocks as synchronous, so you must deliver both pins with the same arrival. No skew between the two pins is budgeted. In the ``shift`` mode both pins are driven by the tester's clock at 10 ns (100 MHz), in phase, so your divider needs a bypass for scan.
 
-Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked up to 54.0 ps after the top's at SS (``u_lane_3``). The mean arrival at the top's registers, as sign-off reads it from the pins, is:
+Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked up to 50.9 ps after the top's at SS (``u_lane_3``). The mean arrival at the top's registers, as sign-off reads it from the pins, is:
 
 =========== ============ ============ ============
 Clock       SS           TT           FF
 =========== ============ ============ ============
-``clk``     356.6 ps     266.9 ps     216.5 ps
-``ctl_clk`` 378.2 ps     278.6 ps     220.1 ps
+``clk``     360.9 ps     269.5 ps     218.2 ps
+``ctl_clk`` 382.9 ps     281.8 ps     222.5 ps
 =========== ============ ============ ============
 
-Over the registers of both levels, the insertion delay of ``clk`` runs from 336.4 to 418.3 ps at SS and from 201.1 to 267.9 ps at FF (clock-level check). The ``ctl_clk`` registers are clocked 21.6 ps after the ``clk`` registers at SS and 3.6 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
+Over the registers of both levels, the insertion delay of ``clk`` runs from 340.6 to 419.5 ps at SS and from 203.9 to 267.7 ps at FF (clock-level check). The ``ctl_clk`` registers are clocked 21.9 ps after the ``clk`` registers at SS and 4.3 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
 
 Resets
 ------
@@ -85,7 +85,7 @@ Level        Chains  Scan flops                                                 
 
 Loading the chain takes 65,563 cycles of the tester's clock, 656 us at 10 ns. Drive ``scan_en`` high to shift, which also opens every clock gate, and hold it low in functional operation. In the ``func`` mode ``scan_en`` is held at 0 by case analysis. In the ``shift`` mode it is timed from its pin with the shift budget of 2,500 ps at the 10 ns tester clock, so you may switch it between shift and capture after any tester edge, as long as it reaches the pin within 2,500 ps of that edge. Capture is timed at the tester's period, not at speed. Keep both resets high while you shift and capture, so that the synchronizers, which are outside the chain, hold a known state.
 
-The flow repairs the hold of ``scan_en`` from its pin as the ``shift`` mode times it. Sign-off's timing of that mode at FF gives ``scan_en`` a worst hold slack of +35.2 ps at the top (to ``u_arbiter.dsp_unpacked[102]``) and +48.5 ps in the lane. The layout of run ``top-final-1`` had been built with ``scan_en`` untimed and missed this hold by 6.3 ps at nine registers next to the pin. That miss is fixed in ``signoff-clean-1``. No test patterns are delivered, because no pattern generation has been run.
+The flow repairs the hold of ``scan_en`` from its pin as the ``shift`` mode times it. Sign-off's timing of that mode at FF gives ``scan_en`` a worst hold slack of +38.4 ps at the top (to ``u_arbiter.dsp_unpacked[89]``) and +48.5 ps in the lane. The layout of run ``top-final-1`` had been built with ``scan_en`` untimed and missed this hold by 6.3 ps at nine registers next to the pin. That miss is fixed since ``signoff-clean-1``. No test patterns are delivered, because no pattern generation has been run.
 
 Port budgets
 ------------
@@ -109,12 +109,12 @@ The worst slack of each level, in either mode, is:
 ======================================== ============== ============== ================================
 Timing                                   Setup, SS      Hold, FF       Run
 ======================================== ============== ============== ================================
-Top, with the lanes' Liberty views       +134.2 ps      +18.3 ps       ``signoff-clean-1``
-Lane                                     +56.1 ps       +16.1 ps       ``signoff-clean-1``
-Both levels flat                         +56.1 ps       +16.1 ps       own checks in ``signoff-clean-1``
+Top, with the lanes' Liberty views       +134.2 ps      +17.5 ps       ``signoff-2``
+Lane                                     +56.1 ps       +16.1 ps       ``signoff-2``
+Both levels flat                         +56.1 ps       +16.1 ps       own checks in ``signoff-2``
 ======================================== ============== ============== ================================
 
-The worst flat paths lie inside ``u_lane_7`` and are the lane's own worst paths. None of these worst paths passes through an SRAM. The top's port registers are clocked within 23.3 ps of the mean arrival at SS, against sign-off's limit of 62.5 ps.
+The worst flat paths lie inside ``u_lane_7`` and are the lane's own worst paths. None of these worst paths passes through an SRAM. The top's port registers are clocked within 24.2 ps of the mean arrival at SS, against sign-off's limit of 62.5 ps.
 
 Supplies
 --------

@@ -56,7 +56,7 @@ Level       Netlist          Cells     LVT     RVT      SLVT           Run
 Lane        Synthesized      25,838    1,649   23,133   1,056 (4.1%)   ``signoff-clean-1``
 Lane        Final DEF        29,408    2,395   26,582   431 (1.5%)     ``signoff-clean-1``
 Top         Synthesized      53,608    4,142   46,886   2,580 (4.8%)   ``signoff-clean-1``
-Top         Final DEF        79,117    8,072   65,324   5,721 (7.2%)   ``signoff-clean-1``
+Top         Final DEF        79,048    8,076   65,257   5,715 (7.2%)   ``signoff-2``
 =========== ================ ========= ======= ======== ============== ======================
 
 Platform copy
@@ -95,17 +95,17 @@ The Technology set-up and margins section of :doc:`specification` holds the esti
 ============ ======================== =================== ======================= ============= ========== ===================
 Level        Layout                   Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
 ============ ======================== =================== ======================= ============= ========== ===================
-Lane         ``signoff-clean-1``      -0.07%              0 of 111                17.1 ps       7.3 ps     Pass
+Lane         ``signoff-2``            -0.07%              0 of 111                17.1 ps       7.3 ps     Pass
+Top          ``signoff-2``            -4.02%              4 of 117                68.8 ps       7.2 ps     Fail on endpoints
 Top          ``signoff-clean-1``      -3.73%              39 of 131               46.2 ps       18.2 ps    Fail on endpoints
 Limit                                 within 5%           none                    25 ps
 ============ ======================== =================== ======================= ============= ========== ===================
 
-Both layouts were built with the committed table, and the figures come from the own checks of run ``signoff-clean-1``. At the top, global route estimates 239.5 pF against 248.8 pF extracted, and every endpoint that sign-off times is also timed at global route. The top's endpoints still miss, on two kinds of net that global route gets wrong in opposite directions:
+Both levels were built with the committed table. The lane's layout is that of ``signoff-clean-1``. At the top, global route estimates 239.6 pF against 249.6 pF extracted, and every endpoint that sign-off times is also timed at global route.
 
-* The drain's many short nets are estimated 15% to 25% high (record ``closure-trials-1``), so global route makes the drain's registers slower than sign-off does. The worst endpoint is ``u_drain.empty_q``, with 138.7 ps at global route against 184.9 ps at sign-off.
-* Long nets on M7 are estimated low. ``net25487``, with 157 um of M7 in the final DEF, holds 18.3 fF at global route against 42.9 fF extracted, and ``u_xbar.bwr_data[140]`` has 261.7 ps of slack at global route against 218.1 ps at sign-off.
+A table holds one value per layer, so it can only be right for a net whose layers the router keeps. The split of the top's differences by cause (record ``endpoint-split-1``) showed that the router moved over a quarter of the wire to another layer pair on about 40% of the long nets, and that global route laid the clock trunks on M4 and M5 where the router lays them on M6 and M7. The top's routing stages now keep both (see :doc:`floorplan`), which brought the misses from 39 to 4 and the mean difference from 18.2 to 7.2 ps. The four misses are a path into ``u_lane_2`` whose nets spread over all three pairs and so stay free, a 90 um net on M2 and M3 that is estimated 26 ps fast, and two paths of the crossbar. The largest difference grew from 46.2 to 68.8 ps, so the target stays open.
 
-A table holds one value per layer, so it moves both kinds of net the same way and cannot close both. Three different estimates have missed the target at the top: the table fitted to the lane alone (up to 107.6 ps on ``top-final-1``, record ``rc-fit-2``), this table fitted to both levels (46.2 ps here, and in trial A5 of record ``closure-trials-1``), and the router's estimate from the kit's extraction rules in place of the table (up to 113.8 ps, trial A7 of the same record). The top's endpoint target therefore stays open with its best figure of 46.2 ps, from this run.
+The lane and the top share one table. A table fitted to the top alone was tried on the top's estimate and improved the worst endpoint but not the count or the mean (record ``correlation-trials-2``). Wiring density therefore does not call for a table of each level's own, and the lane, which passes with the shared table, was not rebuilt.
 
 Stage margins
 -------------
@@ -119,9 +119,9 @@ Stage            Variable               Margin     Lane, slack and loss         
 ================ ====================== ========== ============================== ==============================
 Placement        ``LZD_PLACE_MARGIN``   60 ps      71.4 ps, +15.3 ps              181.2 ps, +47.0 ps
 Clock tree       ``LZD_CTS_MARGIN``     40 ps      66.8 ps, +10.7 ps              115.3 ps, -18.9 ps
-Global route     ``LZD_GRT_MARGIN``     25 ps      45.6 ps, -10.5 ps              109.6 ps, -24.6 ps
-Detailed route   ``LZD_ROUTE_MARGIN``   10 ps      44.0 ps, -12.1 ps              125.9 ps, -8.3 ps
+Global route     ``LZD_GRT_MARGIN``     25 ps      45.6 ps, -10.5 ps              115.2 ps, -19.0 ps
+Detailed route   ``LZD_ROUTE_MARGIN``   10 ps      44.0 ps, -12.1 ps              109.3 ps, -24.9 ps
 Sign-off                                           56.1 ps                        134.2 ps
 ================ ====================== ========== ============================== ==============================
 
-The figures are the stage slack check's in run ``signoff-clean-1``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins.
+The figures are the stage slack check's in run ``signoff-2``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins.
