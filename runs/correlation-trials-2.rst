@@ -66,8 +66,7 @@ Change                                                           Wire capacitanc
                                                                                         largest, mean
 ================================================================ ====================== ===========================
 Clean run, with the clock row of the RC script halved            unchanged              unchanged (every slack)
-Clean run, estimates through gcell centers in place of taut     -3.86%                 94 of 130, 54.4, 31.9
-routes
+Clean run, estimates through gcell centers, not taut routes      -3.86%                 94 of 130, 54.4, 31.9
 E, with a table fitted to E's top alone                          -2.57%                 4 of 115, 49.6, 10.1
 ================================================================ ====================== ===========================
 
