@@ -25,6 +25,7 @@ Run                    Stage         WNS (ps)   TNS (ps)  Hold (ps)             
 ``release-1.0``        Release bars  +134.2     0         +18.3 FF               not read   0       the layouts of ``signoff-clean-1``    79,117
 ``signoff-2``          Sign-off lane +56.1      0         +16.1 FF               not read   0       23,942 core, 12,876 placed (53.8%)    29,408
 ``signoff-2``          Sign-off top  +134.2     0         +17.5 FF               not read   0       310,906 core, 10,419 cells (66.7%)    79,048
+``release-1.1``        Release bars  +134.2     0         +17.5 FF               not read   0       the layouts of ``signoff-2``          79,048
 ====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
@@ -33,4 +34,4 @@ The top's rows are a trial of its back end on a stand-in for the crossbar and th
 
 The two rows of ``signoff-clean-1`` are one ``make signoff`` from a clean checkout, both levels from RTL (record ``signoff-clean-1``). Its global-route overflow was not read off. The trials before it are in record ``closure-trials-1``. Run ``release-1.0`` applies sign-off's release bars to the layouts of ``signoff-clean-1`` at both levels (record ``release-1.0``), and its row gives the top's figures.
 
-The two rows of ``signoff-2`` rebuild the top with its routing layers kept (record ``signoff-2``), after the split of record ``endpoint-split-1`` and the trials of record ``correlation-trials-2``, which were judged by sign-off's extraction alone and have no row. The lane's row is the same layout as in ``signoff-clean-1``, signed off again.
+The two rows of ``signoff-2`` rebuild the top with its routing layers kept (record ``signoff-2``), after the split of record ``endpoint-split-1`` and the trials of record ``correlation-trials-2``, which were judged by sign-off's extraction alone and have no row. The lane's row is the same layout as in ``signoff-clean-1``, signed off again. Run ``release-1.1`` applies the release bars to the layouts of ``signoff-2`` (record ``release-1.1``).
