@@ -139,7 +139,7 @@ workload        PASS     5.3 s  163,840 bytes out, 64,928 in, 243,557 cycles: 0.
 free_profile    PASS     7.7 s  32,768 bytes out in 330,547 cycles
 =============== ======== ====== ==========================================================================================
 
-The runs take about 40 s together, near the 40 s that sign-off allows, and sign-off's bench check noted 41 s on a loaded machine. The workload run gives the same figures and the same port trace, cycle for cycle, on the synthesized netlists of both levels (run ``netlist-workload-1``).
+The runs take 36.5 s of processor time together at the top and 38.0 s at the lane on a quiet machine (run ``bench-quiet-1``, load average under 2), within the 40 s that sign-off's bench check allows before it adds a note. Loaded by the layout and other sign-off jobs, the same runs took 44 s and 46 s (run ``signoff-clean-1``), with the same seeds and the same cycle counts, so the difference comes from the load alone. The workload run gives the same figures and the same port trace, cycle for cycle, on the synthesized netlists of both levels (run ``netlist-workload-1``).
 
 Sign-off's gate-level simulation runs the bench on the lane's and the top's netlists from random start states. It found one miss of the RTL, now fixed: the control registers copied their counters on a phase counted from the core reset's release, which from some start states made a read of BYTES_IN five cycles old (``registers`` run, "BYTES_IN reads 3112 during traffic, expected 3128 to 3128"). The earlier misses of the error runs and of ``late_error_1`` were fixed in the RTL and are covered by the runs above.
 
