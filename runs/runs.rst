@@ -26,7 +26,7 @@ Run                    Stage         WNS (ps)   TNS (ps)  Hold (ps)             
 ``signoff-2``          Sign-off lane +56.1      0         +16.1 FF               not read   0       23,942 core, 12,876 placed (53.8%)    29,408
 ``signoff-2``          Sign-off top  +134.2     0         +17.5 FF               not read   0       310,906 core, 10,419 cells (66.7%)    79,048
 ``release-1.1``        Release bars  +134.2     0         +17.5 FF               not read   0       the layouts of ``signoff-2``          79,048
-``bench-quiet-1``      RTL bench     0.673 B/c                                                      Processor time 36.5 s top, 38.0 s lane
+``bench-quiet-1``      RTL bench     0.673 B/c                                                      Processor 36.5 s top, 38.0 s lane
 ====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
