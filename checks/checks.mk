@@ -31,6 +31,7 @@ CHECK_LANE_METRICS ?= $(CHECK_LANE_FLOW)/logs/asap7/lzd_lane/base
 CHECK_TOP_METRICS ?= $(CHECK_TOP_FLOW)/logs/asap7/lzd_top/base
 CHECK_RC ?= $(BUILD)/kit/asap7/setRC.tcl
 CHECK_TOP_LANE_LIB_SLOW ?= $(BUILD)/lane/views/lzd_lane.slow.lib
+CHECK_TOP_LANE_LIB_FAST ?= $(BUILD)/lane/views/lzd_lane.fast.lib
 CHECK_TOP_LANE_LEF ?= $(BUILD)/lane/views/lzd_lane.lef
 CHECK_TOP_FLOORPLAN ?= $(BUILD)/top/floorplan/floorplan.json
 
@@ -145,6 +146,30 @@ split-endpoints-top:
 	  --extracted $(CHECK_SIGNOFF_TOP)/parasitics/SS.spef --def $(CHECK_TOP_DEF) \
 	  --record $(CHECKS_OUT)/global_route_top/global_route.tsv \
 	  --signoff-timing $(CHECK_SIGNOFF_TOP)/timing/func/SS/sta.tsv --out $(CHECKS_OUT)/endpoint_split_top
+
+# Edges and worst paths of the crossings of ctl_clk on sign-off's layout, one corner a session
+# Sign-off times with its own copies of some kit libraries, so read its copy wherever it has one.
+CHECK_CROSSINGS_SDC ?= $(ROOT)/constraints/lzd_top.func.sdc
+CHECK_CROSSINGS_LEFS ?= $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(KIT_SRAM_LEF) $(CHECK_TOP_LANE_LEF)
+signoff_copies = $(foreach lib,$(1),$(firstword $(wildcard $(CHECK_SIGNOFF_TOP)/liberty$(lib)) $(lib)))
+CHECK_CROSSINGS_LIBS_SS ?= $(call signoff_copies,$(KIT_LIBS_SS)) $(KIT_SRAM_LIB) $(CHECK_TOP_LANE_LIB_SLOW)
+CHECK_CROSSINGS_LIBS_FF ?= $(call signoff_copies,$(KIT_LIBS_FF)) $(KIT_SRAM_LIB) $(CHECK_TOP_LANE_LIB_FAST)
+
+.PHONY: clock-crossings-SS clock-crossings-FF
+clock-crossings-SS clock-crossings-FF: clock-crossings-%:
+	@mkdir -p $(CHECKS_OUT)/clock_crossings
+	@log=$(CHECKS_OUT)/clock_crossings/$*.log; \
+	echo "clock crossings: $*, log $$log"; \
+	CROSS_CORNER=$* CROSS_SDC=$(CHECK_CROSSINGS_SDC) CROSS_LIBS="$(CHECK_CROSSINGS_LIBS_$*)" \
+	  CROSS_LEFS="$(CHECK_CROSSINGS_LEFS)" CROSS_DEF=$(CHECK_TOP_DEF) CROSS_SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/$*.spef \
+	  CROSS_OUT=$(CHECKS_OUT)/clock_crossings/$*.tsv $(CHECKS_TOOL) $(CHECKS_DIR)/clock_crossings.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep '^clock crossings:' $$log; \
+	warnings=$$(grep -c 'STA-1062' $$log); \
+	echo "clock crossings: $*, $$warnings STA-1062 warnings of a generated clock without a path from its master"; \
+	if [ $$status != 0 ] || [ $$warnings != 0 ]; then echo "clock crossings: FAIL, $*"; exit 1; fi; \
+	echo "clock crossings: PASS, $*"
 
 # Slack lost from each stage to sign-off
 CHECK_STAGES ?= place:LZD_PLACE_MARGIN:detailedplace cts:LZD_CTS_MARGIN:cts groute:LZD_GRT_MARGIN:globalroute \

@@ -12,8 +12,8 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Control clock
-# ctl_clk is clk divided by two at its source and rises with every second clk edge, so it is declared as generated from clk and timed against it.
-create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 2 [get_ports ctl_clk]
+# ctl_clk is clk divided by two at its source outside the block, so it is declared at its own port with twice the period, rising with clk at 0 ps.
+create_clock -name ctl_clk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports ctl_clk]
 set_clock_uncertainty -setup 40 [get_clocks ctl_clk]
 set_clock_uncertainty -hold 8 [get_clocks ctl_clk]
 

@@ -105,6 +105,11 @@ Global route against sign-off
 
 ``make -f checks/checks.mk split-endpoints-top`` is no check, but it shows where the top's endpoint differences come from. ``checks/endpoint_split.py`` runs ``checks/endpoint_split.tcl`` on the same database, which times the compared endpoints on the estimate and on sign-off's SPEF, and splits each difference along sign-off's worst path into the launch clock, the capture clock with its reconvergence credit, the setup time and the data path. The data path is split by the net that each stage drives, and each net is put in a class by its length per layer pair in the estimate and in the routed DEF (layer, length, density or short). It writes ``split.txt`` with the totals by class, the ten worst endpoints and the nets behind them, and ``endpoints.tsv`` with a row for each endpoint, into ``build/checks/endpoint_split_top``. Record ``endpoint-split-1`` describes its use.
 
+Control clock crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f checks/checks.mk clock-crossings-SS`` (or ``clock-crossings-FF``) is no check of a target either. It runs ``checks/clock_crossings.tcl`` in one session for the corner, on the top's layout from sign-off with the corner's SPEF, the Liberty files that sign-off reads at that corner and the SDC in ``CHECK_CROSSINGS_SDC`` (the func file by default). The session reads sign-off's DEF, which sign-off writes from the same database as its odb, because the session command can't read that odb. For ``clk`` to ``ctl_clk``, ``ctl_clk`` to ``clk`` and ``ctl_clk`` to itself, at setup and hold, it prints the launch and capture edges of every path, the count of endpoints, the worst slack and the worst path's start and end points. It also writes the slack of every endpoint to ``clock_crossings/CORNER.tsv``, so two SDC files can be compared with ``diff``. It fails when a crossing times no endpoint, or when the timer warns that a generated clock has no path from its master (STA-1062).
+
 Stage slack
 ~~~~~~~~~~~
 

@@ -118,7 +118,7 @@ The constraints stand in ``constraints/`` as one file a level and mode: ``lzd_la
 Mode      Clock            Period      Notes
 ========= ================ =========== ============================================================
 func      ``clk``          1,250 ps    Both levels
-func      ``ctl_clk``      2,500 ps    Top only, generated from ``clk`` divided by two at its port
+func      ``ctl_clk``      2,500 ps    Top only, at its port, rising with ``clk`` at 0 ps
 shift     ``clk``          10,000 ps   Both levels, the tester's clock
 shift     ``ctl_clk``      10,000 ps   Top only, the same tester clock, in phase with ``clk``
 ========= ================ =========== ============================================================
@@ -152,10 +152,9 @@ At the top, ``rst_n`` and ``ctl_rst_n`` are asynchronous and reach only the rese
 Exceptions
 ~~~~~~~~~~
 
-Each exception has its reason written above it in the SDC. There are four kinds:
+Each exception has its reason written above it in the SDC. There are three kinds:
 
 * the case analysis of ``scan_en`` in each mode,
-* the generated clock ``ctl_clk`` at the top,
 * the bound and the hold exclusion on the asynchronous resets at the top,
 * the 10% derate of the SRAM.
 

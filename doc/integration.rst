@@ -43,7 +43,7 @@ Both streams therefore face the DMA engine across the notch, and ``clk`` enters 
 Clocks
 ------
 
-``clk`` runs at 800 MHz (1.25 ns). ``ctl_clk`` must be ``clk`` divided by two at the clock source, rising with every second rising edge of ``clk``. The block declares ``ctl_clk`` as generated from its ``clk`` pin and times every path between the two clocks as synchronous, so you must deliver both pins with the same arrival. No skew between the two pins is budgeted. In the ``shift`` mode both pins are driven by the tester's clock at 10 ns (100 MHz), in phase, so your divider needs a bypass for scan.
+``clk`` runs at 800 MHz (1.25 ns). ``ctl_clk`` must be ``clk`` divided by two at the clock source, so that it rises with every second rising edge of ``clk``, the first at 0 ns. The block declares ``ctl_clk`` at its own pin with a period of 2.5 ns and that phase, and times every path between the two clocks as synchronous, so you must deliver both pins with the same arrival. No skew between the two pins is budgeted. In the ``shift`` mode both pins are driven by the tester's clock at 10 ns (100 MHz), in phase, so your divider needs a bypass for scan.
 
 Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked up to 50.9 ps after the top's at SS (``u_lane_3``). The mean arrival at the top's registers, as sign-off reads it from the pins, is:
 
