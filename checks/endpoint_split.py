@@ -10,7 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from global_route import net_capacitance, signoff_slacks  # noqa: E402
+from global_route import content_key, net_capacitance, signoff_slacks  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -187,19 +187,23 @@ def main():
     record = args.out / "split.tsv"
     inputs = [args.database, args.rc, args.sdc, *args.libs, args.extracted, args.out / "endpoints.txt",
               HERE / "endpoint_split.tcl"]
-    newest = max(path.stat().st_mtime for path in inputs)
-    if not (record.is_file() and record.stat().st_mtime > newest and record.read_text().endswith("done\n")):
+    settings = dict(SPLIT_DB=str(args.database), SPLIT_RC=str(args.rc), SPLIT_SDC=str(args.sdc),
+                    SPLIT_LIBS=" ".join(str(p) for p in args.libs), SPLIT_SPEF=str(args.extracted),
+                    SPLIT_ENDPOINTS=str(args.out / "endpoints.txt"), SPLIT_OUT=str(args.out),
+                    SPLIT_LAYERS=" ".join(LAYERS))
+    key = content_key(inputs, dict(settings, tool=args.tool))
+    key_path = args.out / "split.key"
+    stored = key_path.read_text().strip() if key_path.is_file() else None
+    if not (record.is_file() and stored == key and record.read_text().endswith("done\n")):
+        key_path.unlink(missing_ok=True)
         log = args.out / "split.log"
         print(f"split: timing the endpoints, log {log}", flush=True)
-        environment = dict(os.environ, SPLIT_DB=str(args.database), SPLIT_RC=str(args.rc), SPLIT_SDC=str(args.sdc),
-                           SPLIT_LIBS=" ".join(str(p) for p in args.libs), SPLIT_SPEF=str(args.extracted),
-                           SPLIT_ENDPOINTS=str(args.out / "endpoints.txt"), SPLIT_OUT=str(args.out),
-                           SPLIT_LAYERS=" ".join(LAYERS))
         with open(log, "w") as handle:
             status = subprocess.run(args.tool.split() + [str(HERE / "endpoint_split.tcl")], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment).returncode
+                                    stderr=subprocess.STDOUT, env=dict(os.environ, **settings)).returncode
         if status != 0:
             fail(f"the session ended with status {status}, see {log}")
+        key_path.write_text(key + "\n")
     paths, points, absent = read_split(record)
 
     # Gather the nets of every data path, and measure them

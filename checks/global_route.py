@@ -2,6 +2,7 @@
 """Global route against sign-off: wire capacitance and endpoint slack"""
 
 import argparse
+import hashlib
 import os
 import statistics
 import subprocess
@@ -17,8 +18,21 @@ def fail(label, text):
     sys.exit(1)
 
 
+def content_key(paths, settings):
+    """Return a digest of the files' content and of the settings that change a session's result."""
+    lines = []
+    for path in paths:
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            while block := handle.read(1 << 20):
+                digest.update(block)
+        lines.append(f"file\t{path}\t{digest.hexdigest()}")
+    lines += [f"setting\t{name}\t{value}" for name, value in sorted(settings.items())]
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
+
+
 def session(args, label):
-    """Run the global-route session unless its record is newer than every input; return the record and its SPEF."""
+    """Run the global-route session unless its key matches the inputs; return the record and its SPEF."""
     args.out.mkdir(parents=True, exist_ok=True)
     record = args.out / "global_route.tsv"
     spef = args.out / "global_route.spef"
@@ -26,19 +40,24 @@ def session(args, label):
     for path in inputs:
         if not path.is_file():
             fail(label, f"missing input {path}")
-    newest = max(path.stat().st_mtime for path in inputs)
-    if not (record.is_file() and spef.is_file() and record.stat().st_mtime > newest
-            and record.read_text().endswith("done\n")):
+
+    # Key the record on its inputs' content, because a restored build folder can hold changed files with old dates.
+    settings = dict(GRT_DB=str(args.database), GRT_RC=str(args.rc), GRT_SDC=str(args.sdc),
+                    GRT_LIBS=" ".join(str(p) for p in args.libs), GRT_SPEF=str(spef), GRT_OUT=str(record))
+    key = content_key(inputs, dict(settings, tool=args.tool))
+    key_path = args.out / "global_route.key"
+    stored = key_path.read_text().strip() if key_path.is_file() else None
+    if not (record.is_file() and spef.is_file() and stored == key and record.read_text().endswith("done\n")):
         record.unlink(missing_ok=True)
+        key_path.unlink(missing_ok=True)
         log = args.out / "global_route.log"
         print(f"{label}: estimating {args.database.name} from its global route, log {log}", flush=True)
-        environment = dict(os.environ, GRT_DB=str(args.database), GRT_RC=str(args.rc), GRT_SDC=str(args.sdc),
-                           GRT_LIBS=" ".join(str(p) for p in args.libs), GRT_SPEF=str(spef), GRT_OUT=str(record))
         with open(log, "w") as handle:
             status = subprocess.run(args.tool.split() + [str(HERE / "global_route.tcl")], stdout=handle,
-                                    stderr=subprocess.STDOUT, env=environment).returncode
+                                    stderr=subprocess.STDOUT, env=dict(os.environ, **settings)).returncode
         if status != 0 or not record.is_file() or not spef.is_file():
             fail(label, f"the global-route session ended with status {status}, see {log}")
+        key_path.write_text(key + "\n")
     lines = [line.split("\t") for line in record.read_text().splitlines()]
     if not lines or lines[-1] != ["done"]:
         fail(label, f"the record {record} is cut short")

@@ -97,7 +97,7 @@ The SLVT share is counted by ``kit/slvt_share.py`` on each level's final DEF, wi
 Global route against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``checks/global_route.py`` runs ``checks/global_route.tcl`` on the level's database after global route. The session reads the slow corner's Liberty files and the layer RC that the flow used, times the main mode on the built tree, estimates the wires from the global route and writes that estimate as SPEF. It also records the setup slack of every register input and output port.
+``checks/global_route.py`` runs ``checks/global_route.tcl`` on the level's database after global route. The session reads the slow corner's Liberty files and the layer RC that the flow used, times the main mode on the built tree, estimates the wires from the global route and writes that estimate as SPEF. It also records the setup slack of every register input and output port. The record is kept with a digest of the content of every input file, of the session's settings and of the session command (``global_route.key``), and the session runs again only when that digest differs or the record is cut short. File dates are not compared, because a restored build folder can hold changed files with old dates. ``checks/endpoint_split.py`` keys its own session in the same way (``split.key``).
 
 ``check-wire-cap-*`` compares the total capacitance of the nets that the estimate and sign-off's ``SS.spef`` share. The check passes when the estimate is within 5% of the extraction. It also prints the quartiles of the error per net, the nets that differ most, and the nets that only one side holds, such as buffers added after global route.
 
