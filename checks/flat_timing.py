@@ -2,6 +2,7 @@
 """Flat timing and clock arrival across the levels"""
 
 import argparse
+import hashlib
 import os
 import statistics
 import subprocess
@@ -17,8 +18,21 @@ def fail(label, text):
     sys.exit(1)
 
 
+def content_key(paths, settings):
+    """Return a digest of the files' content and of the settings that change a session's result."""
+    lines = []
+    for path in paths:
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            while block := handle.read(1 << 20):
+                digest.update(block)
+        lines.append(f"file\t{path}\t{digest.hexdigest()}")
+    lines += [f"setting\t{name}\t{value}" for name, value in sorted(settings.items())]
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
+
+
 def session(args, mode, corner, label):
-    """Run one mode at one corner, unless its record is newer than every input; return the record's lines."""
+    """Run one mode at one corner, unless its key matches the inputs; return the record's lines."""
     record = args.out / f"{mode}_{corner}.tsv"
     sdc = dict(pair.split("=", 1) for pair in args.sdc)[mode]
     libs = args.libs_slow if corner == "slow" else args.libs_fast
@@ -29,14 +43,20 @@ def session(args, mode, corner, label):
     for path in inputs:
         if not path.is_file():
             fail(label, f"missing input {path}")
-    newest = max(path.stat().st_mtime for path in inputs)
-    if not (record.is_file() and record.stat().st_mtime > newest and record.read_text().endswith("done\n")):
-        environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(record), FLAT_LIBS=" ".join(libs),
-                           FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_BLOCK_NETLIST=str(args.block_netlist),
-                           FLAT_TOP=args.top, FLAT_BLOCK=args.block, FLAT_BLOCK_CLOCK=args.block_clock,
-                           FLAT_TOP_SPEF=str(top_spef), FLAT_BLOCK_SPEF=str(block_spef), FLAT_SDC=sdc,
-                           FLAT_REGISTER_CELLS=args.register_cells)
+
+    # Key the record on its inputs' content, because a restored build folder can hold changed files with old dates.
+    settings = dict(FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(record), FLAT_LIBS=" ".join(libs),
+                    FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_BLOCK_NETLIST=str(args.block_netlist),
+                    FLAT_TOP=args.top, FLAT_BLOCK=args.block, FLAT_BLOCK_CLOCK=args.block_clock,
+                    FLAT_TOP_SPEF=str(top_spef), FLAT_BLOCK_SPEF=str(block_spef), FLAT_SDC=sdc,
+                    FLAT_REGISTER_CELLS=args.register_cells)
+    key = content_key(inputs, dict(settings, tool=args.tool))
+    key_path = args.out / f"{mode}_{corner}.key"
+    stored = key_path.read_text().strip() if key_path.is_file() else None
+    if not (record.is_file() and stored == key and record.read_text().endswith("done\n")):
+        environment = dict(os.environ, **settings)
         record.unlink(missing_ok=True)
+        key_path.unlink(missing_ok=True)
         log = args.out / f"{mode}_{corner}.log"
         print(f"{label}: timing {mode} at the {corner} corner, log {log}", flush=True)
         with open(log, "w") as handle:
@@ -44,6 +64,7 @@ def session(args, mode, corner, label):
                                     stderr=subprocess.STDOUT, env=environment).returncode
         if status != 0 or not record.is_file():
             fail(label, f"the {mode} session at the {corner} corner ended with status {status}, see {log}")
+        key_path.write_text(key + "\n")
     lines = [line.split("\t") for line in record.read_text().splitlines()]
     if not lines or lines[-1] != ["done"]:
         fail(label, f"the record {record} is cut short")
