@@ -55,5 +55,32 @@ kit-rc-fit:
 	$(KIT_RC_PYTHON) --step table --run $(foreach level,$(KIT_RC_LEVELS),$(KIT_RC_RUN_$(level))) \
 	  --record $(KIT_RC_SAMPLES)/samples.csv --out $(KIT_RC_OUT)
 
+# Measure each layer's R and C per micron on the routed and extracted levels, and the global route's length and vias
+KIT_RC_MEASURE_LEVELS ?= lzd_lane lzd_top
+KIT_RC_MEASURE_OUT ?= $(BUILD)/kit/rc_measure
+KIT_RC_MEASURE_RC ?= $(BUILD)/kit/asap7/setRC.tcl
+KIT_RC_MEASURE_RUN ?=
+KIT_RC_MEASURE_NETS ?= net13129
+KIT_RC_MEASURE_LEFS = $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_SRAM_LEF)
+KIT_RC_MEASURE_LEFS_lzd_lane ?= $(KIT_RC_MEASURE_LEFS)
+KIT_RC_MEASURE_LEFS_lzd_top ?= $(KIT_RC_MEASURE_LEFS) $(BUILD)/lane/views/lzd_lane.lef
+kit_rc_comma := ,
+kit_rc_list = $(subst $(eval) ,$(kit_rc_comma),$(strip $(1)))
+
+.PHONY: kit-rc-measure
+kit-rc-measure:
+	mkdir -p $(KIT_RC_MEASURE_OUT)
+	$(PYTHON) $(KIT_DIR)/measure_layer_rc.py --tool "$(PLACE_ROUTE) -exit -threads $(KIT_RC_THREADS)" \
+	  --level $(KIT_RC_MEASURE_LEVELS) --rc $(KIT_RC_MEASURE_RC) --rules $(KIT_PLATFORM)/rcx_patterns.rules \
+	  --routed-def $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SIGNOFF_$(level))/layout/final.def) \
+	  --lefs $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(call kit_rc_list,$(KIT_RC_MEASURE_LEFS_$(level)))) \
+	  --extracted $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SIGNOFF_$(level))/parasitics/SS.spef) \
+	  --extraction-script $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SIGNOFF_$(level))/parasitics/SS.tcl) \
+	  --grt-db $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_DB_$(level))) \
+	  --sdc $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SDC_$(level))) \
+	  --libs $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(call kit_rc_list,$(KIT_RC_LIBS_$(level)))) \
+	  $(if $(KIT_RC_MEASURE_RUN),--run $(KIT_RC_MEASURE_RUN)) --net $(KIT_RC_MEASURE_NETS) --out $(KIT_RC_MEASURE_OUT)
+
 .DEFAULT_GOAL := $(KIT_GOAL)
 endif
