@@ -102,10 +102,10 @@ def read_rules(path):
     return rules
 
 
-def run_session(args, level, step, out, environment):
-    """Run the Tcl session unless its last log says done; return nothing."""
+def run_session(args, level, step, out, environment, source):
+    """Run the Tcl session unless its log read the same layout and says done."""
     log = out / f"{step}.log"
-    if log.is_file() and log.read_text().rstrip().endswith("measure: done"):
+    if log.is_file() and f"measure: reading {source}\n" in log.read_text() and log.read_text().rstrip().endswith("measure: done"):
         print(f"measure: {level}: {step} kept from {log}")
         return
     print(f"measure: {level}: {step} session, log {log}", flush=True)
@@ -127,10 +127,11 @@ def measure_level(args, index):
     out = args.out / level
     out.mkdir(parents=True, exist_ok=True)
     run_session(args, level, "routed", out, {"MEASURE_DEF": str(args.routed_def[index]),
-                                             "MEASURE_LEFS": " ".join(str(path) for path in args.lefs[index].split(","))})
+                                             "MEASURE_LEFS": " ".join(str(path) for path in args.lefs[index].split(","))},
+                args.routed_def[index])
     run_session(args, level, "global_route", out, {"MEASURE_DB": str(args.grt_db[index]), "MEASURE_SDC": str(args.sdc[index]),
                                                    "MEASURE_LIBS": " ".join(args.libs[index].split(",")),
-                                                   "MEASURE_RC": str(args.rc)})
+                                                   "MEASURE_RC": str(args.rc)}, args.grt_db[index])
     routed = read_tsv(out / "routed.tsv")
     guides = read_tsv(out / "guides.tsv")
     extracted = read_spef(args.extracted[index], keep=True)
@@ -141,7 +142,11 @@ def measure_level(args, index):
     base = priced[15]
 
     # Keep the signal nets that are routed, extracted and estimated, and drop those with non-default rules
-    names = sorted(name for name, row in routed.items() if name in extracted and name in base and row["type"] == "SIGNAL")
+    signals = [name for name, row in routed.items() if row["type"] == "SIGNAL"]
+    names = sorted(name for name in signals if name in extracted and name in base)
+    if len(names) < 0.99 * len(signals):
+        sys.exit(f"error: {level}: {len(signals) - len(names)} of {len(signals)} routed signal nets are not both extracted "
+                 f"and estimated, so the inputs are not of one layout")
     ruled = [name for name in names if any(float(routed[name][f"rule_{layer}"]) > 0 for layer in LAYERS)]
     names = [name for name in names if name not in set(ruled)]
     print(f"measure: {level}: {len(names)} signal nets in all three, {len(ruled)} with non-default rules left out")

@@ -20,6 +20,8 @@ proc cut_count {via} {
 }
 
 if {$::env(MEASURE_STEP) eq "routed"} {
+  # Read the routed DEF into a new database, because sign-off writes its database in an older schema that the router
+  # refuses to read.
   puts "measure: reading $::env(MEASURE_DEF)"
   foreach lef $::env(MEASURE_LEFS) { read_lef $lef }
   read_def $::env(MEASURE_DEF)
