@@ -10,8 +10,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-from global_route import net_capacitance  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -44,16 +42,13 @@ def unescape(name):
 
 
 def run_session(args, out):
-    """Dump the global-route database's nets, guides and estimate lengths by layer, unless the dump is current."""
+    """Dump the global-route database's nets, guides and estimate lengths by layer."""
     out.mkdir(parents=True, exist_ok=True)
     dump = out / "grt.tsv"
     inputs = [args.database, args.rc, HERE / "bus_layers.tcl", *args.libs]
     for path in inputs:
         if not path.is_file():
             fail(f"missing input {path}")
-    if dump.is_file() and dump.stat().st_mtime > max(path.stat().st_mtime for path in inputs):
-        print(f"bus layers: {dump} is current", flush=True)
-        return dump
     log = out / "grt.log"
     print(f"bus layers: dumping {args.database}, log {log}", flush=True)
     environment = dict(os.environ, BUS_DB=str(args.database), BUS_LIBS=" ".join(str(p) for p in args.libs),

@@ -2,7 +2,6 @@
 """Extracted capacitance of the top's long nets by part and neighbour, against the estimate at global route"""
 
 import argparse
-import statistics
 import sys
 from collections import defaultdict
 from pathlib import Path
