@@ -103,11 +103,8 @@ def read_rules(path):
 
 
 def run_session(args, level, step, out, environment, source):
-    """Run the Tcl session unless its log read the same layout and says done."""
+    """Run the Tcl session of one step."""
     log = out / f"{step}.log"
-    if log.is_file() and f"measure: reading {source}\n" in log.read_text() and log.read_text().rstrip().endswith("measure: done"):
-        print(f"measure: {level}: {step} kept from {log}")
-        return
     print(f"measure: {level}: {step} session, log {log}", flush=True)
     with open(log, "w") as handle:
         status = subprocess.run(args.tool.split() + [str(HERE / "measure_layer_rc.tcl")], stdout=handle,
