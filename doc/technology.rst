@@ -16,8 +16,12 @@ Script                           Writes                                         
                                                                                           table, and links every other file of the platform unchanged
 ``kit/layer_rc.py``              ``build/kit/layer_rc.csv``, when ``KIT_RC_TABLE``        Nothing. It gives the platform's own values as a table, and the fit
                                  names it                                                 takes the rows that it does not fit from it
+``kit/measure_layer_rc.py`` with ``build/kit/rc_measure/layer_rc_measured.csv``           Measures each layer's resistance and capacitance per micron in the
+``kit/measure_layer_rc.tcl``                                                              routed and extracted levels (``make kit-rc-measure``)
+``kit/measured_table.py``        ``kit/layer_rc_measured.csv``, committed                 Writes the layer RC table from the measurement
+                                                                                          (``make kit-rc-table``)
 ``kit/fit_layer_rc.py`` with     ``kit/layer_rc_fitted.csv``, committed                   Fits each layer's resistance and capacitance to the block's own
-``kit/layer_rc_samples.tcl``                                                              extraction (``make kit-rc-fit``)
+``kit/layer_rc_samples.tcl``                                                              extraction (``make kit-rc-fit``), the earlier table
 ``kit/slvt_share.py``            A line on the console                                    Fails a netlist or DEF whose SLVT share is above the cap
 ================================ ======================================================== ====================================================================
 
@@ -62,30 +66,35 @@ Top         Final DEF        79,048    8,076   65,257   5,715 (7.2%)   ``signoff
 Platform copy
 -------------
 
-The flow runs on the copy in ``build/kit/asap7/`` (``PLATFORM_DIR``). Every entry of the installed platform is linked there unchanged, except ``setRC.tcl``, which ``kit/platform.py`` writes from the layer RC table named by ``KIT_RC_TABLE`` (by default ``kit/layer_rc_fitted.csv``). The script keeps the platform's via resistances, which the table does not fit. No other file of the platform differs. A new table therefore changes only the wire estimates, and make rebuilds each level from its floorplan.
+The flow runs on the copy in ``build/kit/asap7/`` (``PLATFORM_DIR``). Every entry of the installed platform is linked there unchanged, except ``setRC.tcl``, which ``kit/platform.py`` writes from the layer RC table named by ``KIT_RC_TABLE`` (by default ``kit/layer_rc_measured.csv``). The script keeps the platform's via resistances, which are the cut resistances that sign-off's extraction sets (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7). No other file of the platform differs. A new table therefore changes only the wire estimates, and make rebuilds each level from its floorplan.
 
 Layer RC table
 --------------
 
-Every estimate of wire resistance and capacitance in the flow, and the correlation checks, read the same table. Its first line names the script and the runs that it was fitted to. The resistance is an effective value for the global-route estimate, which puts the resistance into a different tree from the router's. It therefore differs from the metal's own resistance, and lies below it on every layer but M6. The fit is described in the Layer RC section of :doc:`flow`.
+Every estimate of wire resistance and capacitance in the flow, and the correlation checks, read the same table. Its first line names the script and the run that it was measured on. Each value is a property of sign-off's extraction, measured on the routed lane and top of run ``signoff-2`` together (record ``layer-rc-1``):
 
-The committed table was fitted to both levels together, from the global route and the extraction of the lane in run ``lane-signoff-2`` and of the top in run ``top-final-1`` (record ``rc-fit-2``). The fit takes 116,262 nets and 316,456 load pins, and each level carries the same total weight. Run ``signoff-clean-1`` was built with this table at both levels. M1 carries no wire at global route, and the signal row serves only the placement estimate, so both keep the platform's values.
+- A layer's resistance is that of its routed wire per micron, with the vias taken off at their routed count and cut resistance and a term for each pin's access piece, fitted by least squares over every signal net. It equals the extraction rules' own value within 1.5% on every layer.
+- A layer's capacitance is the extracted capacitance of its routed wire over the length that global route prices on it, which runs 5% to 17% long on M2, M3, M4 and M6. It thus carries the coupling of a wire with the neighbours that it had in those layouts.
+- The vias keep the platform's cut resistances, which are sign-off's.
 
-========= ======================== ======================== ==============================================
-Row       Platform, kohm/um, fF/um Table, kohm/um, fF/um    Source of the table's row
-========= ======================== ======================== ==============================================
-M1        0.0704, 0                0.0704, 0                Platform, no wire on M1 at global route
-M2        0.0462, 0.185            0.0173, 0.155            Fitted to both levels
-M3        0.0363, 0.154            0.0195, 0.134            Fitted to both levels
-M4        0.0203, 0.189            0.0154, 0.158            Fitted to both levels
-M5        0.0193, 0.172            0.0159, 0.148            Fitted to both levels
-M6        0.0119, 0.176            0.0126, 0.161            Fitted to both levels
-M7        0.0125, 0.147            0.0095, 0.141            Fitted to the top's wire, since the lane routed
-                                                            only 19 um on M7
-signal    0.0323, 0.173            0.0323, 0.173            Platform, used only at placement
-clock     0.0514, 0.145            0.0361, 0.228            Fitted to 1,102 clock nets of both levels at
-                                                            placement
-========= ======================== ======================== ==============================================
+M1 carries no wire at global route, and the signal row serves only the placement estimate, so both keep the platform's values. The clock row is the one fitted to the clock nets at placement, and the earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
+
+========= ======================== ======================== ======================== ===========================================
+Row       Platform, kohm/um, fF/um Fitted, kohm/um, fF/um   Table, kohm/um, fF/um    Source of the table's row
+========= ======================== ======================== ======================== ===========================================
+M1        0.0704, 0                0.0704, 0                0.0704, 0                Platform, no wire on M1 at global route
+M2        0.0462, 0.185            0.0173, 0.155            0.0299, 0.158            Measured on both levels
+M3        0.0363, 0.154            0.0195, 0.134            0.0314, 0.124            Measured on both levels
+M4        0.0203, 0.189            0.0154, 0.158            0.0182, 0.156            Measured on both levels
+M5        0.0193, 0.172            0.0159, 0.148            0.0191, 0.152            Measured on both levels
+M6        0.0119, 0.176            0.0126, 0.161            0.0120, 0.173            Measured on both levels
+M7        0.0125, 0.147            0.0095, 0.141            0.0125, 0.155            Measured on the top, the lane has no M7
+signal    0.0323, 0.173            0.0323, 0.173            0.0323, 0.173            Platform, used only at placement
+clock     0.0514, 0.145            0.0361, 0.228            0.0361, 0.228            Fitted to 1,102 clock nets of both levels
+                                                                                     at placement
+========= ======================== ======================== ======================== ===========================================
+
+The fitted table's resistance lay 15% to 42% below the metal's on M2 to M5 and M7. The fit had absorbed three effects there (record ``layer-rc-1``). Global route places 8% fewer vias than the router on the top, mostly on the stacks of long nets, so their resistance went into the layers. The estimate's capacitive length is 19% long on nets under 5 um, which makes the many short-net paths slow at global route, and a low resistance offset that. The fit's weighting over short nets lowered M2 and M3 by a further 10%. The measured table puts the metal's value in each row and the length that global route prices into the capacitance. What it cannot hold is the short nets' excess, which depends on a net's length and not on its layer, so the estimate of short-net paths stays slow by up to 38 ps at the top (``u_xbar.copy_head``).
 
 Correlation
 ~~~~~~~~~~~

@@ -9,8 +9,8 @@ KIT_SLVT_CAP_PCT := 35
 KIT_SRAM_LIB := $(KIT_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 KIT_SRAM_LEF := $(KIT_PLATFORM)/lef/fakeram_256x128.lef
 
-# Layer RC table, fitted to the extraction of both levels
-KIT_RC_TABLE ?= $(KIT_DIR)/layer_rc_fitted.csv
+# Layer RC table, measured on the extraction of both levels (make kit-rc-measure, make kit-rc-table)
+KIT_RC_TABLE ?= $(KIT_DIR)/layer_rc_measured.csv
 
 # Refit the layer RC table to the routed and extracted levels, all together
 ifndef KIT_RC_FIT
@@ -81,6 +81,12 @@ kit-rc-measure:
 	  --sdc $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SDC_$(level))) \
 	  --libs $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(call kit_rc_list,$(KIT_RC_LIBS_$(level)))) \
 	  $(if $(KIT_RC_MEASURE_RUN),--run $(KIT_RC_MEASURE_RUN)) --net $(KIT_RC_MEASURE_NETS) --out $(KIT_RC_MEASURE_OUT)
+
+# Write the layer RC table from the measurement, with the fitted table's M1, signal and clock rows
+.PHONY: kit-rc-table
+kit-rc-table:
+	$(PYTHON) $(KIT_DIR)/measured_table.py --measured $(KIT_RC_MEASURE_OUT)/layer_rc_measured.csv \
+	  --base $(KIT_DIR)/layer_rc_fitted.csv --run $(KIT_RC_MEASURE_RUN) --out $(KIT_DIR)/layer_rc_measured.csv
 
 .DEFAULT_GOAL := $(KIT_GOAL)
 endif
