@@ -211,9 +211,27 @@ Routing
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity. Clock nets that drive only tree cells, the trunks, are kept on M6 and M7 (``LZD_CLOCK_TRUNK_LAYERS``) by ``flow/top/net_layers.tcl``, in both routers. The router lays most trunks there anyway, and global route laid them on M4 and M5, so its clock latency was 10 to 20 ps late against sign-off (record ``endpoint-split-1``). Global routing repairs setup to ``LZD_GRT_MARGIN`` and hold to the hold margin on the wires that it estimates. You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
 
+The interface buses get their layer pair before global route, from the plan below (``LZD_BUS_LAYERS``), so that global route, its estimate and the detailed router see one pair for every bit of a bus. ``flow/top/net_layers.tcl`` finds the bits by query: it follows each net from a lane pin, a stream port or a unit's pin through repair buffers and inverters to the first logic cell at each end, and keeps every net of the chain of 50 um or more (``LZD_BUS_LENGTH``) on the bus's pair. Chains with more than 64 ends (``LZD_BUS_MAX_ENDS``) are broadcast trees, such as ``scan_en``, and stay free. Left to global route's congestion, net by net, a third to a half of the near lanes' bits lay on one pair at global route and on another routed (record ``bus-layers-1``), and the estimate followed guides that the router did not keep.
+
+The pair of each bus follows from its length, the tracks that its section offers and its slack. The figures are those of run ``signoff-2``, counted by the bus census (record ``bus-layers-1``). Free tracks are those of the pair's horizontal layer across the spine, or of M7 over a lane, less the supply straps.
+
+======================================== ============ ================================================== ======= =============
+Buses                                    Median route Section and free tracks                            Slack   Pair
+======================================== ============ ================================================== ======= =============
+``u_lane_3``, ``u_lane_4``, ``u_lane_5`` 227-533 um   M7 over the near lanes, 2,312 to 2,329             +263 ps M6-M7, spaced
+``u_lane_0``, ``u_lane_6``               150-275 um   M4 in the spine left of column 1, 2,521            +503 ps M4-M5
+``u_lane_2``                             221-368 um   M4 in the spine under the notch, 1,261             +210 ps M4-M5
+Drain and parser to the crossbar                                                                                 M4-M5
+Stream ports                             44-90 um     M4 and M5 at the notch edges                       +426 ps M4-M5
+``u_lane_1``                             30-156 um    Under the crossbar                                         free
+``u_lane_7``                             336-430 um   The 10 um channel below it: M2 278, M4 208, M6 156         free
+======================================== ============ ================================================== ======= =============
+
+The far lanes reach the spine on M7 over the near lanes, where only M7 is free, and their buses already lay on M6 and M7 in both routes. Each of their bits also gets a free track beside it on M6 and M7 (a spacing rule of 64 nm, ``LZD_BUS_SPACED``), because side by side on adjacent M7 tracks they were extracted at up to twice their estimate (record ``bus-layers-1``). That costs one track a bit, 292 to 528 over each near lane, and leaves M7 there at most half used. ``u_lane_2`` is the longest near-lane route, but under the notch the spine's 945 M6 tracks carry ``u_lane_5``'s spaced bits, two tracks each, so ``u_lane_2`` takes M4, where 958 tracks are free and its slack allows the higher resistance. ``u_lane_0`` and ``u_lane_6`` cross the spine's left part on M4, which holds their 840 bits three times over. ``u_lane_1`` stands under the crossbar, so its routes are short and are left to the rule below. ``u_lane_7``'s bits leave its pins through the 10 um channel between the two upper lanes, whose tracks on any one pair are fewer than its 420 bits. Kept on M6 and M7, they did not route (a trial with 34,294 violations left, 91 nets in a gcell at the channel's end), so they stay free.
+
 Before the detailed route, ``flow/top/route_prepare.tcl`` pulls the DMA quarter's blockage back by two tracks from each notch edge on the layer of the stream pins that end there (M4 on the left edge, M5 on the bottom edge). The router counts a pin that abuts a blockage as a short and an end-of-line fault, and one track still broke the spacing of the wide pins. The strip left free holds no wire with its spacing.
 
-The hook then keeps each signal net of 20 um or more that has at least 60% of its guides on one layer pair (M2 and M3, M4 and M5, or M6 and M7) on that pair (``LZD_ROUTE_KEEP_LENGTH``, ``LZD_ROUTE_KEEP_SHARE``), and the clock trunks on their layers. Left free, the router moved over a quarter of the wire to another pair on about 40% of these nets, with or without timing, and the estimate at global route, which the correlation checks judge, could not follow. Nets spread over several pairs stay free. Every free site is then filled with the platform's filler and decap cells.
+The hook then sets the planned buses' pairs again, and keeps each other signal net of 20 um or more that has at least 60% of its guides on one layer pair (M2 and M3, M4 and M5, or M6 and M7) on that pair (``LZD_ROUTE_KEEP_LENGTH``, ``LZD_ROUTE_KEEP_SHARE``), and the clock trunks on their layers. Left free, the router moved over a quarter of the wire to another pair on about 40% of these nets, with or without timing, and the estimate at global route, which the correlation checks judge, could not follow. Nets spread over several pairs stay free. Every free site is then filled with the platform's filler and decap cells.
 
 Final layout
 ------------

@@ -92,6 +92,13 @@ export LZD_GRT_MARGIN = 25
 # Clock nets that drive only tree cells stay on M6 and M7 in both routers, so that the clock latency at global route
 # follows the routed trunks (record endpoint-split-1)
 export LZD_CLOCK_TRUNK_LAYERS = M6-M7
+# Layer pairs of the interface buses, set before global route, for the nets of each bit of 50 um or more, and the
+# buses whose bits get a free track beside them on M6 and M7 (doc/floorplan.rst, Routing)
+export LZD_BUS_LAYERS = M6-M7:u_lane_3/* M6-M7:u_lane_4/* M6-M7:u_lane_5/* \
+  M4-M5:u_lane_0/* M4-M5:u_lane_2/* M4-M5:u_lane_6/*
+export LZD_BUS_LENGTH = 50
+export LZD_BUS_MAX_ENDS = 64
+export LZD_BUS_SPACED = u_lane_3/* u_lane_4/* u_lane_5/*
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(LZD_ROOT)/flow/top/route_prepare.tcl

@@ -31,7 +31,9 @@ foreach obstruction [$block getObstructions] {
   puts "route: [$layer getName] blockage pulled back by [expr {$pitch / double([$block getDbUnitsPerMicron])}] um from the notch's [expr {$left ? "left" : "bottom"}] edge"
 }
 
-# Keep the clock trunks and the long signal nets on the layers that global route gave them
+# Keep the clock trunks, the planned buses and the other long signal nets on the layers that global route gave them
 source $::env(LZD_ROOT)/flow/top/net_layers.tcl
 keep_clock_trunks $block $::env(LZD_CLOCK_TRUNK_LAYERS)
-keep_guide_layers $block $::env(LZD_ROUTE_KEEP_LENGTH) $::env(LZD_ROUTE_KEEP_SHARE)
+set planned [plan_bus_layers $block $::env(LZD_BUS_LAYERS) $::env(LZD_BUS_LENGTH) \
+  $::env(LZD_BUS_MAX_ENDS) $::env(LZD_BUS_SPACED)]
+keep_guide_layers $block $::env(LZD_ROUTE_KEEP_LENGTH) $::env(LZD_ROUTE_KEEP_SHARE) $planned
