@@ -216,3 +216,15 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The assertion is checked only once a reset has reached the table, as in the symbol decoder. The RTL changed after freeze for this, and the netlist did not change.
      - Sign-off's gate-level check in run ``signoff-clean-1``
      - Fixed
+   * - I9
+     - The top's interface buses were left to global route's congestion net by net, so the bits of one bus lay on different layer pairs, and a third to a half of the near lanes' bits moved to another pair in the detailed route (record ``bus-layers-1``). The far lanes' bits ran side by side on adjacent M7 tracks over the near lanes, where they were extracted at up to twice their estimate.
+     - Minor
+     - Each bus is given its layer pair before global route from its length, its section's tracks and its slack (the far lanes M6 and M7 with a free track beside each bit, the near lanes 0, 2 and 6 M4 and M5), as the Routing section of :doc:`floorplan` derives. ``u_lane_1`` and ``u_lane_7`` stay on the rule for other long nets.
+     - Own checks ``check-wire-cap-top`` and ``check-endpoints-top``
+     - Planned
+   * - I10
+     - The lanes' registers are clocked up to 54.0 ps after the top's (``u_lane_3``, run ``signoff-clean-1``), against the clock-level limit of 62.5 ps, and the clock plan gave the figure no target of its own.
+     - Minor
+     - The lanes' target is the limit at both corners, and the specification's Clocks section says why the figure holds: each lane's offset follows its clock pin's distance from the ``clk`` pin, which the floorplan fixes, and two builds gave every lane's offset within 4 ps.
+     - Own check ``check-clock-levels``
+     - Planned
