@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, and I7 from run ``signoff-2``, in both of which both levels end in SIGNOFF PASS.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, and I7 and I9 to I11 from run ``signoff-3``, in both of which both levels end in SIGNOFF PASS.
 
 First review
 ------------
@@ -208,7 +208,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints (39 of 131, up to 46.2 ps, run ``signoff-clean-1``), which misses the specification's correlation target. The split by cause (record ``endpoint-split-1``) found the router moving a third of the long wire to other layer pairs than global route had chosen, and the clock trunks laid on M4 and M5 at global route and on M6 and M7 by the router, which made the clock 10 to 20 ps late at global route.
      - Serious
      - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
-     - Own check ``check-endpoints-top`` in run ``signoff-2`` (68.8 ps at most, on the pending list)
+     - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most, on the pending list) and ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, on nets that global route spreads over several pairs and the router lays on one
      - Open
    * - I8
      - The probability table's assertion ``read_port_free`` was gated by ``rst_n`` alone, and fired from a random start state in the gate-level runs of the synthesized top, where the lanes run as RTL, before the lane's reset arrived (run ``top-final-1``).
@@ -220,11 +220,17 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The top's interface buses were left to global route's congestion net by net, so the bits of one bus lay on different layer pairs, and a third to a half of the near lanes' bits moved to another pair in the detailed route (record ``bus-layers-1``). The far lanes' bits ran side by side on adjacent M7 tracks over the near lanes, where they were extracted at up to twice their estimate.
      - Minor
      - Each bus is given its layer pair before global route from its length, its section's tracks and its slack (the far lanes M6 and M7 with a free track beside each bit, the near lanes 0, 2 and 6 M4 and M5), as the Routing section of :doc:`floorplan` derives. ``u_lane_1`` and ``u_lane_7`` stay on the rule for other long nets.
-     - Own checks ``check-wire-cap-top`` and ``check-endpoints-top``
-     - Planned
+     - Own checks ``check-wire-cap-top`` (-1.31%, run ``signoff-3``) and ``check-endpoints-top`` (miss, see I7)
+     - Open
    * - I10
      - The lanes' registers are clocked up to 54.0 ps after the top's (``u_lane_3``, run ``signoff-clean-1``), against the clock-level limit of 62.5 ps, and the clock plan gave the figure no target of its own.
      - Minor
      - The lanes' target is the limit at both corners, and the specification's Clocks section says why the figure holds: each lane's offset follows its clock pin's distance from the ``clk`` pin, which the floorplan fixes, and two builds gave every lane's offset within 4 ps.
-     - Own check ``check-clock-levels``
-     - Planned
+     - Own check ``check-clock-levels`` in runs ``signoff-clean-1``, ``signoff-2`` and ``signoff-3``. The third build moved the lanes by up to 31 ps, since its top's registers were clocked 53 ps later, so the figure holds only for an unchanged tree
+     - Open
+   * - I11
+     - The top's port paths are timed in the flow from another reference register than at sign-off. In run ``signoff-3`` sign-off's mean-arrival helper took a register 29 ps after the mean of the top's registers at SS and the flow's final report one 5 ps before it, so the port paths read 34 ps better in the flow and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off). ``ctl_clk`` was also left 55.6 ps after ``clk`` at SS, because its delay chain's drift allowance was measured with the earlier layer RC table.
+     - Serious
+     - Not yet made. The flow needs the reference that sign-off takes, or port budgets that do not hang on one register's arrival, and the drift allowance is to be measured again on the rebuilt tree.
+     - Own checks ``check-stage-slack-top`` and ``check-clock-levels`` in run ``signoff-3``
+     - Open

@@ -102,19 +102,21 @@ Correlation
 The Technology set-up and margins section of :doc:`specification` holds the estimate at global route to sign-off's extraction and timing at the slow corner, at each level. The own checks ``check-wire-cap-*`` and ``check-endpoints-*`` measure it, as the Global route against sign-off section of :doc:`checks` explains.
 
 ============ ======================== =================== ======================= ============= ========== ===================
-Level        Layout                   Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
+Level        Layout and table         Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
 ============ ======================== =================== ======================= ============= ========== ===================
-Lane         ``signoff-2``            -0.07%              0 of 111                17.1 ps       7.3 ps     Pass
-Top          ``signoff-2``            -4.02%              4 of 117                68.8 ps       7.2 ps     Fail on endpoints
+Lane         ``signoff-3``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
+Top          ``signoff-3``, measured  -1.31%              79 of 114               46.0 ps       25.6 ps    Fail on endpoints
+Lane         ``signoff-2``, fitted    -0.07%              0 of 111                17.1 ps       7.3 ps     Pass
+Top          ``signoff-2``, fitted    -4.02%              4 of 117                68.8 ps       7.2 ps     Fail on endpoints
 Top          ``signoff-clean-1``      -3.73%              39 of 131               46.2 ps       18.2 ps    Fail on endpoints
 Limit                                 within 5%           none                    25 ps
 ============ ======================== =================== ======================= ============= ========== ===================
 
-Both levels were built with the committed table. The lane's layout is that of ``signoff-clean-1``. At the top, global route estimates 239.6 pF against 249.6 pF extracted, and every endpoint that sign-off times is also timed at global route.
+Run ``signoff-3`` was built from a clean checkout with the measured table at both levels, and the earlier runs with the fitted one. Every endpoint that sign-off times is also timed at global route.
 
-A table holds one value per layer, so it can only be right for a net whose layers the router keeps. The split of the top's differences by cause (record ``endpoint-split-1``) showed that the router moved over a quarter of the wire to another layer pair on about 40% of the long nets, and that global route laid the clock trunks on M4 and M5 where the router lays them on M6 and M7. The top's routing stages now keep both (see :doc:`floorplan`), which brought the misses from 39 to 4 and the mean difference from 18.2 to 7.2 ps. The four misses are a path into ``u_lane_2`` whose nets spread over all three pairs and so stay free, a 90 um net on M2 and M3 that is estimated 26 ps fast, and two paths of the crossbar. The largest difference grew from 46.2 to 68.8 ps, so the target stays open.
+A table holds one value per layer, so it can only be right for a net whose layers the router keeps. The split of the top's differences by cause (record ``endpoint-split-1``) showed that the router moved over a quarter of the wire to another layer pair on about 40% of the long nets, and that global route laid the clock trunks on M4 and M5 where the router lays them on M6 and M7. The top's routing stages now keep both, and plan the interface buses' pairs before global route (see :doc:`floorplan`). With the measured table, the nets that global route still spreads over several pairs, and that the router lays on one, carry the remaining misses of ``signoff-3``: the estimate prices their M2 and M3 pieces at the metal's resistance, which makes the drain's paths behind ``m_axis_tready`` up to 44 ps slow (record ``signoff-3``). With the fitted table on the same global route, the top reads 23 of 114 endpoints over 25 ps, so neither table meets the target there, and the target stays open.
 
-The lane and the top share one table. A table fitted to the top alone was tried on the top's estimate and improved the worst endpoint but not the count or the mean (record ``correlation-trials-2``). Wiring density therefore does not call for a table of each level's own, and the lane, which passes with the shared table, was not rebuilt.
+The lane and the top share one table. The measured values of the two levels agree within 10% on M2, M3 and M5, while the top's M4 and M6 carry 30% more capacitance per micron from its buses (record ``layer-rc-1``). The far lanes' bits, the largest part of that, now get a free track beside them on M6 and M7, so a table for each level was not taken.
 
 Stage margins
 -------------
@@ -133,4 +135,4 @@ Detailed route   ``LZD_ROUTE_MARGIN``   10 ps      44.0 ps, -12.1 ps            
 Sign-off                                           56.1 ps                        134.2 ps
 ================ ====================== ========== ============================== ==============================
 
-The figures are the stage slack check's in run ``signoff-2``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins.
+The figures are the stage slack check's in run ``signoff-2``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins. In run ``signoff-3``, with the measured table, the lane stays within every margin (placement -30.1 ps, global route +1.8 ps), and the top misses three of them (placement +109.9 ps, global route +26.4 ps, detailed route +28.6 ps), because sign-off times its port paths from a reference register 34 ps later than the flow does (record ``signoff-3``, design review I11).
