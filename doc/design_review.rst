@@ -229,8 +229,8 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - Own check ``check-clock-levels`` in runs ``signoff-clean-1``, ``signoff-2`` and ``signoff-3``. The third build moved the lanes by up to 31 ps, since its top's registers were clocked 53 ps later, so the figure holds only for an unchanged tree
      - Open
    * - I11
-     - The top's port paths are timed in the flow from another reference register than at sign-off. In run ``signoff-3`` sign-off's mean-arrival helper took a register 29 ps after the mean of the top's registers at SS and the flow's final report one 5 ps before it, so the port paths read 34 ps better in the flow and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off). ``ctl_clk`` was also left 55.6 ps after ``clk`` at SS, because its delay chain's drift allowance was measured with the earlier layer RC table.
+     - The top's port paths are timed in the flow from another reference register than at sign-off. The helper that the constraints call takes the register nearest the mean arrival, midway between early and late, over the corners loaded. Sign-off loads one corner and took a register at the mean at SS, while the flow loads both and, in run ``signoff-3``, took one 27 ps below the mean at SS, so the port paths read about 30 ps better in the flow and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off). ``ctl_clk`` was also left 55.6 ps after ``clk`` at SS, because its delay chain's drift allowance was measured with the earlier layer RC table.
      - Serious
-     - Not yet made. The flow needs the reference that sign-off takes, or port budgets that do not hang on one register's arrival, and the drift allowance is to be measured again on the rebuilt tree.
+     - Not yet made. The flow's repair sessions need the reference that a one-corner session takes at SS, or a tree whose registers keep one near the mean at both corners, and the drift allowance of ``ctl_clk`` is to be measured again on the rebuilt tree.
      - Own checks ``check-stage-slack-top`` and ``check-clock-levels`` in run ``signoff-3``
      - Open

@@ -54,7 +54,7 @@ Both levels' wire capacitance is the closest to extraction of any run, and the l
 The top's stage slack
 ---------------------
 
-Sign-off's worst top path runs from ``scan_in`` through five hold buffers into ``scan_first_q`` at +61.8 ps. Its input delay is counted from the register that sign-off's mean-arrival helper picks as reference, ``u_xbar.bwr_data[118]`` at 443.3 ps at SS, 29 ps after the mean of the top's registers (414.4 ps). The flow's final report took ``u_arbiter.dsp_pb[1]`` at 409.6 ps for the same path and gave it +90.4 ps. Every port path thus reads about 34 ps better in the flow than at sign-off, and the stages' slack, which the port paths set, lost more than their margins. A session of its own on the SS extraction also picked a register 30 ps after the mean (``u_xbar.g_write_gate[1].buffer_q[0][65]``, 445.0 ps), so the choice follows the extraction, but why the helper's reference lies that far from the mean was not traced. In ``signoff-2`` it lay 24 ps after the mean (``u_csr.errors_copy_q[3]``, 385.2 ps against 360.9 ps). The top's clock tree, built with the measured table, arrives 53 ps later at SS than in ``signoff-2``, and ``ctl_clk``'s delay chain, whose drift allowance was measured with the fitted table, left ``ctl_clk`` 55.6 ps after ``clk`` at SS, 7 ps inside its limit.
+Sign-off's worst top path runs from ``scan_in`` through five hold buffers into ``scan_first_q`` at +61.8 ps. Its input delay counts from the register that the constraints' mean-arrival helper picks as reference, the one nearest the mean arrival of the top's registers, taken midway between early and late, over the corners loaded. Sign-off loads one corner, and at SS it took ``u_xbar.bwr_data[118]``, whose early and late arrivals of 385.5 and 443.2 ps lie either side of the mean of 414.4 ps. Setup launches from the late one, 29 ps after the mean. The flow's final report loads both corners, and took ``u_arbiter.dsp_pb[1]`` (361.0 and 413.8 ps at SS on sign-off's extraction, 27 ps below the mean), which keeps the smallest gap at SS and FF together. It gave the same path +90.4 ps. Every port path thus reads about 30 ps better in the flow than at sign-off, and the stages' slack, which the port paths set, lost more than their margins. On the flow's parasitics, then, no register lies within about 27 ps of the mean at both corners. In ``signoff-2`` the reference of sign-off lay 24 ps after the mean (``u_csr.errors_copy_q[3]``, 385.2 ps late against 360.9 ps), while the flow's choice there was not read. The arrivals were read in a session of their own on sign-off's SS extraction. The top's clock tree, built with the measured table, arrives 53 ps later at SS than in ``signoff-2``, and ``ctl_clk``'s delay chain, whose drift allowance was measured with the fitted table, left ``ctl_clk`` 55.6 ps after ``clk`` at SS, 7 ps inside its limit.
 
 The top's endpoints
 -------------------
