@@ -90,7 +90,7 @@ Largest net                         ``net16790`` +17.1 ps (M2 and M3 routed)   `
 Sign of the largest differences     global route fast                          global route slow
 =================================== ========================================== ==========================================
 
-The misses are now nearly all the drain's skid registers behind ``m_axis_tready``, which global route makes slower than sign-off. Their data paths run through the port net and its buffered fan-out, ``net37791``, which global route spreads over every pair (M2 6, M3 8, M4 50, M5 30, M6 2 and M7 20 um) and the router lays on M4 and M5 alone (113 um), kept there by the rule for long nets. The estimate prices the M2, M3 and M7 pieces, and at the metal's own resistance on M2 and M3 these now cost about 13 ps a path, where the fitted table priced those layers at about 60% of it. The next step is therefore to route such nets on one pair at global route as well, not only in the router. The clock parts stay within 9 ps, as in ``signoff-2``. Estimated on this layout's global route with the fitted table instead, the top reads 23 of 114 endpoints over 25 ps, 47.3 ps at most, 19.8 ps mean, and -3.35% of wire capacitance, so the measured table accounts for most of the new misses, and the fitted table's compensation still leaves the target missed::
+The misses are now nearly all the drain's skid registers behind ``m_axis_tready``, which global route makes slower than sign-off. Their data paths run through the port net and its buffered fan-out, ``net37791``, which global route spreads over every pair (M2 6, M3 8, M4 50, M5 30, M6 2 and M7 20 um) and the router lays on M4 and M5 alone (113 um), kept there by the rule for long nets. The estimate prices the M2, M3 and M7 pieces, and at the metal's own resistance on M2 and M3 these now cost about 13 ps a path, where the fitted table priced those layers at about 60% of it. The next step is therefore to route such nets on one pair at global route as well, not only in the router. A trial on this run's clock tree database routed globally once, kept each net of 20 um or more with 60% of its guides on one pair on that pair (12,174 nets besides the planned buses), and let the flow's global route run again. That second route ended with 242 gcell edges short of tracks, mostly on M3 and M6, and stopped (GRT-0116), as the layers taken from a trial route did in record ``correlation-trials-2``, so keeping every long net before global route needs room that the spine does not have, and only a narrower set of nets can be tried. The clock parts stay within 9 ps, as in ``signoff-2``. Estimated on this layout's global route with the fitted table instead, the top reads 23 of 114 endpoints over 25 ps, 47.3 ps at most, 19.8 ps mean, and -3.35% of wire capacitance, so the measured table accounts for most of the new misses, and the fitted table's compensation still leaves the target missed::
 
     make -f checks/checks.mk check-wire-cap-top check-endpoints-top CHECKS_OUT=OUT CHECK_RC=FITTED_SETRC
 
