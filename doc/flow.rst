@@ -143,11 +143,11 @@ Top ports                   Clock         func            shift
 ``s_axis_*``                ``clk``       500 ps          2,500 ps
 ``m_axis_*``                ``clk``       560 ps          2,500 ps
 ``s_axil_*``                ``ctl_clk``   1,250 ps        2,500 ps
-``scan_*``                  ``clk``       812.5 ps        2,500 ps
+``scan_*``                  ``clk``       312.5 ps        2,500 ps
 ``rst_n``, ``ctl_rst_n``                  625 ps bound    625 ps bound
 =========================== ============= =============== ===============
 
-At the top, ``rst_n`` and ``ctl_rst_n`` are asynchronous and reach only the reset synchronizers. They have no port budget. Their paths are bounded by ``set_max_delay -ignore_clock_latency`` to half a core cycle and have no hold check (``set_false_path -hold``). The sign-off configuration names them as a reset crossing. The scan ports of the top carry no data in func, and get the lane's budget there to stay constrained.
+At the top, ``rst_n`` and ``ctl_rst_n`` are asynchronous and reach only the reset synchronizers. They have no port budget. Their paths are bounded by ``set_max_delay -ignore_clock_latency`` to half a core cycle and have no hold check (``set_false_path -hold``). The sign-off configuration names them as a reset crossing. The scan ports of the top carry no data in func, and keep there the shift mode's share of the period, a quarter, to stay constrained. With the lane's share of 0.65, which they had up to run ``signoff-3``, ``scan_in`` through the hold buffers that the shift mode needs set the top's worst path at sign-off.
 
 Exceptions
 ~~~~~~~~~~

@@ -113,7 +113,7 @@ Ports                                     Clock         ``func``        ``shift`
 ``s_axis_*``                              ``clk``       500 ps          2,500 ps
 ``m_axis_*``                              ``clk``       560 ps          2,500 ps
 ``s_axil_*``                              ``ctl_clk``   1,250 ps        2,500 ps
-``scan_en``, ``scan_in``, ``scan_out``    ``clk``       812.5 ps        2,500 ps
+``scan_en``, ``scan_in``, ``scan_out``    ``clk``       312.5 ps        2,500 ps
 ``rst_n``, ``ctl_rst_n``                  none          asynchronous    asynchronous
 ========================================= ============= =============== ===============
 

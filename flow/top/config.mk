@@ -58,6 +58,10 @@ export TOP_SCAN_BAND_UM = 5.4
 export TOP_SCAN_HEAD = scan_first_q*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LZD_ROOT)/flow/top/scan_chain.tcl
 export LZD_PLACE_MARGIN = 60
+# Setup uncertainty of both clocks in the constraints, and the clock tree's on-chip variation that placement adds to
+# it: 5% late and 5% early on the mean latency of the top's registers at SS, 414 ps in run signoff-3
+export LZD_SETUP_UNCERTAINTY = 40
+export LZD_PLACE_TREE_OCV = 41
 export PRE_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/top/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(LZD_ROOT)/flow/top/place_repair.tcl
 

@@ -32,24 +32,9 @@ foreach port {clk ctl_clk} {
 }
 
 # Read the constraints again now that the tree is built, so that the port budgets count from the registers' mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(LZD_SDC)
-source $::env(LZD_ROOT)/flow/hooks/scan_free.tcl
+source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-
-# Time scan_en for hold only, from the registers' mean arrival, as sign-off's shift mode does. Its setup is checked
-# there at the tester's clock with 7.5 ns to spare, and at the flow's clock it would be padded to the lanes' 95 ps.
-# Registers clocked after the mean beside the port missed hold by 6 ps at FF while it was left untimed.
-# The hook above starts it at the ideal clock edge, which would ask for a delay line as long as the tree.
-unset_input_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
-# Give the core clock's inputs a hold lead over the top's own mean arrival. Flat timing takes the mean over the lanes'
-# registers too, which are clocked about 18 ps earlier at FF, and the port paths then lost that much hold there.
-set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(LZD_PORT_HOLD_LEAD) \
-  [get_ports -filter "direction == input" {s_axis_* m_axis_* scan_in scan_en}]
 
 # Move each buffer that feeds a lane alone beside the lane's clock pin. The tree builder fed one lane across 50 um of
 # channel, which later legalization stretched to 79 um and 82 ps of slew at SS.
@@ -172,6 +157,11 @@ detailed_placement
 foreach inst [concat [clock_buffers [[$block findBTerm clk] getNet]] [clock_buffers [[$block findBTerm ctl_clk] getNet]]] {
   $inst setPlacementStatus FIRM
 }
+estimate_parasitics -placement
+
+# Take the port budgets' reference again on the finished tree, which the moves, the upsizing and the delay chain
+# above have changed, so that the repair and every later stage time the port paths from it
+source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
 estimate_parasitics -placement
 
 # Report the tree and the slack before the repair

@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 foreach {corner file} $::env(LZD_ECO_PARASITICS) {
   read_spef -corner $corner $file
 }
+
+# Count the port budgets from the reference register that the mean arrival gives on this extraction
+source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators

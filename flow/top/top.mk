@@ -120,7 +120,8 @@ $(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP_FLOW)/cts_prepare.tcl \
-  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl $(TOP_SDC)
+  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
+  $(TOP_SDC)
 	$(TOP_ORFS) do-cts
 
 # Top global route, judged before the detailed route
@@ -153,7 +154,7 @@ TOP_ECO_SIGNOFF ?= $(BUILD)/signoff/lzd_top
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/regions.tcl
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl
 	@test -f $(TOP_ECO_SIGNOFF)/parasitics/SS.spef || { echo "top eco: no extraction in $(TOP_ECO_SIGNOFF)/parasitics"; exit 1; }
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  LZD_ECO_PARASITICS="slow $(TOP_ECO_SIGNOFF)/parasitics/SS.spef fast $(TOP_ECO_SIGNOFF)/parasitics/FF.spef"
