@@ -201,7 +201,7 @@ Lane feeds                       A buffer that feeds a lane alone and stands mor
 Slew                             Tree buffers whose loads see more than 50 ps at SS are upsized, a size a round, for up to six rounds.
 Control clock                    Buffers are put at the root of ``ctl_clk`` until its registers' mean arrival at SS is within half a buffer's delay of that of ``clk``. The specification has the two trees balanced, and the small control tree would otherwise be about 300 ps early.
 Legalization                     The new cells are legalized, and every cell of both trees is then fixed, so that later legalization moves none of them.
-Repair                           The sign-off constraints are read again with the tree counted as built, so that the port budgets count from the registers' mean arrival. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together.
+Repair                           The sign-off constraints are read again with the tree counted as built, so that the port budgets count from the registers' mean arrival, and once more on the finished tree, just before the repair (``flow/top/port_budgets.tcl``), so that the reference register is the one nearest the mean after the moves, the upsizing and the delay chain. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together.
 ================================ ========================================================================================
 
 The repair hook refuses any buffer or inverter on either tree that is not on the kit's clock lists, and prints the worst clock-pin slew of registers and lanes at SS. ``scan_en`` stays untimed, as from the floorplan on. It changes only while the tester's clock is stopped between shift and capture, and at the clock edge in the flow it would otherwise be padded by the full tree latency of about 400 ps.
@@ -255,6 +255,16 @@ Stage margins
 -------------
 
 The top keeps the lane's margins (see :doc:`flow`), in ``flow/top/config.mk``: 60 ps at placement, 40 ps after the clock tree, 25 ps at global route and 10 ps after the detailed route. The top's placement has ideal clocks while the lanes' models carry their insertion delay, so its slack is not comparable with sign-off's, in either direction, for paths to and from the lanes.
+
+Port budgets' reference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the port budgets' reference register when they are read, and every later stage reads the constraints that the stage before it wrote, with that register named. Sign-off takes the register afresh on its own extraction. Up to run ``signoff-3`` the flow's reference was taken right after the tree was built, before the lane feeds were moved, the tree upsized and ``ctl_clk``'s delay chain put in, and it stayed the reference to the end: on sign-off's extraction of that run, ``u_arbiter.dsp_pb[1]`` lay 27 ps below the top registers' mean at SS (midway between its early and late arrivals of 361.0 and 413.8 ps, against 414.4 ps) and 11 ps below it at FF, so every port path read about 30 ps better in the flow than at sign-off. The register that the same constraints take on the finished tree of that run, ``u_xbar.g_write_gate[1].buffer_q[0][85]``, lies 3.7 ps above the mean at SS and 4.5 ps above it at FF on sign-off's extraction. ``flow/top/port_budgets.tcl`` reads the constraints again there, before the repair, and in the ECO once sign-off's extraction is read. Global route and the final report keep the register of the tree stage, since they read their constraints before their own parasitics exist.
+
+Tree variation at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement times ideal clocks. Once the tree stands, a port path launches from its reference register's late arrival and is captured at the early arrival of a register near the mean, with no common part of the tree to take back, so it loses the 5% late and early derates on the tree's mean latency: 41 ps on the 414 ps of run ``signoff-3`` at SS. ``flow/top/place_repair.tcl`` adds that to the setup uncertainty of both clocks for the placement's repair and stage record (``LZD_PLACE_TREE_OCV``), and the clock tree stage reads the constraints' own 40 ps again. In ``signoff-3`` placement lost 109.9 ps to sign-off against its margin of 60 ps.
 
 Results
 -------

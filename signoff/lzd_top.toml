@@ -34,13 +34,14 @@ sdc = ["constraints/lzd_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lzd_top.shift.sdc"]
 
-# The specification budgets the scan ports in the shift mode only. In func they get the lane's budget, 65% of the
-# period each way, as the SDC gives it, and like the clocks and resets the same driver as every other input.
+# The specification budgets the scan ports in the shift mode only. In func, where they carry no data, they keep the
+# shift mode's share of the period, a quarter each way, as the SDC gives it, and like the clocks and resets the same
+# driver as every other input.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.8125]
-output_ns = [0.0, 0.8125]
+input_ns = [0.0, 0.3125]
+output_ns = [0.0, 0.3125]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
