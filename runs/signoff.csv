@@ -4,35 +4,35 @@ lzd_lane,bench_free_profile_cycles,330547
 lzd_lane,bench_free_profile_output_bytes,32768
 lzd_lane,bench_input_bytes,64928
 lzd_lane,bench_output_bytes,163840
-lzd_lane,cell_area_um2,4361.29
+lzd_lane,cell_area_um2,4390.64
 lzd_lane,core_area_um2,23942.4
 lzd_lane,die_area_um2,24616.7
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,1
-lzd_lane,hold_slack_ns,0.016081
+lzd_lane,hold_slack_ns,0.017005
 lzd_lane,period_ns,1.25
-lzd_lane,power_mw,31.4686
-lzd_lane,setup_slack_ns,0.0561
+lzd_lane,power_mw,31.6397
+lzd_lane,setup_slack_ns,0.095339
 lzd_lane,synth_cells,25838
 lzd_lane,timed_endpoints,34824
-lzd_lane,wire_length_um,221507
+lzd_lane,wire_length_um,221118
 lzd_top,bench_cycles,243557
 lzd_top,bench_free_profile_cycles,330547
 lzd_top,bench_free_profile_output_bytes,32768
 lzd_top,bench_input_bytes,64928
 lzd_top,bench_output_bytes,163840
-lzd_top,cell_area_um2,10419.5
+lzd_top,cell_area_um2,10476
 lzd_top,core_area_um2,415487
 lzd_top,die_area_um2,418322
 lzd_top,excepted_endpoints,16
 lzd_top,exceptions,5
-lzd_top,hold_slack_ns,0.017534
+lzd_top,hold_slack_ns,0.018092
 lzd_top,max_delays_ns,0.625
 lzd_top,period_ns,1.25
-lzd_top,power_mw,268.225
-lzd_top,setup_slack_ns,0.134201
-lzd_top,synth_cells,53608
+lzd_top,power_mw,269.645
+lzd_top,setup_slack_ns,0.145373
+lzd_top,synth_cells,53471
 lzd_top,throughput_bytes_per_cycle,0.672697
 lzd_top,timed_endpoints,70492
-lzd_top,wire_length_um,1.52893e+06
+lzd_top,wire_length_um,1.51782e+06
 lzd_top,workload_ratio,2.52341
