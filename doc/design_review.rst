@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, and I7 and I9 to I11 from run ``signoff-3``, in both of which both levels end in SIGNOFF PASS.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, I9 and I10 from run ``signoff-3``, and I7 and I11 to I13 from run ``signoff-4``, the build of release 1.2, in all of which both levels end in SIGNOFF PASS.
 
 First review
 ------------
@@ -208,7 +208,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints (39 of 131, up to 46.2 ps, run ``signoff-clean-1``), which misses the specification's correlation target. The split by cause (record ``endpoint-split-1``) found the router moving a third of the long wire to other layer pairs than global route had chosen, and the clock trunks laid on M4 and M5 at global route and on M6 and M7 by the router, which made the clock 10 to 20 ps late at global route.
      - Serious
      - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
-     - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most, on the pending list) and ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, on nets that global route spreads over several pairs and the router lays on one
+     - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most), ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, and ``signoff-4`` (release 1.2: 11 of 128 over 25 ps, 53.4 ps at most, 12.9 ps mean, on the pending list)
      - Open
    * - I8
      - The probability table's assertion ``read_port_free`` was gated by ``rst_n`` alone, and fired from a random start state in the gate-level runs of the synthesized top, where the lanes run as RTL, before the lane's reset arrived (run ``top-final-1``).
@@ -229,8 +229,20 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - Own check ``check-clock-levels`` in runs ``signoff-clean-1``, ``signoff-2`` and ``signoff-3``. The third build moved the lanes by up to 31 ps, since its top's registers were clocked 53 ps later, so the figure holds only for an unchanged tree
      - Open
    * - I11
-     - The top's port paths are timed in the flow from another reference register than at sign-off. The helper that the constraints call takes the register nearest the mean arrival, midway between early and late, over the corners loaded. Sign-off loads one corner and took a register at the mean at SS, while the flow loads both and, in run ``signoff-3``, took one 27 ps below the mean at SS, so the port paths read about 30 ps better in the flow and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off). ``ctl_clk`` was also left 55.6 ps after ``clk`` at SS, because its delay chain's drift allowance was measured with the earlier layer RC table.
+     - The top's port paths were timed in the flow from another reference register than at sign-off. The constraints take the register nearest the mean arrival when they are read, and every later stage reads the constraints that the stage before it wrote. The flow took it right after the tree was built, before the tree's moves, upsizing and delay chain, and kept it to the end: in run ``signoff-3`` it lay 27 ps below the top registers' mean at SS on sign-off's extraction, so the port paths read about 30 ps better in the flow, and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off).
      - Serious
-     - Not yet made. The flow's repair sessions need the reference that a one-corner session takes at SS, or a tree whose registers keep one near the mean at both corners, and the drift allowance of ``ctl_clk`` is to be measured again on the rebuilt tree.
-     - Own checks ``check-stage-slack-top`` and ``check-clock-levels`` in run ``signoff-3``
+     - ``flow/top/port_budgets.tcl`` reads the constraints again on the finished tree before its repair, and in the ECO on sign-off's extraction. Placement counts the tree's variation on port paths (41 ps) into its setup uncertainty. In ``signoff-4`` the flow's reference lies 7.1 ps above the mean at SS and 4.3 ps at FF, and every stage keeps its margin (placement -7.2 ps lost, tree -41.5, global route -13.2, route -18.4).
+     - Own check ``check-stage-slack-top``, which passes in run ``signoff-4``
+     - Fixed
+   * - I12
+     - The top's scan ports had the lane's share of the period, 0.65, as their budget in func, where they carry no data and the specification sets no budget. ``scan_in`` into ``scan_first_q`` then set the top's worst path at sign-off (+61.8 ps in run ``signoff-3``), through five hold buffers of about 190 ps at SS that the shift mode needs at its own clock.
+     - Minor
+     - The scan ports keep the shift mode's quarter of the period in func, 312.5 ps each way, in the constraints and the sign-off configuration, and the integration notes give it. The shift mode's budgets are unchanged.
+     - Sign-off's ``sdc`` check and the top's setup in run ``signoff-4``, where no port path is among the worst
+     - Fixed
+   * - I13
+     - ``ctl_clk``'s delay chain stops by drift allowances from the tree stage to sign-off that were measured on run ``top-final-1`` (-31 ps at SS and -23 ps at FF), with the fitted layer RC table. With the measured table the drift is +4.7 ps at SS and +3.8 ps at FF (run ``signoff-4``), so the chain is longer than its rule asks, and ``ctl_clk`` arrives 52.7 ps after ``clk`` at SS (55.6 ps in ``signoff-3``) against the limit of 62.5 ps.
+     - Minor
+     - Not yet made: the allowances are to be set from ``signoff-4`` and the top rebuilt.
+     - Own check ``check-clock-levels`` (passes in runs ``signoff-3`` and ``signoff-4``)
      - Open

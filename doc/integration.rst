@@ -54,22 +54,22 @@ Clock       SS           TT           FF
 ``ctl_clk`` 382.9 ps     281.8 ps     222.5 ps
 =========== ============ ============ ============
 
-Each lane's registers are clocked after the top's by the offsets below (clock-level check, SS and FF). The layouts of release 1.1 are those of run ``signoff-2``. Two builds with the same tree settings gave the same figures within 4 ps, and run ``signoff-3``, whose top's registers were clocked 53 ps later, moved them by up to 31 ps.
+Each lane's registers are clocked after the top's by the offsets below (clock-level check, SS and FF). The layouts of release 1.2 are those of run ``signoff-4``. Two builds with the same tree settings gave the same figures within 4 ps, and run ``signoff-3``, whose top's registers were clocked 53 ps later, moved them by up to 31 ps.
 
-============ ======================== ======================== ========================
-Lane         ``signoff-clean-1``      ``signoff-2``            ``signoff-3``
-============ ======================== ======================== ========================
-``u_lane_0``  +35.7 ps, +27.7 ps       +35.0 ps, +27.7 ps      +34.3 ps, +14.7 ps
-``u_lane_1``  +4.5 ps, -0.2 ps         +1.2 ps, -1.9 ps        +9.3 ps, -11.7 ps
-``u_lane_2``  +29.2 ps, +21.3 ps       +27.6 ps, +21.4 ps      +30.2 ps, +9.3 ps
-``u_lane_3``  +54.0 ps, +44.3 ps       +50.9 ps, +42.5 ps      +19.6 ps, +10.9 ps
-``u_lane_4``  +28.2 ps, +19.7 ps       +26.3 ps, +19.3 ps      +9.3 ps, -5.1 ps
-``u_lane_5``  +49.2 ps, +37.2 ps       +49.4 ps, +38.4 ps      +16.2 ps, +7.4 ps
-``u_lane_6``  +22.4 ps, +15.8 ps       +21.5 ps, +15.6 ps      +3.5 ps, -4.3 ps
-``u_lane_7``  +43.0 ps, +33.5 ps       +42.0 ps, +33.1 ps      -2.6 ps, -1.1 ps
-============ ======================== ======================== ========================
+============ ======================== ======================== ======================== ========================
+Lane         ``signoff-clean-1``      ``signoff-2``            ``signoff-3``            ``signoff-4``
+============ ======================== ======================== ======================== ========================
+``u_lane_0``  +35.7 ps, +27.7 ps       +35.0 ps, +27.7 ps      +34.3 ps, +14.7 ps       +16.8 ps, +15.0 ps
+``u_lane_1``  +4.5 ps, -0.2 ps         +1.2 ps, -1.9 ps        +9.3 ps, -11.7 ps        -4.0 ps, -3.3 ps
+``u_lane_2``  +29.2 ps, +21.3 ps       +27.6 ps, +21.4 ps      +30.2 ps, +9.3 ps        +4.5 ps, +2.0 ps
+``u_lane_3``  +54.0 ps, +44.3 ps       +50.9 ps, +42.5 ps      +19.6 ps, +10.9 ps       +27.6 ps, +24.7 ps
+``u_lane_4``  +28.2 ps, +19.7 ps       +26.3 ps, +19.3 ps      +9.3 ps, -5.1 ps         +22.1 ps, +12.4 ps
+``u_lane_5``  +49.2 ps, +37.2 ps       +49.4 ps, +38.4 ps      +16.2 ps, +7.4 ps        +22.7 ps, +16.8 ps
+``u_lane_6``  +22.4 ps, +15.8 ps       +21.5 ps, +15.6 ps      +3.5 ps, -4.3 ps         +26.6 ps, +16.3 ps
+``u_lane_7``  +43.0 ps, +33.5 ps       +42.0 ps, +33.1 ps      -2.6 ps, -1.1 ps         +15.1 ps, +15.9 ps
+============ ======================== ======================== ======================== ========================
 
-Over the registers of both levels, the insertion delay of ``clk`` runs from 340.6 to 419.5 ps at SS and from 203.9 to 267.7 ps at FF (clock-level check). The ``ctl_clk`` registers are clocked 21.9 ps after the ``clk`` registers at SS and 4.3 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
+Over the registers of both levels, the insertion delay of ``clk`` runs from 362.3 to 428.1 ps at SS and from 219.2 to 275.2 ps at FF (clock-level check, run ``signoff-4``). The ``ctl_clk`` registers are clocked 52.7 ps after the ``clk`` registers at SS and 15.5 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
 
 Resets
 ------
