@@ -243,6 +243,6 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I13
      - ``ctl_clk``'s delay chain stops by drift allowances from the tree stage to sign-off that were measured on run ``top-final-1`` (-31 ps at SS and -23 ps at FF), with the fitted layer RC table. With the measured table the drift is +4.7 ps at SS and +3.8 ps at FF (run ``signoff-4``), so the chain is longer than its rule asks, and ``ctl_clk`` arrives 52.7 ps after ``clk`` at SS (55.6 ps in ``signoff-3``) against the limit of 62.5 ps.
      - Minor
-     - Not yet made: the allowances are to be set from ``signoff-4`` and the top rebuilt.
-     - Own check ``check-clock-levels`` (passes in runs ``signoff-3`` and ``signoff-4``)
-     - Open
+     - The allowances are set to the drift measured on ``signoff-4``, +5 ps at SS and +4 ps at FF, after release 1.2. A trial route of the top from the placed database of ``signoff-4`` put one buffer at the root in place of four, and ``ctl_clk`` arrived -0.6 ps from ``clk`` at SS and -13.8 ps at FF (record ``ctl-drift-1``). No clean build has been made with them.
+     - Own check ``check-clock-levels`` in runs ``signoff-3``, ``signoff-4`` and the trial ``ctl-drift-1``
+     - Fixed in a trial

@@ -72,9 +72,10 @@ export LZD_CLOCK_CELLS = $(KIT_CLOCK_BUFFERS) $(KIT_CLOCK_INVERTERS)
 export LZD_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export LZD_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export LZD_CLOCK_DELAY_LIMIT = 40
-# Change of ctl_clk's offset from clk between the tree and sign-off's extraction, measured on run top-final-1
-export LZD_CLOCK_DRIFT_SLOW = -31
-export LZD_CLOCK_DRIFT_FAST = -23
+# Change of ctl_clk's offset from clk between the tree and sign-off's extraction, measured on run signoff-4 with the
+# measured layer RC table (+4.7 and +3.8 ps; record ctl-drift-1)
+export LZD_CLOCK_DRIFT_SLOW = 5
+export LZD_CLOCK_DRIFT_FAST = 4
 export LZD_CLOCK_SLEW = 50
 export LZD_CLOCK_SLEW_ROUNDS = 6
 export LZD_CLOCK_LANE_REACH = 10
