@@ -74,7 +74,7 @@ The tree stage put four buffers at the root of ``ctl_clk`` and expected it 48.0 
 The top's endpoints
 -------------------
 
-``make -f checks/checks.mk split-endpoints-top`` on this layout, beside the split of ``signoff-3``:
+``make -f checks/checks.mk split-endpoints-top`` on this layout, beside the splits of ``signoff-2`` and ``signoff-3`` (records ``signoff-2`` and ``signoff-3``):
 
 .. code-block:: text
 
@@ -96,15 +96,16 @@ Endpoint                                 Global   Extracted Differ- Launch  Capt
 ``u_xbar.brd_word[62]``                  200.0    175.3     +24.7   +0.5    -0.5       +25.6   +0.6   ``_050393_`` +10.8 ps, density
 ======================================== ======== ========= ======= ======= ========== ======= ====== ===================================
 
-=================================== ========================================== ==========================================
-Split                               ``signoff-3``                              ``signoff-4``
-=================================== ========================================== ==========================================
-Misses in the split's session       59                                         4
-Clock part of slack                 -4.4 to +8.4 ps                            -3.6 to +3.7 ps
-Leading class of the misses         layer 58, density 1                        layer 2, density 1, cell and slew 1
-Largest net                         ``net37791`` -13.1 ps (M4 and M5 routed)   ``_053527_`` -17.3 ps (M4 routed)
-Sign of the largest differences     global route slow                          both
-=================================== ========================================== ==========================================
+=================================== ========================================== ========================================== ==========================================
+Split                               ``signoff-2``                              ``signoff-3``                              ``signoff-4``
+=================================== ========================================== ========================================== ==========================================
+Own check: over 25 ps, largest      4 of 117, 68.8 ps                          79 of 114, 46.0 ps                         11 of 128, 53.4 ps
+Misses in the split's session       3                                          59                                         4
+Clock part of slack                 -5.0 to +9.4 ps                            -4.4 to +8.4 ps                            -3.6 to +3.7 ps
+Leading class of the misses         layer, length, density, one each           layer 58, density 1                        layer 2, density 1, cell and slew 1
+Largest net                         ``net16790`` +17.1 ps (M2 and M3 routed)   ``net37791`` -13.1 ps (M4 and M5 routed)   ``_053527_`` -17.3 ps (M4 routed)
+Sign of the largest differences     global route fast                          global route slow                          both
+=================================== ========================================== ========================================== ==========================================
 
 The own check reads 11 of 128 endpoints over 25 ps, 53.4 ps at most and 12.9 ps mean. The split's session, whose extracted slack lies up to 12.1 ps from sign-off's own, finds four. The largest difference is one crossbar write register, ``u_xbar.bwr_data[460]``, which global route makes 54.7 ps faster than sign-off, 48.0 ps of it on its data path, with no net over 17 ps: the estimate is short on several small nets of one path (density class), not on one long wire. The next are ``u_xbar.copy_head[5]`` bits that global route makes slower, through nets that global route puts partly on M2 and M6 and the router lays on M4 alone (``_053527_``: M2 6, M4 15 and M6 16 um estimated, M4 31 um routed). The drain's registers behind ``m_axis_tready``, which made 58 of the 59 misses of ``signoff-3``, now differ by up to 26 ps. The clock parts stay within 4 ps. No change acted on the endpoints in this build, so their change from ``signoff-3`` comes from the new netlist and placement that the constraints' change gave; the target stays open, on the pending list.
 
