@@ -185,3 +185,20 @@ $(TOP_FINAL)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_NAME).def $(ROOT)/flow/picture.
 	PICTURE_RESOLUTION=1.0 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads 2 $(ROOT)/flow/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/picture.log; exit 1; }
+
+# Top's own power and area beside the lanes', from the stage databases and sign-off's power of each instance
+# The target reads finished results only and has no prerequisites, so it never rebuilds the layout or sign-off.
+# For results in a build that must stay untouched, set BUILD to a folder of your own and the two paths to that build,
+# because make remakes the kit's cell list that flow.mk includes from BUILD.
+TOP_POWER_RESULTS ?= $(TOP_RESULTS)
+TOP_POWER_SIGNOFF ?= $(BUILD)/signoff/lzd_top
+TOP_POWER_OUT ?= $(TOP)/power
+
+.PHONY: top-power
+top-power:
+	mkdir -p $(TOP_POWER_OUT)
+	TOP_POWER_SYNTH=$(TOP_POWER_RESULTS)/1_synth.odb TOP_POWER_FINAL=$(TOP_POWER_RESULTS)/6_final.odb \
+	TOP_POWER_TABLE=$(TOP_POWER_SIGNOFF)/power/instances.tsv TOP_POWER_REPORT=$(TOP_POWER_SIGNOFF)/report.json \
+	  $(PLACE_ROUTE) -exit -threads 2 $(ROOT)/flow/top_power.tcl > $(TOP_POWER_OUT)/top_power.log 2>&1 \
+	  || { grep -E "^top power|Error" $(TOP_POWER_OUT)/top_power.log | tail -5; exit 1; }
+	grep "^top power" $(TOP_POWER_OUT)/top_power.log
