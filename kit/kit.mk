@@ -12,6 +12,9 @@ KIT_SRAM_LEF := $(KIT_PLATFORM)/lef/fakeram_256x128.lef
 # Layer RC table, measured on the extraction of both levels (make kit-rc-measure, make kit-rc-table)
 KIT_RC_TABLE ?= $(KIT_DIR)/layer_rc_measured.csv
 
+# Signal and clock wire rows of each level at placement (make kit-placement-rc)
+KIT_PLACEMENT_RC ?= $(KIT_DIR)/placement_rc.csv
+
 # Refit the layer RC table to the routed and extracted levels, all together
 ifndef KIT_RC_FIT
 KIT_RC_FIT := $(KIT_DIR)/fit_layer_rc.py
@@ -81,6 +84,21 @@ kit-rc-measure:
 	  --sdc $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(KIT_RC_SDC_$(level))) \
 	  --libs $(foreach level,$(KIT_RC_MEASURE_LEVELS),$(call kit_rc_list,$(KIT_RC_LIBS_$(level)))) \
 	  $(if $(KIT_RC_MEASURE_RUN),--run $(KIT_RC_MEASURE_RUN)) --net $(KIT_RC_MEASURE_NETS) --out $(KIT_RC_MEASURE_OUT)
+
+# Signal and clock wire rows of each level at placement, from the layer split of its routed nets
+KIT_PLACEMENT_RC_BUILD ?= $(BUILD)
+KIT_PLACEMENT_RC_RUN ?=
+KIT_PLACEMENT_RC_LEVELS ?= lzd_lane lzd_top
+KIT_PLACEMENT_RC_DB_lzd_lane ?= $(KIT_PLACEMENT_RC_BUILD)/lane/orfs/results/asap7/lzd_lane/base/6_final.odb
+KIT_PLACEMENT_RC_DB_lzd_top ?= $(KIT_PLACEMENT_RC_BUILD)/top/orfs/results/asap7/lzd_top/base/6_final.odb
+KIT_PLACEMENT_RC_WORK ?= $(BUILD)/kit/placement_rc
+
+.PHONY: kit-placement-rc
+kit-placement-rc:
+	@test -n "$(KIT_PLACEMENT_RC_RUN)" || { echo "kit-placement-rc: name the run of the databases in KIT_PLACEMENT_RC_RUN"; exit 1; }
+	$(PYTHON) $(KIT_DIR)/placement_rc.py --tool "$(PLACE_ROUTE) -exit -threads 2" --level $(KIT_PLACEMENT_RC_LEVELS) \
+	  --database $(foreach level,$(KIT_PLACEMENT_RC_LEVELS),$(KIT_PLACEMENT_RC_DB_$(level))) \
+	  --table $(KIT_RC_TABLE) --run $(KIT_PLACEMENT_RC_RUN) --work $(KIT_PLACEMENT_RC_WORK) --out $(KIT_PLACEMENT_RC)
 
 # Write the layer RC table from the measurement, with the fitted table's M1, signal and clock rows
 .PHONY: kit-rc-table
