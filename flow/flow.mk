@@ -25,8 +25,8 @@ $(KIT)/cells.mk: $(ROOT)/kit/cells.py $(ROOT)/kit/kit.mk
 $(KIT)/layer_rc.csv: $(ROOT)/kit/layer_rc.py $(ROOT)/kit/kit.mk
 	$(PYTHON) $< --platform $(KIT_PLATFORM) --out $@
 
-$(KIT)/asap7/setRC.tcl: $(ROOT)/kit/platform.py $(KIT_RC_TABLE)
-	$(PYTHON) $< --platform $(KIT_PLATFORM) --table $(KIT_RC_TABLE) --out $(KIT)/asap7
+$(KIT)/asap7/setRC.tcl: $(ROOT)/kit/platform.py $(KIT_RC_TABLE) $(KIT_PLACEMENT_RC)
+	$(PYTHON) $< --platform $(KIT_PLATFORM) --table $(KIT_RC_TABLE) --placement $(KIT_PLACEMENT_RC) --out $(KIT)/asap7
 
 -include $(KIT)/cells.mk
 
@@ -108,7 +108,7 @@ $(LANE_PLACED)/checked: $(LANE_RESULTS)/3_place.odb $(LANE_PLACED)/$(LANE_TOP).d
   $(FLOW_DIR)/check_floorplan.py
 	@for mode in $(LANE_MODES); do \
 	  CHECK_LIBS="$(LANE_CHECK_LIBS)" CHECK_DB=$< CHECK_SDC=$(ROOT)/constraints/$(LANE_TOP).$$mode.sdc \
-	  CHECK_RC=$(KIT)/asap7/setRC.tcl $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl \
+	  CHECK_RC=$(KIT)/asap7/setRC.tcl DESIGN_NAME=$(LANE_TOP) $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/check_place.tcl \
 	    > $(LANE_PLACED)/check_$$mode.log 2>&1 || { grep "check place" $(LANE_PLACED)/check_$$mode.log; exit 1; }; \
 	  grep "check place" $(LANE_PLACED)/check_$$mode.log; \
 	done
@@ -220,7 +220,7 @@ $(LANE_PLACED_VIEWS)/$(LANE_TOP).lef: $(LANE_PLACED_VIEWS)/$(LANE_TOP).slow.lib
 $(LANE_PLACED_VIEWS)/$(LANE_TOP).%.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS)/$(LANE_TOP).views.sdc $(FLOW_DIR)/lane/placed_views.tcl
 	mkdir -p $(LANE_PLACED_VIEWS)
 	VIEWS_DB=$< VIEWS_SDC=$(LANE_VIEWS)/$(LANE_TOP).views.sdc VIEWS_CORNER=$* VIEWS_LIBS="$(LANE_VIEW_LIBS_$*)" \
-	VIEWS_RC=$(KIT)/asap7/setRC.tcl VIEWS_OUT=$(LANE_PLACED_VIEWS) \
+	VIEWS_RC=$(KIT)/asap7/setRC.tcl DESIGN_NAME=$(LANE_TOP) VIEWS_OUT=$(LANE_PLACED_VIEWS) \
 	  $(PLACE_ROUTE) -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/lane/placed_views.tcl > $(LANE_PLACED_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(LANE_PLACED_VIEWS)/$*.log; exit 1; }
 	grep "placed lane views" $(LANE_PLACED_VIEWS)/$*.log

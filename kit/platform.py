@@ -24,10 +24,29 @@ def rc_script(table):
     return "\n".join(lines) + "\n"
 
 
+def level_script(table):
+    """Return the set_wire_rc lines of each level, chosen by the design name of the session."""
+    levels = {}
+    with table.open() as stream:
+        for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+            levels.setdefault(row["level"], []).append(row)
+    lines = ["# Signal and clock wires at placement, by level",
+             "set rc_level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : {}}]"]
+    for level, rows in levels.items():
+        lines.append(f"if {{$rc_level eq \"{level}\"}} {{")
+        for row in rows:
+            lines.append(f"  # {row['wire']}: {row['source']}")
+            lines.append(f"  set_wire_rc -{row['wire']} -resistance {float(row['r_kohm_per_um']):.6g} "
+                         f"-capacitance {float(row['c_ff_per_um']):.6g}")
+        lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
+    parser.add_argument("--placement", type=Path, help="signal and clock rows of each level")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -46,6 +65,10 @@ def main():
 
     # write the wire values of the table
     text = "# Layer RC from " + str(args.table) + "\n" + rc_script(args.table) + "\n".join(vias) + "\n"
+
+    # Sessions without a level's design name keep the table's signal and clock rows
+    if args.placement:
+        text += level_script(args.placement)
     (args.out / "setRC.tcl").write_text(text)
     print(f"kit: platform copy in {args.out}, RC from {args.table.name}")
 

@@ -93,7 +93,7 @@ $(TOP_PLACED)/checked: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/$(TOP_NAME).def 
 	$(TOP_FLOORPLAN_CHECK) --def $(TOP_PLACED)/$(TOP_NAME).def --placed
 	for mode in $(TOP_MODES); do \
 	  REPORT_LIBS="$(KIT_LIBS_SS) $(TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB)" REPORT_DB=$< \
-	  REPORT_SDC=$(ROOT)/constraints/$(TOP_NAME).$$mode.sdc REPORT_RC=$(KIT)/asap7/setRC.tcl \
+	  REPORT_SDC=$(ROOT)/constraints/$(TOP_NAME).$$mode.sdc REPORT_RC=$(KIT)/asap7/setRC.tcl DESIGN_NAME=$(TOP_NAME) \
 	    $(PLACE_ROUTE) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/report_place.tcl > $(TOP_PLACED)/report_$$mode.log 2>&1 \
 	    || { grep "report place" $(TOP_PLACED)/report_$$mode.log; exit 1; }; \
 	  grep "report place" $(TOP_PLACED)/report_$$mode.log; \
