@@ -22,6 +22,8 @@ Script                           Writes                                         
                                                                                           (``make kit-rc-table``)
 ``kit/fit_layer_rc.py`` with     ``kit/layer_rc_fitted.csv``, committed                   Fits each layer's resistance and capacitance to the block's own
 ``kit/layer_rc_samples.tcl``                                                              extraction (``make kit-rc-fit``), the earlier table
+``kit/placement_rc.py`` with     ``kit/placement_rc.csv``, committed                      Prices the signal and clock wires of each level at placement by the
+``kit/placement_rc.tcl``                                                                  layers that its routed nets use (``make kit-placement-rc``)
 ``kit/slvt_share.py``            A line on the console                                    Fails a netlist or DEF whose SLVT share is above the cap
 ================================ ======================================================== ====================================================================
 
@@ -77,7 +79,7 @@ Every estimate of wire resistance and capacitance in the flow, and the correlati
 - A layer's capacitance is the extracted capacitance of its routed wire over the length that global route prices on it, which runs 5% to 17% long on M2, M3, M4 and M6. It thus carries the coupling of a wire with the neighbours that it had in those layouts.
 - The vias keep the platform's cut resistances, which are sign-off's.
 
-M1 carries no wire at global route, and the signal row serves only the placement estimate, so both keep the platform's values. The clock row is the one fitted to the clock nets at placement, and the earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
+M1 carries no wire at global route, so it keeps the platform's value. The table's signal and clock rows are used only by a session that names no level, because the flow's sessions at both levels take their own level's rows (see Wire rows at placement). The earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
 
 ========= ======================== ======================== ======================== ===========================================
 Row       Platform, kohm/um, fF/um Fitted, kohm/um, fF/um   Table, kohm/um, fF/um    Source of the table's row
@@ -89,12 +91,51 @@ M4        0.0203, 0.189            0.0154, 0.158            0.0182, 0.156       
 M5        0.0193, 0.172            0.0159, 0.148            0.0191, 0.152            Measured on both levels
 M6        0.0119, 0.176            0.0126, 0.161            0.0120, 0.173            Measured on both levels
 M7        0.0125, 0.147            0.0095, 0.141            0.0125, 0.155            Measured on the top, the lane has no M7
-signal    0.0323, 0.173            0.0323, 0.173            0.0323, 0.173            Platform, used only at placement
+signal    0.0323, 0.173            0.0323, 0.173            0.0323, 0.173            Platform, for sessions that name no level
 clock     0.0514, 0.145            0.0361, 0.228            0.0361, 0.228            Fitted to 1,102 clock nets of both levels
-                                                                                     at placement
+                                                                                     at placement, for sessions that name no level
 ========= ======================== ======================== ======================== ===========================================
 
 The fitted table's resistance lay 15% to 42% below the metal's on M2 to M5 and M7. The fit had absorbed three effects there (record ``layer-rc-1``). Global route places 8% fewer vias than the router on the top, mostly on the stacks of long nets, so their resistance went into the layers. The estimate's capacitive length is 19% long on nets under 5 um, which makes the many short-net paths slow at global route, and a low resistance offset that. The fit's weighting over short nets lowered M2 and M3 by a further 10%. The measured table puts the metal's value in each row and the length that global route prices into the capacitance. What it cannot hold is the short nets' excess, which depends on a net's length and not on its layer, so the estimate of short-net paths stays slow by up to 38 ps at the top (``u_xbar.copy_head``).
+
+Wire rows at placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, its repair and the clock tree price a wire by its length alone, with the ``set_wire_rc`` rows for signal and clock nets. Global route and every later stage price it by the layers of its route, so these rows matter only before global route. Each level takes its own rows from ``kit/placement_rc.csv``. ``kit/platform.py`` writes them into ``setRC.tcl`` after the table's rows, selected by the session's ``DESIGN_NAME``. The flow's own sessions at placement (the lane's placement check and placed views, the top's placement report) set it as well.
+
+``make kit-placement-rc KIT_PLACEMENT_RC_BUILD=... KIT_PLACEMENT_RC_RUN=...`` reads the routed database (``6_final.odb``) of each level, sums every routed net's wire by layer, and sorts the nets by span, the half perimeter of their pins. A row is the length-weighted mean of the table's M2 to M7 rows over the nets that it stands for:
+
+- The signal row takes the signal nets of 50 um span and more. Placement buffers the long nets, and in the routed layout their wire lies in the segments between the buffers that it added, most of them 50 to 150 um long. The top's nets of 150 um and more are almost all interface bits that the router is told to keep on M6 and M7, and the lane has none.
+- The clock row takes every clock net (``CLOCK`` nets and the clock ports' nets). No clock net is buffered at placement, and the tree stage prices all of them, most of whose wire is in leaf nets under 50 um.
+
+The two levels' rows differ by 14% (signal) and 18% (clock) in resistance, so each level keeps its own. The split on run ``signoff-4``, in percent of each class's routed length:
+
+========= ======= ============ ======= ========== ===== ===== ===== ===== ===== =====
+Level     Nets    Span, um     Count   Length, um M2    M3    M4    M5    M6    M7
+========= ======= ============ ======= ========== ===== ===== ===== ===== ===== =====
+Lane      Signal  Under 50     30,330  167,215    18.2  32.9  23.7  17.7  7.6   0
+Lane      Signal  50 to 150    550     45,958     3.0   13.8  18.7  33.6  31.0  0
+Lane      Clock   Under 50     198     6,826      42.5  37.5  11.6  6.5   1.9   0
+Lane      Clock   50 to 150    11      1,120      0.1   0.7   15.6  51.7  31.9  0
+Top       Signal  Under 50     71,121  551,259    26.4  32.2  20.2  13.5  4.3   3.4
+Top       Signal  50 to 150    7,598   660,029    6.3   9.1   29.7  18.2  23.9  12.8
+Top       Signal  150 to 300   1,747   284,466    0.1   0.1   0.5   0.5   4.4   94.5
+Top       Clock   Under 50     905     16,683     34.0  35.8  8.2   1.4   10.6  10.0
+Top       Clock   50 to 150    39      3,993      0.1   0.1   0.9   0.8   60.7  37.4
+Top       Clock   150 to 300   8       1,387      0     0     0     0.1   30.2  69.7
+========= ======= ============ ======= ========== ===== ===== ===== ===== ===== =====
+
+No net at either level spans 300 um or more. The rows that follow, in kohm/um and fF/um:
+
+========= ================= ================= ==================================================
+Level     Signal            Clock             Nets priced
+========= ================= ================= ==================================================
+Lane      0.0187, 0.155     0.0264, 0.147     550 signal nets (45,958 um), 209 clock nets
+Top       0.0164, 0.156     0.0224, 0.151     9,345 signal nets (944,495 um), 952 clock nets
+Table     0.0323, 0.173     0.0361, 0.228     Platform's signal row and the fitted clock row
+========= ================= ================= ==================================================
+
+The rows are per micron of routed wire. They do not carry the detour of a route over the length that placement estimates, nor the vias, which the fitted clock row had absorbed. Record ``placement-rc-1`` compares both levels to global route with the old and the new rows. At the top the new rows cut the cells added at placement by 9,700 and keep the slack lost between stages as it was. At the lane the tree stage loses 30 ps to global route on the short nets of the decision loop.
 
 Correlation
 ~~~~~~~~~~~
