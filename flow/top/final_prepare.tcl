@@ -13,3 +13,17 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Take the port budgets' reference again on the final extraction, once the report has read it. The constraints of
+# this stage name the register taken at global route. The extraction is read again after the constraints, which reset
+# the port loads.
+if {[info commands ::read_extraction] eq ""} {
+  rename ::read_spef ::read_extraction
+  proc ::read_spef {args} {
+    read_extraction {*}$args
+    source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
+    read_extraction {*}$args
+    source $::env(LZD_ROOT)/flow/top/lane_clocks.tcl
+    report_lane_clocks final
+  }
+}

@@ -23,5 +23,14 @@ set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$::env(LZD_PORT_HOLD_LEAD) \
   [get_ports -filter "direction == input" {s_axis_* m_axis_* scan_in scan_en}]
 
-puts "port budgets: counted from [get_full_name [lindex [at_mean_arrival clk] end]] for clk and\
- [get_full_name [lindex [at_mean_arrival ctl_clk] end]] for ctl_clk"
+# Print each clock's reference register and its offset from the registers' mean at every corner
+source $::env(LZD_ROOT)/flow/top/clock_arrival.tcl
+foreach clock {clk ctl_clk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  set offsets {}
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    set arrival [lindex [pin_clock_rise $reference $clock $corner] 0]
+    lappend offsets [format "%+.1f ps at %s" [expr {$arrival - [mean_clock_arrival $clock $corner]}] $corner]
+  }
+  puts "port budgets: $clock counted from [get_full_name $reference], [join $offsets {, }] from the registers' mean"
+}
