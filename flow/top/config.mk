@@ -76,6 +76,12 @@ export LZD_CLOCK_DELAY_LIMIT = 40
 # measured layer RC table (+4.7 and +3.8 ps; record ctl-drift-1)
 export LZD_CLOCK_DRIFT_SLOW = 5
 export LZD_CLOCK_DRIFT_FAST = 4
+# Offset of each lane's registers from the top registers' mean on clk that the tree must hold at SS and FF: the
+# specification's 62.5 ps less 18.4 ps, the largest change of a lane's offset between the tree and sign-off in run
+# signoff-4 (record clock-plan-2)
+export LZD_LANE_CLOCK_TARGET = 44
+export LZD_LANE_LIB_SLOW = $(TOP_LANE_LIB_SLOW)
+export LZD_LANE_LIB_FAST = $(TOP_LANE_LIB_FAST)
 export LZD_CLOCK_SLEW = 50
 export LZD_CLOCK_SLEW_ROUNDS = 6
 export LZD_CLOCK_LANE_REACH = 10

@@ -140,6 +140,45 @@ puts [format "clock tree: %d delay buffers at the root of ctl_clk, which then ar
   $count $slow $fast [routed_offset $slow $fast]]
 global_connect
 
+# Hold each lane's registers within the target of the top registers' mean on clk at both corners. A lane that is
+# early gets delay buffers on its clock pin, one at a time. A late lane stops the flow, because no delay at the lane
+# can bring it back and the tree must be balanced again.
+source $::env(LZD_ROOT)/flow/top/lane_clocks.tcl
+set target $::env(LZD_LANE_CLOCK_TARGET)
+set lane_buffers 0
+foreach entry [report_lane_clocks tree] {
+  lassign $entry lane slow fast
+  set count 0
+  while {min($slow, $fast) < -$target && $count < $::env(LZD_CLOCK_DELAY_LIMIT)} {
+    # Put the buffer between the lane's clock pin and its net, beside the pin
+    set pin [[$block findInst $lane] findITerm clk]
+    set pin_net [$pin getNet]
+    set buffer [odb::dbInst_create $block $master "${lane}_clk_delay_$count"]
+    set net [odb::dbNet_create $block "${lane}_clk_delayed_$count"]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    incr lane_buffers
+
+    # Measure the lane again
+    estimate_parasitics -placement
+    lassign [lsearch -index 0 -inline [lane_clock_offsets slow] $lane] - slow
+    lassign [lsearch -index 0 -inline [lane_clock_offsets fast] $lane] - fast
+    puts [format "lane clocks: %s after %d delay buffers %+.1f ps at SS and %+.1f ps at FF" $lane $count $slow $fast]
+  }
+  if {max(abs($slow), abs($fast)) > $target} {
+    error [format "lane clocks: %s registers are clocked %+.1f ps at SS and %+.1f ps at FF from the top registers'\
+      mean, outside the target of %.1f ps" $lane $slow $fast $target]
+  }
+}
+puts "lane clocks: $lane_buffers delay buffers on the lanes' clock pins, every lane within $target ps at SS and FF"
+
 # Restore the unit regions, and let every cell of the trees that stands in one join it
 foreach entry $::lzd_regions {
   lassign $entry name type boxes group_name members
