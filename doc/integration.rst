@@ -69,6 +69,8 @@ Lane         ``signoff-clean-1``      ``signoff-2``            ``signoff-3``    
 ``u_lane_7``  +43.0 ps, +33.5 ps       +42.0 ps, +33.1 ps      -2.6 ps, -1.1 ps         +15.1 ps, +15.9 ps
 ============ ======================== ======================== ======================== ========================
 
+From the next build on, the top's tree stage holds each lane's registers within 44 ps of the top's mean on ``clk`` at SS and FF, as the flow estimates them. That is the specification's 62.5 ps less the largest change between the tree stage and sign-off in run ``signoff-4`` (18.4 ps at SS, ``u_lane_7``). An early lane gets delay buffers on its clock pin, and a late lane stops the build, so a changed tree can no longer move a lane past the limit unseen. The flow's log prints each lane's offset at the tree, at global route and in the final report. No build has been signed off with this rule yet.
+
 Over the registers of both levels, the insertion delay of ``clk`` runs from 362.3 to 428.1 ps at SS and from 219.2 to 275.2 ps at FF (clock-level check, run ``signoff-4``). The ``ctl_clk`` registers are clocked 52.7 ps after the ``clk`` registers at SS and 15.5 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
 
 Resets
