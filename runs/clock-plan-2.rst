@@ -28,7 +28,7 @@ Global route now takes the port budgets' reference again after its first estimat
 Trial
 -----
 
-The trial ran the top of release 1.2 with the lane and netlist of ``signoff-4``, at 4 threads, through global route. Lines from the tree stage and global route::
+The trial ran the top of release 1.2 with the lane and netlist of ``signoff-4``, at 4 threads, through the final report. Lines from the tree stage, global route and the final report::
 
     port budgets: clk counted from u_arbiter.dsp_slot[22]$_DFFE_PP_/CLK, -0.1 ps at slow, +0.1 ps at fast from the registers' mean
     clock tree: 1 delay buffers at the root of ctl_clk, which then arrives -4.8 ps from clk at SS and -17.8 ps at FF, 13.8 ps at most once routed
@@ -37,14 +37,17 @@ The trial ran the top of release 1.2 with the lane and netlist of ``signoff-4``,
     port budgets: clk counted from u_arbiter.dsp_slot[22]$_DFFE_PP_/CLK, -1.7 ps at slow, -2.1 ps at fast from the registers' mean
     port budgets: clk counted from u_arbiter.dsp_unpacked[86]$_DFFE_PP_/CLK, +0.7 ps at slow, +1.1 ps at fast from the registers' mean
     lane clocks: global route u_lane_3 from clk's top mean +50.8 ps at SS and +42.1 ps at FF (pin 273.1 and 185.9 ps, insertion 170.4 and 101.4 ps)
+    port budgets: clk counted from u_arbiter.dsp_unpacked[86]$_DFFE_PP_/CLK, -1.3 ps at slow, +2.1 ps at fast from the registers' mean
+    lane clocks: final u_lane_3 from clk's top mean +37.9 ps at SS and +32.0 ps at FF (pin 253.9 and 170.8 ps, insertion 170.1 and 101.2 ps)
 
-The second ``port budgets`` line is the tree stage's reference on the finished tree, and the third is the reference that global route now takes. The tree stage's figures are those of the database of ``signoff-4``, since the inputs are the same. Every lane stayed inside the target, so no delay buffer was placed, and the slack is that of the baseline of main at 4 threads:
+The second ``port budgets`` line is the tree stage's reference on the finished tree, the third is the reference that global route now takes, and the fourth is the final report's, taken on its extraction. The tree stage's figures are those of the database of ``signoff-4``, since the inputs are the same. Every lane stayed inside the target, so no delay buffer was placed, and the slack is that of the baseline of main at 4 threads. The baseline stops at global route, so the final report is set beside that of ``signoff-4``:
 
 ================= ========================= =========================
 Stage             Baseline, setup and hold  This trial, setup and hold
 ================= ========================= =========================
 Clock tree        +103.9 ps, +20.0 ps       +103.9 ps, +20.0 ps
 Global route      +128.3 ps, +20.0 ps       +128.3 ps, +20.0 ps
+Final report      +127.0 ps, +18.0 ps       +123.1 ps, +17.3 ps
 ================= ========================= =========================
 
 Both branches of the lane step were seen to act on the tree stage database of ``signoff-4``. With a target of 30 ps the flow stopped on ``u_lane_0`` (+31.5 ps at SS). With a target of 4 ps, ``u_lane_1`` (-5.4 ps at SS) got one ``BUFx2``, which moved it to +26.1 ps at SS and +9.9 ps at FF, and the flow stopped on it.
@@ -52,4 +55,4 @@ Both branches of the lane step were seen to act on the tree stage database of ``
 Open points
 -----------
 
-At global route the lanes read up to 50.8 ps (``u_lane_3``) and ``u_lane_2`` moved by +37.5 ps from the tree stage, though the final report of ``signoff-4`` read within 6 ps of sign-off for every lane. The global route estimate of the clock wires into the lanes is not a guide to the lanes' offsets, and global route does not act on them. On the finished tree the tree stage's reference printed 1.7 ps from the mean at SS, where it printed 0.1 ps before the tree's moves, and the cause was not looked into. No sign-off run, clock-level check or extraction run was made with these changes.
+At global route the lanes read up to 50.8 ps (``u_lane_3``) and ``u_lane_2`` moved by +37.5 ps from the tree stage, though the final report of ``signoff-4`` read within 6 ps of sign-off for every lane. The global route estimate of the clock wires into the lanes is not a guide to the lanes' offsets, and global route does not act on them. In the final report the lanes read +1.9 to +37.9 ps at SS, inside the target. When the constraints are read a second time in one stage, the register picked is the one named before, 1.7 ps from the mean at SS on the finished tree and 2.1 ps at FF in the final report, where it was 0.1 ps on the first reading. The cause was not looked into. No sign-off run, clock-level check or extraction run was made with these changes.
