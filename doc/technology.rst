@@ -101,14 +101,14 @@ The fitted table's resistance lay 15% to 42% below the metal's on M2 to M5 and M
 Wire rows at placement
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Placement, its repair and the clock tree price a wire by its length alone, with the ``set_wire_rc`` rows for signal and clock nets. Global route and every later stage price it by the layers of its route, so these rows matter only before global route. Each level takes its own rows from ``kit/placement_rc.csv``. ``kit/platform.py`` writes them into ``setRC.tcl`` after the table's rows, selected by the session's ``DESIGN_NAME``. The flow's own sessions at placement (the lane's placement check and placed views, the top's placement report) set it as well.
+Placement, its repair and the clock tree price a wire by its length alone, with the ``set_wire_rc`` rows for signal and clock nets. Global route and every later stage price it by the layers of its route, so these rows matter only before global route. The top takes its own rows from ``kit/placement_rc.csv``, and the lane keeps the table's rows. ``kit/platform.py`` writes them into ``setRC.tcl`` after the table's rows, selected by the session's ``DESIGN_NAME``. The flow's own sessions at placement (the lane's placement check and placed views, the top's placement report) set it as well.
 
 ``make kit-placement-rc KIT_PLACEMENT_RC_BUILD=... KIT_PLACEMENT_RC_RUN=...`` reads the routed database (``6_final.odb``) of each level, sums every routed net's wire by layer, and sorts the nets by span, the half perimeter of their pins. A row is the length-weighted mean of the table's M2 to M7 rows over the nets that it stands for:
 
 - The signal row takes the signal nets of 50 um span and more. Placement buffers the long nets, and in the routed layout their wire lies in the segments between the buffers that it added, most of them 50 to 150 um long. The top's nets of 150 um and more are almost all interface bits that the router is told to keep on M6 and M7, and the lane has none.
 - The clock row takes every clock net (``CLOCK`` nets and the clock ports' nets). No clock net is buffered at placement, and the tree stage prices all of them, most of whose wire is in leaf nets under 50 um.
 
-The two levels' rows differ by 14% (signal) and 18% (clock) in resistance, so each level keeps its own. The split on run ``signoff-4``, in percent of each class's routed length:
+The two levels' rows differ by 14% (signal) and 18% (clock) in resistance. The split on run ``signoff-4``, in percent of each class's routed length:
 
 ========= ======= ============ ======= ========== ===== ===== ===== ===== ===== =====
 Level     Nets    Span, um     Count   Length, um M2    M3    M4    M5    M6    M7
@@ -130,12 +130,12 @@ No net at either level spans 300 um or more. The rows that follow, in kohm/um an
 ========= ================= ================= ==================================================
 Level     Signal            Clock             Nets priced
 ========= ================= ================= ==================================================
-Lane      0.0187, 0.155     0.0264, 0.147     550 signal nets (45,958 um), 209 clock nets
+Lane      0.0187, 0.155     0.0264, 0.147     550 signal nets (45,958 um), 209 clock nets (tried, not used)
 Top       0.0164, 0.156     0.0224, 0.151     9,345 signal nets (944,495 um), 952 clock nets
 Table     0.0323, 0.173     0.0361, 0.228     Platform's signal row and the fitted clock row
 ========= ================= ================= ==================================================
 
-The rows are per micron of routed wire. They do not carry the detour of a route over the length that placement estimates, nor the vias, which the fitted clock row had absorbed. Record ``placement-rc-1`` compares both levels to global route with the old and the new rows. At the top the new rows cut the cells added at placement by 9,700 and keep the slack lost between stages as it was. At the lane the tree stage loses 30 ps to global route on the short nets of the decision loop.
+The rows are per micron of routed wire. They do not carry the detour of a route over the length that placement estimates, nor the vias, which the fitted clock row had absorbed. Record ``placement-rc-1`` compares both levels to global route with the old and the new rows. At the top the new rows cut the cells added at placement by 9,700 and keep the slack lost between stages as it was. At the lane the tree stage loses 30 ps to global route on the short nets of the decision loop, and global route reads 55.1 ps against 97.1 ps with the table's rows. A lane row taken over all its signal nets (0.0231 kohm/um, 0.148 fF/um) read 52.7 ps, and the lane's clock row alone left every stage's slack exactly as it was. The lane's critical nets are short and run on M2 and M3, whose measured resistance (0.0299 and 0.0314 kohm/um) the platform's signal row matches, and the lane's rows saved about 200 cells. The lane therefore keeps the table's rows (``KIT_PLACEMENT_RC_LEVELS`` in ``kit/kit.mk``).
 
 Correlation
 ~~~~~~~~~~~

@@ -88,7 +88,9 @@ kit-rc-measure:
 # Signal and clock wire rows of each level at placement, from the layer split of its routed nets
 KIT_PLACEMENT_RC_BUILD ?= $(BUILD)
 KIT_PLACEMENT_RC_RUN ?=
-KIT_PLACEMENT_RC_LEVELS ?= lzd_lane lzd_top
+# The lane keeps the table's rows: its critical paths run on short M2 and M3 nets, which the platform's signal row
+# prices as the extraction does, and its own long-net row cost 42 ps of setup at global route (record placement-rc-1)
+KIT_PLACEMENT_RC_LEVELS ?= lzd_top
 KIT_PLACEMENT_RC_DB_lzd_lane ?= $(KIT_PLACEMENT_RC_BUILD)/lane/orfs/results/asap7/lzd_lane/base/6_final.odb
 KIT_PLACEMENT_RC_DB_lzd_top ?= $(KIT_PLACEMENT_RC_BUILD)/top/orfs/results/asap7/lzd_top/base/6_final.odb
 KIT_PLACEMENT_RC_WORK ?= $(BUILD)/kit/placement_rc
