@@ -87,6 +87,7 @@ export POST_CTS_TCL = $(LZD_ROOT)/flow/top/cts_repair.tcl
 export LZD_SDC = $(SDC_FILE)
 export LZD_CTS_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
+export LZD_SCAN_ORDER_TOLERANCE = 0
 # Extra hold on the core clock's inputs for flat timing, which counts the port budgets from the mean arrival over both
 # levels; the lanes moved that reference by 17.7 ps at FF in run top-final-1
 export LZD_PORT_HOLD_LEAD = 20

@@ -164,6 +164,10 @@ estimate_parasitics -placement
 source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
 estimate_parasitics -placement
 
+# Order the scan chain by clock arrival on the fixed tree
+source $::env(LZD_ROOT)/flow/top/scan_order.tcl
+estimate_parasitics -placement
+
 # Report the tree and the slack before the repair
 report_clock_skew
 report_worst_slack -max

@@ -120,7 +120,7 @@ $(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP_FLOW)/cts_prepare.tcl \
-  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
+  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
   $(TOP_SDC)
 	$(TOP_ORFS) do-cts
 
