@@ -126,6 +126,22 @@ Scan
 
 The RTL puts one flop behind ``scan_in`` and the eight lanes in series behind it, and drives ``scan_out`` from the last lane's scan output through an AND with ``scan_en``, so that it is low in functional operation. After the scan swap and a first rough placement, ``flow/top/scan_chain.tcl`` splices the top's own scan flops between the last lane and that gate. They are taken in bands of 5.4 um from the top of the die down, each band in the other direction, starting with the flop nearest the last lane's scan output and ending with the flop nearest ``scan_out``. The RTL's first flop (``TOP_SCAN_HEAD``) keeps its place, and its scan input joins its data input, which is ``scan_in``. The synchronizer flops are not swapped and stay out of the chain.
 
+That order follows placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates, so most hops between leaves needed hold buffers. Once the tree is built and fixed, ``flow/top/scan_order.tcl`` therefore stitches the top's flops again, before the tree stage's hold repair. It keeps the flop behind the last lane and the flop that feeds ``scan_out``, and the same flops in between, so the chain's length and inversion do not change. Each flop's clock arrival is taken at FF, midway between early and late. The flops are grouped by the leaf net on their clock pin, and the walk goes from leaf to leaf. The next leaf is the nearest one whose latest flop is clocked no later than the current flop plus ``LZD_SCAN_ORDER_TOLERANCE``, or the latest leaf when none is. Inside a leaf the flops go by distance alone.
+
+The tolerance is what a hop keeps above the flow's hold margin at FF. On the hold paths of run ``signoff-4``'s tree stage, ``SDFHx1`` launches in about 34 ps and asks for 5 to 6.5 ps of hold on ``SI``:
+
+============================================= ===========
+Term                                          Value (ps)
+============================================= ===========
+Clock-to-output, ``SDFHx1`` at FF             34
+Hold of ``SI`` at FF                          6
+Hold uncertainty                              8
+Hold margin (``HOLD_SLACK_MARGIN``)           20
+Tolerance, the first less the other three     0
+============================================= ===========
+
+A hop between leaves also carries the on-chip variation of the branches below the common point, so a capture flop must in practice be clocked a few picoseconds before its launch flop. Flops of one leaf differ only by the leaf's wire, which the common path leaves out, and need no order.
+
 Building it
 -----------
 
@@ -137,7 +153,7 @@ Target             Result                                           What it does
 ``top-floorplan``  ``2_floorplan.odb``, ``build/top/floorplan/``    Floorplan generator, die and core, pins, lanes, keep-out, regions, channel blockages, scan swap, rows and taps, grid, then the check, the bumps and the pictures
 ``top-place``      ``3_place.odb``, ``build/top/place/``            Rough placement, scan chain, timing-driven placement, repair, the check with regions, then timing of both modes at the slow corner
 ``top-groute``     ``build/top/groute/``                            Global route of the placed database before the clock tree, overflow and timing
-``top-cts``        ``4_cts.odb``                                    Clock trees of ``clk`` and ``ctl_clk``, slew mending, the control tree's delay, setup and hold repair
+``top-cts``        ``4_cts.odb``                                    Clock trees of ``clk`` and ``ctl_clk``, slew mending, the control tree's delay, scan order, setup and hold repair
 ``top-grt``        ``5_1_grt.odb``                                  Global route, repair on its wires
 ``top-route``      ``5_route.odb``                                  Detailed route and fill cells
 ``top-eco``        ``5_4_eco.odb``                                  Repair of the routed top on sign-off's extraction, then routing of the changed nets
