@@ -151,7 +151,7 @@ proc drop_unloaded {net} {
 
 # Join each scan input in the new order to the output of the flop before it
 set dropped [expr {[llength [$block getInsts]]}]
-foreach launch [lrange $order 1 end-1] capture [lrange $order 2 end] {
+foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
   set input [[$block findInst $capture] findITerm SI]
   set net [$input getNet]
   $input disconnect
