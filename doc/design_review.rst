@@ -246,3 +246,9 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The allowances are set to the drift measured on ``signoff-4``, +5 ps at SS and +4 ps at FF, after release 1.2. A trial route of the top from the placed database of ``signoff-4`` put one buffer at the root in place of four, and ``ctl_clk`` arrived -0.6 ps from ``clk`` at SS and -13.8 ps at FF (record ``ctl-drift-1``). No clean build has been made with them.
      - Own check ``check-clock-levels`` in runs ``signoff-3``, ``signoff-4`` and the trial ``ctl-drift-1``
      - Fixed in a trial
+   * - I14
+     - The top's scan chain is ordered by placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates. Hops between neighbours on different leaves then have their capture flop clocked after their launch flop, and the flow's hold repair pads them: 2,245 hold buffers on scan hops in ``signoff-clean-1`` (record ``top-cells-1``), 2,359 in a build of release 1.2's sources to global route.
+     - Minor
+     - The chain is stitched again on the fixed tree, before the tree stage's hold repair, by clock arrival at FF instead of placement alone: leaf by leaf, each next leaf the nearest one whose latest flop is clocked no later than the current flop, with both ends and the set of flops kept. In the trial of record ``scan-order-1`` the scan hold buffers fell from 2,359 to 101, but setup at global route fell from +128.3 to +99.9 ps, because the jumps across the die load the launch flops' functional nets. Long hops need their own buffer, or a bound on the jump, before the change is taken.
+     - Own check ``check-scan-top`` on the trial's netlist at global route, and the hold buffer counts of ``flow/cell_growth.tcl``
+     - Planned
