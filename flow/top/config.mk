@@ -88,6 +88,8 @@ export LZD_SDC = $(SDC_FILE)
 export LZD_CTS_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
 export LZD_SCAN_ORDER_TOLERANCE = 0
+# Farthest hop, in um, that the order takes to reach a leaf clocked early enough: one clock cluster across
+export LZD_SCAN_ORDER_REACH = 25
 # Extra hold on the core clock's inputs for flat timing, which counts the port budgets from the mean arrival over both
 # levels; the lanes moved that reference by 17.7 ps at FF in run top-final-1
 export LZD_PORT_HOLD_LEAD = 20

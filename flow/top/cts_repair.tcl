@@ -167,6 +167,13 @@ estimate_parasitics -placement
 # Order the scan chain by clock arrival on the fixed tree
 source $::env(LZD_ROOT)/flow/top/scan_order.tcl
 estimate_parasitics -placement
+report_worst_slack -max
+
+# Buffer the scan hops whose new wire breaks the slew, load or length limits, as placement's repair did for the old order
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -fields {slew cap} -digits 1
 
 # Report the tree and the slack before the repair
 report_clock_skew

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set tolerance $::env(LZD_SCAN_ORDER_TOLERANCE)
+set reach [expr {$::env(LZD_SCAN_ORDER_REACH) * $scale}]
 
 # Follow a net up through buffers and inverters to the pin that drives it
 proc scan_source {net} {
@@ -80,25 +81,29 @@ while {[lindex $old 0] ne $first && [llength $old] <= [llength $flops]} {
 }
 if {[llength $old] != [llength $flops]} { error "scan order: the chain holds [llength $old] of [llength $flops] flops" }
 
-# Pick the nearest entry clocked no later than the arrival plus the tolerance, else the latest one
-proc next_entry {entries x y limit} {
+# Pick the nearest entry clocked no later than the arrival plus the tolerance within the reach, else the nearest one.
+# A hop beyond the reach loads the launch flop's functional output with a long wire, which costs more than the hold
+# buffer that a short hop to a later leaf needs.
+proc next_entry {entries x y limit reach} {
   set best -1
   set best_distance -1
-  set latest 0
+  set nearest -1
+  set nearest_distance -1
   set index 0
   foreach entry $entries {
     lassign $entry -> ex ey ea
-    if {$ea > [lindex $entries $latest 3]} { set latest $index }
-    if {$ea <= $limit} {
-      set distance [expr {abs($ex - $x) + abs($ey - $y)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
+    set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    if {$ea <= $limit && $distance <= $reach && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
     }
     incr index
   }
-  expr {$best < 0 ? $latest : $best}
+  expr {$best < 0 ? $nearest : $best}
 }
 
 # Walk the leaves from the first flop, each leaf's flops in one run. Each leaf stands for its latest flop at the
@@ -120,13 +125,13 @@ while {[dict size $leaves]} {
     lassign $box x_min y_min x_max y_max latest
     lappend summaries [list $leaf [expr {max($x_min, min($x_max, $x))}] [expr {max($y_min, min($y_max, $y))}] $latest]
   }
-  set leaf [lindex $summaries [next_entry $summaries $x $y [expr {$now + $tolerance}]] 0]
+  set leaf [lindex $summaries [next_entry $summaries $x $y [expr {$now + $tolerance}] $reach] 0]
   set entries [dict get $leaves $leaf]
   dict unset leaves $leaf
   dict unset boxes $leaf
   set now [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 3 }]]
   while {[llength $entries]} {
-    set index [next_entry $entries $x $y inf]
+    set index [next_entry $entries $x $y inf inf]
     lassign [lindex $entries $index] name x y
     lappend order $name
     set entries [lreplace $entries $index $index]
