@@ -99,11 +99,49 @@ def netlist_parts(path):
                 step = 1 if int(high) >= int(low) else -1
                 bits += [f"{name}[{i}]" for i in range(int(low), int(high) + step, step)]
     instances = []
-    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(", body, re.M):
-        master, name = match.groups()
-        if master not in ("module", "input", "output", "wire", "assign"):
-            instances.append((master, name.lstrip("\\")))
-    return bits, instances
+    nets = {}
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        master, name, connections = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        name = name.lstrip("\\")
+        instances.append((master, name))
+        nets[name] = set(re.findall(r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)", " ".join(re.findall(r"\.\w+\s*\(([^()]*)\)", connections))))
+    return bits, instances, nets
+
+
+def unit_members(instances, nets, units, fanout=40, rounds=12):
+    """Return {instance: unit}, naming the units' registers by pattern and each other cell after the unit that most of
+    its neighbours on small nets belong to."""
+    unit_of = {}
+    for master, name in instances:
+        for unit, patterns in units.items():
+            if matches(name, patterns):
+                unit_of[name] = unit
+                break
+    loads = {}
+    for name, connected in nets.items():
+        for net in connected:
+            loads.setdefault(net, []).append(name)
+    neighbours = {}
+    for net, members in loads.items():
+        if len(members) > fanout:
+            continue
+        for name in members:
+            neighbours.setdefault(name, set()).update(members)
+    for _ in range(rounds):
+        found = {}
+        for master, name in instances:
+            if name in unit_of or name not in neighbours:
+                continue
+            votes = Counter(unit_of[other] for other in neighbours[name] if other in unit_of)
+            # break ties by name, so that every run gives the same members
+            if votes:
+                found[name] = max(sorted(votes.items()), key=lambda vote: vote[1])[0]
+        if not found:
+            break
+        unit_of.update(found)
+    return unit_of
 
 
 def natural(name):
@@ -128,10 +166,16 @@ def main():
     parser.add_argument("--spine", type=float, default=120.96, help="spine height left of the notch's inner corner in um")
     parser.add_argument("--spine-right", type=float, default=None,
                         help="spine height under the notch in um (default: half the left one)")
-    # The crossbar and the arbiter get no region: fenced, they could not reach the lanes' ports (run top-rtl-1)
+    # The crossbar and the arbiter get no region: fenced, around the inner corner or along the whole spine, they missed
+    # setup by 460 to 610 ps at placement and overflowed global route (runs top-rtl-1 and unit-regions-1)
     parser.add_argument("--regions", default="csr,drain,parser", help="units that get a region, comma separated")
+    parser.add_argument("--joined", default="csr,drain,parser",
+                        help="units whose region also takes the logic between their registers, found by connection")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core in um")
-    parser.add_argument("--region-density", type=float, default=0.12, help="cell area over region area of each unit")
+    parser.add_argument("--region-density", type=float, default=0.25, help="cell area over region area of each unit")
+    parser.add_argument("--xbar-density", type=float, default=0.35, help="cell area over region area of the crossbar")
+    parser.add_argument("--xbar-region", choices=["corner", "spine"], default="corner",
+                        help="crossbar region around the inner corner only, or along the whole spine and its channels")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -145,7 +189,7 @@ def main():
     if edge == "side":
         raise SystemExit("error: the lane's pins must be on its top or bottom edge")
     below, above = ("R0", "MX") if edge == "top" else ("MX", "R0")
-    bits, instances = netlist_parts(args.netlist)
+    bits, instances, nets = netlist_parts(args.netlist)
     lanes = sorted((name for master, name in instances if master == LANE), key=natural)
     if lanes != [f"u_lane_{i}" for i in range(len(LANE_SLOTS))]:
         raise SystemExit(f"error: expected u_lane_0 to u_lane_{len(LANE_SLOTS) - 1}, the netlist has {' '.join(lanes)}")
@@ -207,17 +251,20 @@ def main():
             raise SystemExit(f"error: no port for the {label} pins")
         members_of[label] = members
 
-    # measure the units' cells, and size a region for each at the region density
+    # measure the units' cells, their logic joined by connection, and size a region for each at the region density
+    logic_of = unit_members([(m, n) for m, n in instances if m != LANE], nets, UNITS)
+    logic_areas = Counter()
+    for master, name in instances:
+        if name in logic_of:
+            logic_areas[logic_of[name]] += macros[master][0] * macros[master][1]
+    joined = [u for u in args.joined.split(",") if u]
+    unit_of = {name: unit for name, unit in logic_of.items() if unit in joined or matches(name, UNITS[unit])}
     areas = Counter()
     counts = Counter()
     for master, name in instances:
-        if master == LANE:
-            continue
-        for unit, patterns in UNITS.items():
-            if matches(name, patterns):
-                areas[unit] += macros[master][0] * macros[master][1]
-                counts[unit] += 1
-                break
+        if name in unit_of:
+            areas[unit_of[name]] += macros[master][0] * macros[master][1]
+            counts[unit_of[name]] += 1
     cell_area = sum(macros[m][0] * macros[m][1] for m, _ in instances if m != LANE)
     lane_area = len(lanes) * lane_width * lane_height
 
@@ -233,22 +280,32 @@ def main():
     # crossbar: around the inner corner, full spine height on the left and the lower half under the notch
     drain_group = next(g for g in PIN_GROUPS if g[0] == "decompressed stream")
     drain_pins = len(members_of[drain_group[0]]) * drain_group[5] * TRACK_PITCH + 4.0
-    xbar_width = snap(width_for("xbar", 1.5 * spine_height), SITE_WIDTH)
+    # size it for all of its logic, which placement gathers around the corner even without a region
+    xbar_width = snap(logic_areas["xbar"] / args.xbar_density / (1.5 * spine_height), SITE_WIDTH)
     widest = snap(min(notch_x - margin - csr_width - channel, right - notch_x - drain_pins), SITE_WIDTH)
     if xbar_width > widest:
         print(f"floorplan: the crossbar's region is held to {widest:g} um on each side of the corner, "
-              f"so its density is {areas['xbar'] / (1.5 * spine_height * widest):.2f}")
+              f"so its density is {logic_areas['xbar'] / (1.5 * spine_height * widest):.2f}")
         xbar_width = widest
     regions["xbar"] = [[notch_x - xbar_width, spine_bottom, notch_x, spine_top],
                        [notch_x, spine_bottom, notch_x + xbar_width, middle]]
 
     # drain: under the notch's bottom edge, right of the crossbar, and as wide as its pins
     drain_x = notch_x + xbar_width
+
+    # widen the crossbar's region to the whole spine and the channels along the lanes' port edges, because its queues
+    # and checks serve every lane's pins. The control registers and the drain keep their boxes.
+    near_top = row_y[1] + lane_height
+    strip_x = column_x[0] + lane_width + channel
+    if args.xbar_region == "spine":
+        regions["xbar"] = [[margin + csr_width, near_top, notch_x, spine_top],
+                           [notch_x, near_top, drain_x, middle],
+                           [drain_x, near_top, right, spine_bottom],
+                           [margin + csr_width, spine_top, strip_x, row_y[2]]]
     drain_width = snap(max(width_for("drain", half_spine), drain_pins), SITE_WIDTH)
     regions["drain"] = [[drain_x, spine_bottom, min(drain_x + drain_width, right), middle]]
 
     # parser: the strip between the upper lanes and the notch's left edge, from the spine up
-    strip_x = column_x[0] + lane_width + channel
     strip_width = inner_x - strip_x
     parser_height = snap(max(10.0, areas["parser"] / args.region_density / strip_width), ROW_HEIGHT)
     regions["parser"] = [[strip_x, spine_top, inner_x, min(spine_top + parser_height, top)]]
@@ -383,13 +440,20 @@ def main():
             coordinates = " ".join(f"[expr {{round({v:g} * $scale)}}]" for v in box)
             lines.append(f"odb::dbBox_create $region {coordinates}")
         lines.append(f"set group [odb::dbGroup_create $region {unit}]")
+        members = sorted((name for name, owner in unit_of.items() if owner == unit), key=natural)
+        (args.out / f"{unit}.members").write_text("\n".join(members) + "\n")
         lines.append("set members 0")
-        lines.append("foreach inst [$block getInsts] {")
-        condition = " || ".join(f"[string match {{{p}}} [$inst getName]]" for p in UNITS[unit])
-        lines.append(f"  if {{{condition}}} {{ $group addInst $inst; incr members }}")
+        lines.append("set missing 0")
+        lines.append(f"set file [open $::env(TOP_FLOORPLAN_DIR)/{unit}.members]")
+        lines.append("foreach name [split [string trim [read $file]] \\n] {")
+        lines.append("  set inst [$block findInst $name]")
+        lines.append("  if {$inst eq \"NULL\"} { incr missing; continue }")
+        lines.append("  $group addInst $inst")
+        lines.append("  incr members")
         lines.append("}")
-        lines.append(f"if {{!$members}} {{ error \"region {unit}: no instance matches {' '.join(UNITS[unit])}\" }}")
-        lines.append(f"puts \"region {unit}: $members instances\"")
+        lines.append("close $file")
+        lines.append(f"if {{!$members}} {{ error \"region {unit}: no member of the unit found\" }}")
+        lines.append(f"puts \"region {unit}: $members instances, $missing not found\"")
         lines.append("")
     (args.out / "regions.tcl").write_text("\n".join(lines))
 
