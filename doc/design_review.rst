@@ -246,3 +246,9 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The allowances are set to the drift measured on ``signoff-4``, +5 ps at SS and +4 ps at FF, after release 1.2. A trial route of the top from the placed database of ``signoff-4`` put one buffer at the root in place of four, and ``ctl_clk`` arrived -0.6 ps from ``clk`` at SS and -13.8 ps at FF (record ``ctl-drift-1``). No clean build has been made with them.
      - Own check ``check-clock-levels`` in runs ``signoff-3``, ``signoff-4`` and the trial ``ctl-drift-1``
      - Fixed in a trial
+   * - I14
+     - The regions of the drain, the parser and the control registers hold only their registers, since synthesis names only those after their unit, so about three quarters of their cells are placed outside them. The crossbar and the arbiter have no region, and 9,115 rebuffers sit on nets between the top's own cells (record ``top-cells-1``).
+     - Minor
+     - The floorplan generator gives every unnamed cell to the unit of most of its neighbours and sizes each region for all of its unit's cells at 0.25, as the Spine and units section of :doc:`floorplan` derives. The crossbar and the arbiter keep no region, because a fence around the inner corner or over the whole spine missed setup by 609 and 461 ps at placement and overflowed global route. In the trial, placement adds 2,813 fewer cells and 535 fewer rebuffers sit between top cells, but the parser's region congests its bottom edge (124% at the tightest gcell, wire +11.7%), so its gates or its box change before the flow takes this up.
+     - Trial ``unit-regions-1`` to global route, and the CI floorplan check
+     - Planned

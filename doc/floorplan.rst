@@ -62,18 +62,22 @@ The channel between a far lane and a near lane has rows, for taps and for the bu
 Spine and units
 ---------------
 
-The units of ``lzd_top`` are found by their instance names. The drain, the control registers and the parser are kept in regions, each sized for its cells at a density of 0.12 and at least 10 um wide, because the spine's tracks are mostly taken by routes that pass through it. The crossbar and the ordering arbiter have no region:
+Synthesis names only the registers after their unit. The generator therefore takes each unit's registers by instance name and gives every other cell to the unit that most of its neighbours belong to, counting only nets of up to 40 pins and repeating until no cell changes (at most 12 rounds). A cell whose neighbours are split evenly goes to the unit whose name sorts first, so every run gives the same members. The members of each unit with a region are written to ``<unit>.members`` in the floorplan folder, and ``regions.tcl`` adds them to the unit's group. Each region is sized for all of its unit's cells at a density of 0.25 (``--region-density``) and is at least 10 um wide. The figures below are those of the netlist of run ``signoff-4``:
 
-============ ================================ =====================================================================
-Unit         Instances                        Region
-============ ================================ =====================================================================
-Crossbar     ``u_xbar.*``, ``u_arbiter.*``    None, placed by its connections in the spine and the strip
-Drain        ``u_drain.*``                    Under the notch's bottom edge, right of the crossbar, as wide as the decompressed stream's pins
-Registers    ``u_csr.*``                      The spine's left end, beside the AXI4-Lite pins
-Parser       ``u_parser.*``                   The strip between the upper lanes and the notch, from the spine's top up, beside the compressed stream's pins
-============ ================================ =====================================================================
+====================== ======= ============ ======== ======================================= ===============================================================
+Unit                   Cells   Area (um²)   Density  Region (um)                             Why there
+====================== ======= ============ ======== ======================================= ===============================================================
+Control registers      1,220   176          0.15     (1.08, 326.7) to (11.07, 447.66)        Left end of the spine, beside the 63 AXI4-Lite nets of the left edge. The width is the 10 um least
+Drain                  4,576   630          0.07     (358.884, 326.7) to (504.954, 387.18)   Under the 148 pins of the decompressed stream and as wide as they are. Its 575 nets to the crossbar leave by its left edge
+Parser                 6,036   732          0.25     (186.742, 447.66) to (269.028, 483.3)   Beside the 147 pins of the compressed stream on the notch's left edge, and on the spine's top edge at the inner corner, where the crossbar is
+Crossbar and arbiter   41,579  5,637        none     none                                    Placed by its connections. A fence of any size missed setup by 460 to 610 ps
+====================== ======= ============ ======== ======================================= ===============================================================
 
-As a fence around the inner corner, the crossbar's region held its registers while placement put its 40,000 gates outside, and global routing overflowed at up to 1,591% (run ``top-floorplan-1``). Placed by its connections, each lane's input queue and ordering check settles near that lane's port, each bank's arbitration near its bank, and the arbiter's copies of its state near the ports that read them. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. Buffers that placement and repair add join no region. The scan swap replaces each flop by a new instance, so the regions are made after the swap, or the swapped flops would fall out of them.
+The crossbar serves every lane's window and bank channels (197 to 361 nets for each lane), and the ordering arbiter every lane's dispatch, status and output pointers (64 to 95 nets for each lane). Placed by its connections, the crossbar's logic settles around the inner corner (80% of it between x 173 and 305 um in run ``signoff-4``) and the arbiter's right beside it (x 213 to 251 um). Held in a fence around the inner corner at a density of 0.35 (88.8 um on each side of the corner) or in one over the whole spine and the channels above the near lanes' pins (0.13), the crossbar missed setup by 609 and 461 ps at placement, and global routing overflowed at 460% and 1,326% of capacity at the tightest gcell (record ``unit-regions-1``). The width of the corner region is still computed at ``--xbar-density`` (0.35), because the drain's region and the decompressed stream's pins start where it ends.
+
+A region's edges must carry the nets that leave it. Count them for a unit before you shrink its region. The parser's region holds 6,036 cells whose 3,560 nets leave it (147 of the stream, 2,905 staging writes to the crossbar and 508 to the arbiter), and most of them leave by its bottom edge. That edge is 82.3 um long and has about 5,300 vertical tracks on M3, M5 and M7, which it shares with the routes that pass the inner corner. In record ``unit-regions-1`` the tightest gcell (124%) and half of the congested gcells lay along this edge.
+
+The regions are fences. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. The scan swap replaces each flop by a new instance of the same name, so the regions are made after the swap, or the swapped flops would fall out of them. Cells that placement and repair add join the region that they stand in (see `Placement settings`_).
 
 Pins
 ----
@@ -155,12 +159,12 @@ File                Content
 ``macros.tcl``      The lane placement, lanes found by name and master
 ``pins.tcl``        The pin placement
 ``keepout.tcl``     The DMA quarter's placement and routing blockages
-``regions.tcl``     The unit regions, members found by instance name
+``regions.tcl``     The unit regions, members read from ``<unit>.members``
 ``channels.tcl``    The soft blockages between far and near lanes
 ``floorplan.json``  The record that the check, the bumps and this page use
 =================== ==============================================================
 
-You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.25``). The lane's views are those of the routed lane (see the views for the top in :doc:`flow`), and make rebuilds them through the lane's flow when the lane changes. ``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``, ``TOP_LANE_LIB_TYPICAL``, ``TOP_LANE_LIB_FAST`` and ``TOP_LANE_GDS`` name other copies for a trial.
+You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.12``). The lane's views are those of the routed lane (see the views for the top in :doc:`flow`), and make rebuilds them through the lane's flow when the lane changes. ``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``, ``TOP_LANE_LIB_TYPICAL``, ``TOP_LANE_LIB_FAST`` and ``TOP_LANE_GDS`` name other copies for a trial.
 
 Check
 -----
