@@ -252,3 +252,9 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The chain is stitched again on the fixed tree, before the tree stage's hold repair, by clock arrival at FF instead of placement alone: leaf by leaf, each next leaf the nearest one whose latest flop is clocked no later than the current flop, with both ends and the set of flops kept. In the trial of record ``scan-order-1`` the scan hold buffers fell from 2,359 to 101, but setup at global route fell from +128.3 to +99.9 ps, because the jumps across the die load the launch flops' functional nets. Long hops need their own buffer, or a bound on the jump, before the change is taken.
      - Own check ``check-scan-top`` on the trial's netlist at global route, and the hold buffer counts of ``flow/cell_growth.tcl``
      - Planned
+   * - I15
+     - The regions of the drain, the parser and the control registers hold only their registers, since synthesis names only those after their unit, so about three quarters of their cells are placed outside them. The crossbar and the arbiter have no region, and 9,115 rebuffers sit on nets between the top's own cells (record ``top-cells-1``).
+     - Minor
+     - The floorplan generator gives every unnamed cell to the unit of most of its neighbours and sizes each region for all of its unit's cells at 0.25, as the Spine and units section of :doc:`floorplan` derives. The crossbar and the arbiter keep no region, because a fence around the inner corner or over the whole spine missed setup by 609 and 461 ps at placement and overflowed global route. In the trial, placement adds 2,813 fewer cells and 535 fewer rebuffers sit between top cells, but the parser's region congests its bottom edge (124% at the tightest gcell, wire +11.7%), so its gates or its box change before the flow takes this up.
+     - Trial ``unit-regions-1`` to global route, and the CI floorplan check
+     - Planned
