@@ -13,6 +13,9 @@ PLACE_ROUTE_TOP_SETTINGS := $(TOOLS_DIR)/top_settings.tcl
 # The router's command that keeps nets on given layers, which the top's routing hooks read
 PLACE_ROUTE_NET_LAYERS := $(TOOLS_DIR)/net_layers.tcl
 
+# The tree builder's option that builds a clock pin's set latency as skew, which the top's clock tree stage adds
+PLACE_ROUTE_CTS_FLAGS := -latency_as_skew
+
 # synthesize(top, files, sdc, out, black boxes, threads)
 define synthesize
 	@echo "synthesis: $(1)"
