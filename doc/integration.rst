@@ -30,7 +30,7 @@ Every signal pin lies on one of three edges. The right, top and bottom edges of 
 Edge                          Layer   Pins   Ports                                                     Span (um)                    Pitch
 ============================= ======= ====== ========================================================= ============================ ==========
 Notch's left edge, x 270.108  M4      147    ``s_axis_*``                                              y 449.676 to 519.756         0.48 um
-Notch's bottom edge, y 387.18 M5      148    ``m_axis_*``                                              x 360.924 to 502.044         0.96 um
+Notch's bottom edge, y 387.18 M5      148    ``m_axis_*``                                              x 395.100 to 536.220         0.96 um
 Notch's bottom edge, y 387.18 M5      1      ``clk``                                                   x 272.124
 Die's left edge, x 0          M4      98     ``s_axil_*``                                              y 362.220 to 408.780         0.48 um
 Die's left edge, x 0          M4      6      ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``scan_en``,        y 409.260 to 411.660         0.48 um

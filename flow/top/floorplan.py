@@ -169,11 +169,13 @@ def main():
     # The crossbar and the arbiter get no region: fenced, around the inner corner or along the whole spine, they missed
     # setup by 460 to 610 ps at placement and overflowed global route (runs top-rtl-1 and unit-regions-1)
     parser.add_argument("--regions", default="csr,drain,parser", help="units that get a region, comma separated")
-    parser.add_argument("--joined", default="csr,drain,parser",
+    # The regions take their units' registers alone. Joining the logic between them by connection congested global
+    # route at the parser's region and, with the drain's, overflowed it (record unit-regions-1).
+    parser.add_argument("--joined", default="",
                         help="units whose region also takes the logic between their registers, found by connection")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core in um")
-    parser.add_argument("--region-density", type=float, default=0.25, help="cell area over region area of each unit")
-    parser.add_argument("--xbar-density", type=float, default=0.35, help="cell area over region area of the crossbar")
+    parser.add_argument("--region-density", type=float, default=0.12, help="cell area over region area of each unit")
+    parser.add_argument("--xbar-density", type=float, default=0.12, help="cell area over region area of the crossbar")
     parser.add_argument("--xbar-region", choices=["corner", "spine"], default="corner",
                         help="crossbar region around the inner corner only, or along the whole spine and its channels")
     parser.add_argument("--out", type=Path, required=True)
