@@ -38,7 +38,7 @@ export TOP_TAP_DISTANCE = 25
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(LZD_ROOT)/flow/hooks/scan_free.tcl
 export POST_FLOORPLAN_TCL = $(LZD_ROOT)/flow/top/floorplan.tcl
-export TOP_TOOL_SETTINGS TOP_TOOL_NET_LAYERS
+export TOP_TOOL_SETTINGS TOP_TOOL_NET_LAYERS TOP_TOOL_CTS_FLAGS
 
 # Power grid
 export PDN_TCL = $(LZD_ROOT)/flow/top/pdn.tcl
@@ -87,6 +87,12 @@ export LZD_CLOCK_SLEW_ROUNDS = 6
 export LZD_CLOCK_LANE_REACH = 10
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} $(TOP_TOOL_CTS_FLAGS)
+# Lead asked of the tree on each lane's clock pin, in ps. Without it the lanes' registers were clocked 20 to 47 ps after
+# the top registers' mean at SS in a build with the top's own wire rows; 15 ps put them at -16 to +17 ps, 25 ps at
+# -26 to +6 ps (record clock-plan-3)
+export LZD_LANE_CLOCK_LEAD = 15
 export PRE_CTS_TCL = $(LZD_ROOT)/flow/top/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LZD_ROOT)/flow/top/cts_repair.tcl

@@ -32,3 +32,11 @@ foreach inst [$block getInsts] {
   incr lanes
 }
 puts "clock tree: $lanes lanes on the tree of clk"
+
+# Ask the tree for each lane's clock pin ahead of the top's registers by the lane lead. The tree builds the latency
+# as skew and removes it, and the tree stage's repair then checks every lane against its target.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_clock_latency -$::env(LZD_LANE_CLOCK_LEAD) [get_pins [$inst getName]/clk]
+  }
+}

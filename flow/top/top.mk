@@ -45,7 +45,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)" \
   TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_LANE_LEF=$(TOP_LANE_LEF) \
   TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) TOP_LANE_GDS=$(TOP_LANE_GDS) \
-  TOP_TOOL_SETTINGS=$(PLACE_ROUTE_TOP_SETTINGS) TOP_TOOL_NET_LAYERS=$(PLACE_ROUTE_NET_LAYERS)
+  TOP_TOOL_SETTINGS=$(PLACE_ROUTE_TOP_SETTINGS) TOP_TOOL_NET_LAYERS=$(PLACE_ROUTE_NET_LAYERS) \
+  TOP_TOOL_CTS_FLAGS="$(PLACE_ROUTE_CTS_FLAGS)"
 TOP_FLOORPLAN_CHECK = $(PYTHON) $(TOP_FLOW)/check_top_floorplan.py --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json \
   --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF)
 
@@ -120,7 +121,8 @@ $(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP_FLOW)/cts_prepare.tcl \
-  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
+  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/clock_arrival.tcl \
+  $(TOP_FLOW)/lane_clocks.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
   $(TOP_SDC)
 	$(TOP_ORFS) do-cts
 
@@ -129,7 +131,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(TOP_FLOW)/regions.tcl \
-  $(ROOT)/flow/hooks/grt_prepare.tcl $(PLACE_ROUTE_NET_LAYERS)
+  $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/lane_clocks.tcl $(ROOT)/flow/hooks/grt_prepare.tcl \
+  $(PLACE_ROUTE_NET_LAYERS)
 	$(TOP_ORFS) do-grt
 
 # Top detailed route and fill
