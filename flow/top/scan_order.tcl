@@ -44,36 +44,40 @@ set ends [lmap inst $flops { if {[dict exists $launched [$inst getName]]} contin
 if {$first eq "" || [llength $ends] != 1} { error "scan order: the top's flops do not form one chain behind the lanes" }
 set last [lindex $ends 0]
 
-# Measure each flop's clock arrival at FF, midway between early and late
+# Measure each flop's clock and its arrival at FF, midway between early and late
 proc arrival {inst} {
   with_output_to_variable text [list report_arrival -scene fast -digits 3 [get_pins [$inst getName]/CLK]]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
     error "scan order: no clock arrives at [$inst getName]"
   }
-  expr {($early + $late) / 2}
+  list $clock [expr {($early + $late) / 2}]
 }
 set leaves {}
 foreach inst $flops {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set entry [list [$inst getName] $x $y [arrival $inst] [[[$inst findITerm CLK] getNet] getName]]
+  lassign [arrival $inst] clock time
+  set entry [list [$inst getName] $x $y $time [[[$inst findITerm CLK] getNet] getName] $clock]
   dict set place [$inst getName] $entry
   if {[$inst getName] in [list $first $last]} continue
   dict lappend leaves [lindex $entry 4] $entry
 }
 
-# Count the hops between leaves whose capture flop is clocked later than its launch flop allows, and their length
+# Count the hops between leaves whose capture flop is clocked later than its launch flop allows, their length, and
+# the hops between clocks
 proc hops {order place tolerance scale} {
   set late 0
   set length 0
+  set crossings 0
   foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
-    lassign [dict get $place $launch] -> x0 y0 a0 leaf0
-    lassign [dict get $place $capture] -> x1 y1 a1 leaf1
+    lassign [dict get $place $launch] -> x0 y0 a0 leaf0 clock0
+    lassign [dict get $place $capture] -> x1 y1 a1 leaf1 clock1
     if {$leaf0 ne $leaf1 && $a1 > $a0 + $tolerance} { incr late }
+    if {$clock0 ne $clock1} { incr crossings }
     set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  list $late [expr {$length / double($scale)}]
+  list $late [expr {$length / double($scale)}] $crossings
 }
 set old [list $last]
 while {[lindex $old 0] ne $first && [llength $old] <= [llength $flops]} {
@@ -115,14 +119,33 @@ dict for {leaf entries} $leaves {
   set xs [lmap entry $entries { lindex $entry 1 }]
   set ys [lmap entry $entries { lindex $entry 2 }]
   dict set boxes $leaf [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
-    [tcl::mathfunc::max {*}$ys] [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 3 }]]]
+    [tcl::mathfunc::max {*}$ys] [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 3 }]] \
+    [lindex $entries 0 5]]
 }
+
+# Keep each clock's flops in one run, from the first flop's clock to the last flop's, so that the chain crosses
+# between clk and ctl_clk as few times as its ends allow
+set first_clock [lindex [dict get $place $first] 5]
+set last_clock [lindex [dict get $place $last] 5]
+set domains [list $first_clock]
+foreach entry [dict values $place] {
+  set clock [lindex $entry 5]
+  if {$clock ni $domains && $clock ne $last_clock} { lappend domains $clock }
+}
+if {$last_clock ni $domains} { lappend domains $last_clock }
+
 lassign [dict get $place $first] -> x y now
 set order [list $first]
 while {[dict size $leaves]} {
+  set domain ""
+  foreach clock $domains {
+    dict for {leaf box} $boxes { if {[lindex $box 5] eq $clock} { set domain $clock; break } }
+    if {$domain ne ""} break
+  }
   set summaries {}
   dict for {leaf box} $boxes {
-    lassign $box x_min y_min x_max y_max latest
+    lassign $box x_min y_min x_max y_max latest clock
+    if {$clock ne $domain} continue
     lappend summaries [list $leaf [expr {max($x_min, min($x_max, $x))}] [expr {max($y_min, min($y_max, $y))}] $latest]
   }
   set leaf [lindex $summaries [next_entry $summaries $x $y [expr {$now + $tolerance}] $reach] 0]
@@ -170,8 +193,8 @@ foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
 }
 set dropped [expr {$dropped - [llength [$block getInsts]]}]
 
-lassign [hops $old $place $tolerance $scale] old_late old_length
-lassign [hops $order $place $tolerance $scale] new_late new_length
-puts [format "scan order: %d top flops on %d leaves, %d hops between leaves clocked late by more than %s ps (was %d), %.0f um of hops (was %.0f um), %d buffers dropped" \
+lassign [hops $old $place $tolerance $scale] old_late old_length old_crossings
+lassign [hops $order $place $tolerance $scale] new_late new_length new_crossings
+puts [format "scan order: %d top flops on %d leaves, %d hops between leaves clocked late by more than %s ps (was %d), %.0f um of hops (was %.0f um), %d hops between clocks (was %d), %d buffers dropped" \
   [llength $order] [llength [lsort -unique [lmap name $order { lindex [dict get $place $name] 4 }]]] \
-  $new_late $tolerance $old_late $new_length $old_length $dropped]
+  $new_late $tolerance $old_late $new_length $old_length $new_crossings $old_crossings $dropped]
