@@ -62,22 +62,38 @@ The channel between a far lane and a near lane has rows, for taps and for the bu
 Spine and units
 ---------------
 
-Synthesis names only the registers after their unit. The generator therefore takes each unit's registers by instance name and gives every other cell to the unit that most of its neighbours belong to, counting only nets of up to 40 pins and repeating until no cell changes (at most 12 rounds). A cell whose neighbours are split evenly goes to the unit whose name sorts first, so every run gives the same members. The members of each unit with a region are written to ``<unit>.members`` in the floorplan folder, and ``regions.tcl`` adds them to the unit's group. Each region is sized for all of its unit's cells at a density of 0.25 (``--region-density``) and is at least 10 um wide. The figures below are those of the netlist of run ``signoff-4``:
+The units of ``lzd_top`` are found by their instance names. The drain, the control registers and the parser are kept in regions, each sized for its registers at a density of 0.12 and at least 10 um wide, because the spine's tracks are mostly taken by routes that pass through it. The crossbar and the ordering arbiter have no region:
 
-====================== ======= ============ ======== ======================================= ===============================================================
-Unit                   Cells   Area (um²)   Density  Region (um)                             Why there
-====================== ======= ============ ======== ======================================= ===============================================================
-Control registers      1,220   176          0.15     (1.08, 326.7) to (11.07, 447.66)        Left end of the spine, beside the 63 AXI4-Lite nets of the left edge. The width is the 10 um least
-Drain                  4,576   630          0.07     (358.884, 326.7) to (504.954, 387.18)   Under the 148 pins of the decompressed stream and as wide as they are. Its 575 nets to the crossbar leave by its left edge
-Parser                 6,036   732          0.25     (186.742, 447.66) to (269.028, 483.3)   Beside the 147 pins of the compressed stream on the notch's left edge, and on the spine's top edge at the inner corner, where the crossbar is
-Crossbar and arbiter   41,579  5,637        none     none                                    Placed by its connections. A fence of any size missed setup by 460 to 610 ps
-====================== ======= ============ ======== ======================================= ===============================================================
+============ ================================ =====================================================================
+Unit         Instances                        Region
+============ ================================ =====================================================================
+Crossbar     ``u_xbar.*``, ``u_arbiter.*``    None, placed by its connections in the spine and the strip
+Drain        ``u_drain.*``                    Under the notch's bottom edge, right of the crossbar, as wide as the decompressed stream's pins
+Registers    ``u_csr.*``                      The spine's left end, beside the AXI4-Lite pins
+Parser       ``u_parser.*``                   The strip between the upper lanes and the notch, from the spine's top up, beside the compressed stream's pins
+============ ================================ =====================================================================
 
-The crossbar serves every lane's window and bank channels (197 to 361 nets for each lane), and the ordering arbiter every lane's dispatch, status and output pointers (64 to 95 nets for each lane). Placed by its connections, the crossbar's logic settles around the inner corner (80% of it between x 173 and 305 um in run ``signoff-4``) and the arbiter's right beside it (x 213 to 251 um). Held in a fence around the inner corner at a density of 0.35 (88.8 um on each side of the corner) or in one over the whole spine and the channels above the near lanes' pins (0.13), the crossbar missed setup by 609 and 461 ps at placement, and global routing overflowed at 460% and 1,326% of capacity at the tightest gcell (record ``unit-regions-1``). The width of the corner region is still computed at ``--xbar-density`` (0.35), because the drain's region and the decompressed stream's pins start where it ends.
+Synthesis names only the registers after their unit. With ``--joined``, the generator also gives every other cell to the unit that most of its neighbours belong to (nets of up to 40 pins, repeated until no cell changes), writes each region's members to ``<unit>.members``, and sizes the region for all of them at ``--region-density``. The data flow of the netlist of run ``signoff-4``, found that way:
 
-A region's edges must carry the nets that leave it. Count them for a unit before you shrink its region. The parser's region holds 6,036 cells whose 3,560 nets leave it (147 of the stream, 2,905 staging writes to the crossbar and 508 to the arbiter), and most of them leave by its bottom edge. That edge is 82.3 um long and has about 5,300 vertical tracks on M3, M5 and M7, which it shares with the routes that pass the inner corner. In record ``unit-regions-1`` the tightest gcell (124%) and half of the congested gcells lay along this edge.
+====================== ======= ============ ============================================ =========== ===============================
+Unit                   Cells   Area (um²)   Lane pins, each lane                         Ports       Nets to other units
+====================== ======= ============ ============================================ =========== ===============================
+Crossbar               30,142  4,676        197 to 361 (window and bank channels)        none        parser 2,905, drain 575, arbiter 567
+Arbiter                9,746   1,686        64 to 95 (dispatch, status, output pointers) none        crossbar 567, parser 508
+Drain                  4,346   711          none                                         148 m_axis  crossbar 575
+Parser                 5,779   788          none                                         147 s_axis  crossbar 2,905
+Control registers      1,092   190          none                                         63 s_axil   none
+====================== ======= ============ ============================================ =========== ===============================
 
-The regions are fences. The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. The scan swap replaces each flop by a new instance of the same name, so the regions are made after the swap, or the swapped flops would fall out of them. Cells that placement and repair add join the region that they stand in (see `Placement settings`_).
+Placed by its connections, the crossbar's logic settles around the inner corner (80% of it between x 173 and 305 um) and the arbiter's beside it (x 213 to 251 um). Each lane's input queue and ordering check settles near that lane's port, each bank's arbitration near its bank, and the arbiter's copies of its state near the ports that read them. Record ``unit-regions-1`` placed the units from this data flow and judged each variant at global route:
+
+- A fence for the crossbar and the arbiter around the inner corner (0.35) or over the whole spine and the near lanes' port channels (0.13) missed setup by 609 and 461 ps at placement, and global route overflowed.
+- The drain, the parser and the control registers with all of their cells at 0.25 cut the cells added at placement by 2,800, but the parser's 3,560 nets leave its region mostly by its 82.3 um bottom edge, and global route was congested there (124% at the tightest gcell, 1.91 m of wire against 1.71 m). With the top's placement wire rows it left 7,405 tracks of overflow.
+- The drain and the control registers joined, the parser with its registers alone, cut the cells by 4,100 with better setup at every stage, but with the top's placement wire rows global route failed on congestion (GRT-0116).
+
+No variant kept global route at the baseline's congestion, so the regions hold their registers alone. A region's edges must carry the nets that leave it: count them for a unit before you shrink its region.
+
+As a fence around the inner corner, the crossbar's region held its registers while placement put its 40,000 gates outside, and global routing overflowed at up to 1,591% (run ``top-floorplan-1``). The region boxes stand in ``floorplan.json`` and in the DEF's REGIONS section. The regions are fences, and cells that placement and repair add join the region that they stand in (see `Placement settings`_). The scan swap replaces each flop by a new instance, so the regions are made after the swap, or the swapped flops would fall out of them.
 
 Pins
 ----
@@ -130,7 +146,7 @@ Scan
 
 The RTL puts one flop behind ``scan_in`` and the eight lanes in series behind it, and drives ``scan_out`` from the last lane's scan output through an AND with ``scan_en``, so that it is low in functional operation. After the scan swap and a first rough placement, ``flow/top/scan_chain.tcl`` splices the top's own scan flops between the last lane and that gate. They are taken in bands of 5.4 um from the top of the die down, each band in the other direction, starting with the flop nearest the last lane's scan output and ending with the flop nearest ``scan_out``. The RTL's first flop (``TOP_SCAN_HEAD``) keeps its place, and its scan input joins its data input, which is ``scan_in``. The synchronizer flops are not swapped and stay out of the chain.
 
-That order follows placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates, so most hops between leaves needed hold buffers. Once the tree is built and fixed, ``flow/top/scan_order.tcl`` therefore stitches the top's flops again, before the tree stage's hold repair. It keeps the flop behind the last lane and the flop that feeds ``scan_out``, and the same flops in between, so the chain's length and inversion do not change. Each flop's clock arrival is taken at FF, midway between early and late. The flops are grouped by the leaf net on their clock pin, and the walk goes from leaf to leaf. The next leaf is the nearest one whose latest flop is clocked no later than the current flop plus ``LZD_SCAN_ORDER_TOLERANCE``, or the latest leaf when none is. Inside a leaf the flops go by distance alone.
+That order follows placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates, so most hops between leaves needed hold buffers. Once the tree is built and fixed, ``flow/top/scan_order.tcl`` therefore stitches the top's flops again, before the tree stage's hold repair. It keeps the flop behind the last lane and the flop that feeds ``scan_out``, and the same flops in between, so the chain's length and inversion do not change. Each flop's clock arrival is taken at FF, midway between early and late. The flops are grouped by the leaf net on their clock pin, and the walk goes from leaf to leaf. The next leaf is the nearest one within ``LZD_SCAN_ORDER_REACH`` (25 um, one clock cluster across) whose latest flop is clocked no later than the current flop plus ``LZD_SCAN_ORDER_TOLERANCE``, or else the nearest leaf, whose hop may then need a hold buffer. Inside a leaf the flops go by distance alone. A scan input joins its launch flop's functional output, so a long hop loads a functional path, and ``repair_design`` buffers the new hops to the slew, load and length limits before the tree stage's repair. Without the reach, jumps across the die to the latest leaf cost 28 ps of setup at global route (record ``scan-order-1``).
 
 The tolerance is what a hop keeps above the flow's hold margin at FF. On the hold paths of run ``signoff-4``'s tree stage, ``SDFHx1`` launches in about 34 ps and asks for 5 to 6.5 ps of hold on ``SI``:
 
@@ -180,7 +196,7 @@ File                Content
 ``floorplan.json``  The record that the check, the bumps and this page use
 =================== ==============================================================
 
-You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--region-density 0.12``). The lane's views are those of the routed lane (see the views for the top in :doc:`flow`), and make rebuilds them through the lane's flow when the lane changes. ``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``, ``TOP_LANE_LIB_TYPICAL``, ``TOP_LANE_LIB_FAST`` and ``TOP_LANE_GDS`` name other copies for a trial.
+You can pass generator options through ``TOP_FLOORPLAN_ARGS`` (for example ``--spine 72.36`` or ``--joined csr,drain``). The lane's views are those of the routed lane (see the views for the top in :doc:`flow`), and make rebuilds them through the lane's flow when the lane changes. ``TOP_LANE_LEF``, ``TOP_LANE_LIB_SLOW``, ``TOP_LANE_LIB_TYPICAL``, ``TOP_LANE_LIB_FAST`` and ``TOP_LANE_GDS`` name other copies for a trial.
 
 Check
 -----
