@@ -79,7 +79,7 @@ Every estimate of wire resistance and capacitance in the flow, and the correlati
 - A layer's capacitance is the extracted capacitance of its routed wire over the length that global route prices on it, which runs 5% to 17% long on M2, M3, M4 and M6. It thus carries the coupling of a wire with the neighbours that it had in those layouts.
 - The vias keep the platform's cut resistances, which are sign-off's.
 
-M1 carries no wire at global route, so it keeps the platform's value. The table's signal and clock rows are used only by a session that names no level, because the flow's sessions at both levels take their own level's rows (see Wire rows at placement). The earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
+M1 carries no wire at global route, so it keeps the platform's value. The table's signal and clock rows are used only by a session that names no level, because the top's sessions take the top's own rows (see Wire rows at placement). The earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
 
 ========= ======================== ======================== ======================== ===========================================
 Row       Platform, kohm/um, fF/um Fitted, kohm/um, fF/um   Table, kohm/um, fF/um    Source of the table's row
@@ -106,7 +106,7 @@ Placement, its repair and the clock tree price a wire by its length alone, with 
 ``make kit-placement-rc KIT_PLACEMENT_RC_BUILD=... KIT_PLACEMENT_RC_RUN=...`` reads the routed database (``6_final.odb``) of each level, sums every routed net's wire by layer, and sorts the nets by span, the half perimeter of their pins. A row is the length-weighted mean of the table's M2 to M7 rows over the nets that it stands for:
 
 - The signal row takes the signal nets of 50 um span and more. Placement buffers the long nets, and in the routed layout their wire lies in the segments between the buffers that it added, most of them 50 to 150 um long. The top's nets of 150 um and more are almost all interface bits that the router is told to keep on M6 and M7, and the lane has none.
-- The clock row takes every clock net (``CLOCK`` nets and the clock ports' nets). No clock net is buffered at placement, and the tree stage prices all of them, most of whose wire is in leaf nets under 50 um.
+- The clock row takes every clock net (``CLOCK`` nets and the clock ports' nets). No clock net is buffered at placement, and the tree stage prices all of them, most of whose wire is in leaf nets under 50 um. The router prices clock nets by the layers of their routes (EST-0326), so the clock row had no effect at either level: a tree stage with the table's clock row gave the same tree and the same figures.
 
 The two levels' rows differ by 14% (signal) and 18% (clock) in resistance. The split on run ``signoff-4``, in percent of each class's routed length:
 
@@ -135,7 +135,7 @@ Top       0.0164, 0.156     0.0224, 0.151     9,345 signal nets (944,495 um), 95
 Table     0.0323, 0.173     0.0361, 0.228     Platform's signal row and the fitted clock row
 ========= ================= ================= ==================================================
 
-The rows are per micron of routed wire. They do not carry the detour of a route over the length that placement estimates, nor the vias, which the fitted clock row had absorbed. Record ``placement-rc-1`` compares both levels to global route with the old and the new rows. At the top the new rows cut the cells added at placement by 9,700 and keep the slack lost between stages as it was. At the lane the tree stage loses 30 ps to global route on the short nets of the decision loop, and global route reads 55.1 ps against 97.1 ps with the table's rows. A lane row taken over all its signal nets (0.0231 kohm/um, 0.148 fF/um) read 52.7 ps, and the lane's clock row alone left every stage's slack exactly as it was. The lane's critical nets are short and run on M2 and M3, whose measured resistance (0.0299 and 0.0314 kohm/um) the platform's signal row matches, and the lane's rows saved about 200 cells. The lane therefore keeps the table's rows (``KIT_PLACEMENT_RC_LEVELS`` in ``kit/kit.mk``).
+The rows are per micron of routed wire. They do not carry the detour of a route over the length that placement estimates, nor the vias, which the fitted clock row had absorbed. Record ``placement-rc-1`` compares both levels to global route with the old and the new rows. At the top the new rows cut the cells added at placement by 9,700 and keep the slack lost between stages as it was. At the lane the tree stage loses 30 ps to global route on the short nets of the decision loop, and global route reads 55.1 ps against 97.1 ps with the table's rows. A lane row taken over all its signal nets (0.0231 kohm/um, 0.148 fF/um) read 52.7 ps, and the lane's clock row alone left every stage's slack exactly as it was (record ``placement-rc-1``). The lane's critical nets are short and run on M2 and M3, whose measured resistance (0.0299 and 0.0314 kohm/um) the platform's signal row matches, and the lane's rows saved about 200 cells. The lane therefore keeps the table's rows (``KIT_PLACEMENT_RC_LEVELS`` in ``kit/kit.mk``).
 
 Correlation
 ~~~~~~~~~~~

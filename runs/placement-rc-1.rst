@@ -70,6 +70,22 @@ Global route overflow, final                    1 track      2 tracks
 
 The lane gains little from its row and loses 29.7 ps from the tree to global route, where ``signoff-4`` gained 15.2 ps. The worst path at global route is the decision loop (``u_decoder.u_range.range_q[1]`` to ``u_decoder.cmd_dist[13]``, 55.1 ps). Its nets are mostly under 50 um and run on M2 and M3 at 0.030 kohm/um, so the long-net row prices them low at the tree stage, and the tree's repair leaves them short.
 
+Lane rows apart
+---------------
+
+Three more lane trials at 4 threads split the lane's loss. The lane's flow at 4 threads with the table's rows repeats ``signoff-4`` exactly (97.139 ps at global route), so the loss is the rows', not the thread count's:
+
+=================================================== =========== =========== ============
+Lane's rows at placement                            Placement   Clock tree  Global route
+=================================================== =========== =========== ============
+Table's signal and clock rows (``signoff-4``)       120.1 ps    81.9 ps     97.1 ps
+Own signal row, table's clock row                   116.3 ps    84.8 ps     55.1 ps
+Table's signal row, own clock row                   120.1 ps    81.9 ps     97.1 ps
+Signal row over all signal nets (0.0231, 0.148)     122.4 ps    65.2 ps     52.7 ps
+=================================================== =========== =========== ============
+
+The clock row changes nothing at the lane, and none at the top either (a tree stage of the top with the table's clock row and the top's own signal row gave the same tree and the same figures to the tenth of a picosecond). The router prices clock nets by the layers of their routes (EST-0326), so the clock row is kept in the table only for completeness. The lane's loss comes from its signal row alone, whether taken over its long nets or over all of them, so the lane keeps the table's rows (``KIT_PLACEMENT_RC_LEVELS`` is ``lzd_top``).
+
 Not checked
 -----------
 
