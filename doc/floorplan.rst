@@ -263,7 +263,7 @@ Stream ports                             44-90 um     M4 and M5 at the notch edg
 ``u_lane_7``                             336-430 um   The 10 um channel below it: M2 278, M4 208, M6 156         free
 ======================================== ============ ================================================== ======= =============
 
-The far lanes reach the spine on M7 over the near lanes, where only M7 is free, and their buses already lay on M6 and M7 in both routes. Each of their bits also gets a free track beside it on M6 and M7 (a spacing rule of 64 nm, ``LZD_BUS_SPACED``), because side by side on adjacent M7 tracks they were extracted at up to twice their estimate (record ``bus-layers-1``). That costs one track a bit, 292 to 528 over each near lane, and leaves M7 there at most half used. ``u_lane_2`` is the longest near-lane route, but under the notch the spine's 945 M6 tracks carry ``u_lane_5``'s spaced bits, two tracks each, so ``u_lane_2`` takes M4, where 958 tracks are free and its slack allows the higher resistance. ``u_lane_0`` and ``u_lane_6`` cross the spine's left part on M4, which holds their 840 bits three times over. ``u_lane_1`` stands under the crossbar, so its routes are short and are left to the rule below. ``u_lane_7``'s bits leave its pins through the 10 um channel between the two upper lanes, whose tracks on any one pair are fewer than its 420 bits. Kept on M6 and M7, they did not route (a trial with 34,294 violations left, 91 nets in a gcell at the channel's end), so they stay free.
+The far lanes reach the spine on M7 over the near lanes, where only M7 is free, and their buses already lay on M6 and M7 in both routes. Each of their bits also gets a free track beside it on M6 and M7 (a spacing rule of 64 nm, ``LZD_BUS_SPACED``), because side by side on adjacent M7 tracks they were extracted at up to twice their estimate (record ``bus-layers-1``). That costs one track a bit, 292 to 528 over each near lane, and leaves M7 there at most half used. Only a bit's segments that rise over a lane (50 um or more of height) are kept and spaced. A segment that runs along a row of lanes has M6 as its only horizontal layer in the pair, and with the top's placement wire rows the repair buffers of the far lanes' bits lay up to 140 um along the 10 um channel between the far and near lanes, where their spaced segments left 172,638 shorts on M6 in the first pass of detailed routing. Left free, the same layout routed with no violation after the second pass (record ``placement-rc-1``). ``u_lane_2`` is the longest near-lane route, but under the notch the spine's 945 M6 tracks carry ``u_lane_5``'s spaced bits, two tracks each, so ``u_lane_2`` takes M4, where 958 tracks are free and its slack allows the higher resistance. ``u_lane_0`` and ``u_lane_6`` cross the spine's left part on M4, which holds their 840 bits three times over. ``u_lane_1`` stands under the crossbar, so its routes are short and are left to the rule below. ``u_lane_7``'s bits leave its pins through the 10 um channel between the two upper lanes, whose tracks on any one pair are fewer than its 420 bits. Kept on M6 and M7, they did not route (a trial with 34,294 violations left, 91 nets in a gcell at the channel's end), so they stay free.
 
 Before the detailed route, ``flow/top/route_prepare.tcl`` pulls the DMA quarter's blockage back by two tracks from each notch edge on the layer of the stream pins that end there (M4 on the left edge, M5 on the bottom edge). The router counts a pin that abuts a blockage as a short and an end-of-line fault, and one track still broke the spacing of the wide pins. The strip left free holds no wire with its spacing.
 

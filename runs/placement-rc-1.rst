@@ -86,6 +86,16 @@ Signal row over all signal nets (0.0231, 0.148)     122.4 ps    65.2 ps     52.7
 
 The clock row changes nothing at the lane, and none at the top either (a tree stage of the top with the table's clock row and the top's own signal row gave the same tree and the same figures to the tenth of a picosecond). The router prices clock nets by the layers of their routes (EST-0326), so the clock row is kept in the table only for completeness. The lane's loss comes from its signal row alone, whether taken over its long nets or over all of them, so the lane keeps the table's rows (``KIT_PLACEMENT_RC_LEVELS`` is ``lzd_top``).
 
+Detailed routing
+----------------
+
+Detailed routing of the top's trial with the new rows left 249,252 violations after its first pass, against 38,921 for the same stages of main, and 172,638 of them were shorts on M6. The report's markers lay along the channel between the far and near lanes (y 140 to 180 um, x 180 to 440 um), on far-lane bus bits such as ``u_lane_4/hwr_data[25]``, whose net ran 81 um along the channel from the lane's pin to its slew buffer. The bus plan keeps every far-lane bit segment of 50 um or more on M6-M7 with a free track beside it, and along the channel the pair's only horizontal layer is M6. With the platform's row the repair had put a buffer beside nearly every pin. With the cheaper row it put fewer (1,497 repair buffers in the channel against 2,848) and farther along the channel.
+
+The bus plan now keeps and spaces only the segments that rise 50 um or more, which cross a lane on M7. In a rerun of the trial's global route and detailed route with two passes, 1,460 far-lane segments were kept instead of 3,092, global route left 553 tracks of overflow, and detailed routing had 23,604 violations after its first pass and none after its second::
+
+    [INFO DRT-0199]   Number of violations = 23604.
+    [INFO DRT-0199]   Number of violations = 0.
+
 Not checked
 -----------
 

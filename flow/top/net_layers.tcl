@@ -87,6 +87,10 @@ proc plan_bus_layers {block plan min_length max_ends spaced} {
     foreach member $nets {
       set box [$member getTermBBox]
       if {[$box dx] + [$box dy] < $min_length * $dbu} continue
+
+      # Leave free a spaced bus's segment that runs along a row of lanes rather than over one. Its only horizontal
+      # layer in M6-M7 is M6, and spaced segments along the 10 um channel between the far and near lanes shorted there.
+      if {$apart && [$box dy] < $min_length * $dbu} continue
       dict lappend groups $layers [$member getName]
       dict set planned [$member getName] $layers
       if {$apart} { lappend spread [$member getName] }
