@@ -42,6 +42,30 @@ The hold buffers on scan inputs fell from 2,359 to 101, and the hold buffers of 
 
 Setup lost 7.6 ps at the tree stage and 28.4 ps at global route. Before the repair the tree stage read ``worst slack max -499.16`` against +103.9 ps in main. The walk jumps to the latest leaf when no leaf is early enough, and some of those jumps cross the die. Each new scan input joins its launch flop's output net, which also carries the flop's functional loads, so a long hop loads functional paths too. The setup repair then reworked the logic widely (2,112 rebuffers added and 4,664 removed, 825 synthesized cells removed or remapped at the tree stage, none in main), which also accounts for the lower cell count and overflow. The long hops should get a buffer of their own at the launch flop, or the jump should be bounded by distance. Neither was tried.
 
+Reach, repair and clocks
+------------------------
+
+Three changes followed. The walk takes a leaf clocked early enough only within ``LZD_SCAN_ORDER_REACH`` (25 um, one clock cluster across), and otherwise the nearest leaf, whose hop may then need a hold buffer. ``repair_design`` buffers the new hops before the tree stage's repair. Each clock's flops stay in one run, from the first flop's clock to the last flop's, so that the chain crosses between ``clk`` and ``ctl_clk`` as few times as its ends allow.
+
+With the reach alone the tree stage still read ``worst slack max -626.70`` before its repair, and the repair took setup to +72.2 ps. Long hops remained at the end of the walk, where the leaves left lie far apart, and a scan input on a long unbuffered wire slows its launch flop's functional paths. With ``repair_design`` after the re-stitch (963 buffers in 816 nets) the tree stage read +95.6 ps before its repair:
+
+=============================================== ================= ================= =================
+Figure                                          main              Reach and repair  With the top's
+                                                                                    wire rows and
+                                                                                    one run a clock
+=============================================== ================= ================= =================
+Hold buffers at the tree                        3,115             1,391             1,200
+Hold buffers at global route                    407               67                175
+Hops between leaves clocked late                2,954             308               299
+Hops between ``clk`` and ``ctl_clk``            not counted       not counted       2 (was 18)
+Scan hop length                                 51,165 um         25,350 um         25,597 um
+Setup at the tree, after repair                 +103.9 ps         +86.9 ps          +107.8 ps
+Setup at global route                           +128.3 ps         +109.8 ps         +106.9 ps
+Cells at global route                           79,268            77,864            67,402
+=============================================== ================= ================= =================
+
+The third column is the release's flow (the top's wire rows of record ``placement-rc-1``, the lanes' clock lead of record ``clock-plan-3`` and the chain in one run a clock), whose trial went on through detailed routing with no violation left and a final count of 67,402 cells. Detailed routing of the second column's layout left 38,921 violations after its first pass and 6,058 after its second, as main's did.
+
 Scan shift
 ----------
 
@@ -57,4 +81,4 @@ Both passed with the same figure, so the chain's length and polarity are unchang
 What was not run
 ----------------
 
-The trial stops at global route. The detailed route, the final stage and sign-off were not run, so no sign-off hold, setup or endpoint figure exists for the new order. The shift mode's own timing at 10 ns was not run. The order was not tried with a non-zero tolerance, with a bound on the jump or with buffered long hops.
+The trial stops at global route. The detailed route, the final stage and sign-off were not run, so no sign-off hold, setup or endpoint figure exists for the new order. The shift mode's own timing at 10 ns was not run. The order was not tried with a non-zero tolerance. The scan shift check was not run again on the later columns' netlists, and the release run's check covers the taken order.

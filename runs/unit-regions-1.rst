@@ -72,7 +72,27 @@ A fence for the crossbar failed at both sizes tried. Around the corner it holds 
 
 Variant 1 places fewer cells and keeps more slack through the tree, because the drain's and the parser's gates now stay beside their registers. At global route it is worse than the baseline. Its wire grows by 11.7%, hold repair at global route adds 1,216 more buffers, and setup falls to +85.0 ps. Of the 2,215 gcells in its congestion report (590 in the baseline), 1,145 lie around the parser's region (x 186.7 to 270.1 um, y 440 to 490 um). The parser's 6,036 cells have 3,560 nets that leave the region, 2,905 of them staging writes to the crossbar, and most of them cross its 82.3 um bottom edge, which has about 5,300 vertical tracks on M3, M5 and M7 and is also crossed by the routes past the inner corner.
 
-Variant 1 is the only variant without overflow, and the generator's defaults now give it. Its congestion at the parser's region is the next step: the parser's gates can stay out of its region, as in variant 3, while the drain and the control registers keep all of theirs, or the parser's region can straddle the spine's top edge. Neither was run.
+Variant 1 is the only one of the three without overflow. Its congestion at the parser's region was the next step.
+
+Further variants
+----------------
+
+Four more runs to global route, at 4 threads, followed the parser's congestion and the top's placement wire rows (record ``placement-rc-1``):
+
+================================================== ============ ============ ============ ========== ==========
+Variant                                            Placement    Clock tree   Global route Cells at   Overflow
+                                                   setup        setup        setup        global     (tracks)
+                                                                                          route
+================================================== ============ ============ ============ ========== ==========
+4: drain and registers joined at 0.25, parser's    +146.8 ps    +143.4 ps    +149.1 ps    75,173     2,434
+registers alone (the drain's box then starts
+34 um left, where the crossbar's box at 0.35 ends)
+6: as 4, the drain's box where it was              +90.3 ps     +85.3 ps     +84.6 ps     79,237     3,177
+Variant 1 with the top's wire rows                 +166.6 ps    +153.3 ps    +128.7 ps    67,546     7,405
+Variant 4 with the top's wire rows                 +158.0 ps    +73.3 ps     failed       not run    failed
+================================================== ============ ============ ============ ========== ==========
+
+Variant 4 moved the drain's box and the 148 pins of the decompressed stream 34 um left, since the box starts where the crossbar's computed box ends. With the box where it was (variant 6) the gain went. With the top's wire rows, which the release takes, variant 1 left 7,405 tracks of overflow (0.3% of the die above 100% at the parser's region) and variant 4 failed global route (``[ERROR GRT-0116] Global routing finished with congestion``). No variant was kept. The generator's defaults give the floorplan of release 1.2 again (same ``floorplan.json``, pins, macros, channels and keep-out), with each region holding its unit's registers alone, and its options ``--joined``, ``--region-density`` and ``--xbar-density`` reproduce the variants.
 
 What was not run
 ----------------
