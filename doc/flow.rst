@@ -289,7 +289,9 @@ Top clock tree
 
 The top's repair hook (``flow/top/cts_repair.tcl``) works on the same lines, and adds two steps that the lane does not need.
 
-Each lane's registers are estimated at the arrival of the lane's clock pin, midway between early and late, plus the lane's insertion delay. The insertion is the mean of the earliest and latest insertion in the lane's timing view (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``), read at the pin's slew. The estimate is compared with the top registers' mean arrival on ``clk`` at SS and FF, and every lane's offset is printed. A lane that is more than ``LZD_LANE_CLOCK_TARGET`` (44 ps) early gets ``LZD_CLOCK_DELAY_BUFFER`` cells on its clock pin, one at a time, until it is inside. A lane that is more than 44 ps late stops the flow with an error, because a delay at the lane cannot help and the tree has to be balanced again. The 44 ps are the specification's 62.5 ps less 18.4 ps. That is the largest change of a lane's offset between the tree stage and sign-off's clock-level check in run ``signoff-4``, and it includes the estimate's own error of about 3 ps at SS against the flat figure.
+Before the tree is built, ``flow/top/cts_prepare.tcl`` sets a latency of ``-LZD_LANE_CLOCK_LEAD`` (15 ps) on each lane's clock pin, and the tree builder builds it as skew and removes it. Without it, a build with the top's own placement wire rows clocked the lanes 20 to 47 ps after the top's mean at SS, and the rule below stopped it. The lead was set from three trials of the tree stage (record ``clock-plan-3``), since the lanes' offsets do not follow it in proportion.
+
+After the tree, each lane's registers are estimated at the arrival of the lane's clock pin, midway between early and late, plus the lane's insertion delay. The insertion is the mean of the earliest and latest insertion in the lane's timing view (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``), read at the pin's slew. The estimate is compared with the top registers' mean arrival on ``clk`` at SS and FF, and every lane's offset is printed. A lane that is more than ``LZD_LANE_CLOCK_TARGET`` (44 ps) early gets ``LZD_CLOCK_DELAY_BUFFER`` cells on its clock pin, one at a time, until it is inside. A lane that is more than 44 ps late stops the flow with an error, because a delay at the lane cannot help and the tree has to be balanced again. The 44 ps are the specification's 62.5 ps less 18.4 ps. That is the largest change of a lane's offset between the tree stage and sign-off's clock-level check in run ``signoff-4``, and it includes the estimate's own error of about 3 ps at SS against the flat figure.
 
 The port budgets count from the register nearest the registers' mean arrival, which the constraints pick when they are read. The tree stage reads them again on the finished tree. The global route stage reads them again after its first estimate from the global route, ahead of its repairs, through a wrapper of ``estimate_parasitics`` in ``flow/top/grt_prepare.tcl``. The final report reads them again after it has read its extraction, through a wrapper of ``read_spef`` in ``flow/top/final_prepare.tcl``. Each time, the log prints the reference register of each clock and its offset from the mean at both corners (``port budgets:``) and the lanes' offsets (``lane clocks:``).
 

@@ -223,7 +223,7 @@ shift       both ports  10 ns     The tester's clock in scan shift
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at both the slow and the fast corner (FF, 0.77 V, 0 C). The SRAM's timing model in the kit is abstract and typical only (TT, 0.7 V, 25 C), and it is used at both corners, so every figure that rests on an SRAM path is an estimate. Uncertainty is 40 ps for setup and 8 ps for hold, and OCV is 5% early and late. Paths between clk and ctl_clk are timed, and the two trees are balanced. The modes are ``func`` and ``shift``.
 
-Every lane's registers and the control registers must be clocked within 62.5 ps (5% of the period) of the mean arrival at the top's registers on clk, at both corners, and the clock-level check holds every build to it. The top's tree clocks each lane's pin ahead of the top's registers by the lane's own insertion delay, which the lane's timing model carries. What is left of a lane's offset follows its clock pin's distance from the clk pin and the latency of the top's own registers. Two builds with the same tree settings gave every lane's offset within 4 ps of the other's, from 1 to 54 ps at SS (runs ``signoff-clean-1`` and ``signoff-2``). A third, built with another layer RC table, clocked the top's registers 53 ps later and the lanes at -3 to 34 ps (run ``signoff-3``), so the figure holds only for an unchanged tree, and the clock plan sets no tighter target than the limit.
+Every lane's registers and the control registers must be clocked within 62.5 ps (5% of the period) of the mean arrival at the top's registers on clk, at both corners, and the clock-level check holds every build to it. The top's tree clocks each lane's pin ahead of the top's registers by the lane's own insertion delay, which the lane's timing model carries. What is left of a lane's offset follows its clock pin's distance from the clk pin and the latency of the top's own registers. Two builds with the same tree settings gave every lane's offset within 4 ps of the other's, from 1 to 54 ps at SS (runs ``signoff-clean-1`` and ``signoff-2``). A third, built with another layer RC table, clocked the top's registers 53 ps later and the lanes at -3 to 34 ps (run ``signoff-3``), so the figure held only for an unchanged tree. The top's tree stage now holds every lane within 44 ps of the mean at both corners, the limit less the largest change from the tree stage to sign-off, with a lead asked of the tree on each lane's clock pin, delay buffers for an early lane and a stop for a late one (see the top's clock tree in the flow document).
 
 Each port budget applies to every port of its interface in both directions, tready included. Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output is loaded with 10 fF.
 
