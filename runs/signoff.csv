@@ -21,18 +21,18 @@ lzd_top,bench_free_profile_cycles,330547
 lzd_top,bench_free_profile_output_bytes,32768
 lzd_top,bench_input_bytes,64928
 lzd_top,bench_output_bytes,163840
-lzd_top,cell_area_um2,10476
+lzd_top,cell_area_um2,9427.87
 lzd_top,core_area_um2,415487
 lzd_top,die_area_um2,418322
 lzd_top,excepted_endpoints,16
 lzd_top,exceptions,5
-lzd_top,hold_slack_ns,0.018092
+lzd_top,hold_slack_ns,0.018602
 lzd_top,max_delays_ns,0.625
 lzd_top,period_ns,1.25
-lzd_top,power_mw,269.645
-lzd_top,setup_slack_ns,0.145373
+lzd_top,power_mw,269.5
+lzd_top,setup_slack_ns,0.10129
 lzd_top,synth_cells,53471
 lzd_top,throughput_bytes_per_cycle,0.672697
 lzd_top,timed_endpoints,70492
-lzd_top,wire_length_um,1.51782e+06
+lzd_top,wire_length_um,1.43026e+06
 lzd_top,workload_ratio,2.52341
