@@ -3,7 +3,7 @@ Design review
 
 The specification was reviewed before design work, from the requirements and the specification alone, for faults in ordinary operation, at limits, errors and mode changes, and against the budgets. Each finding below comes with the case that fails, and the specification was fixed after the review. A second review of the fixed specification found six more cases (S1 to S6), and their fixes stand in :doc:`specification` and :doc:`the interface specification <interface>`. Later work that changes the architecture is reviewed in the same way and adds its rows here.
 
-A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, I9 and I10 from run ``signoff-3``, and I7 and I11 to I13 from run ``signoff-4``, the build of release 1.2, in all of which both levels end in SIGNOFF PASS.
+A finding is blocking when the design cannot meet its function or goal with it, serious when it gives wrong output, a deadlock or a missed limit in a case that can occur, and minor otherwise. The coverage names a bench run of the top-level testbench, a unit test, ``make model`` for the Murphi models or the CI floorplan check, and :doc:`verification` describes them. A status stays planned until a run shows the result. The statuses come from the runs of 24 December 2026: all twelve runs of the top-level testbench, the unit benches (unit-decoder, unit-lane, unit-top), ``make model`` and the CI floorplan check of the lane pass. R10 is checked on the top's real floorplan in CI and in run ``signoff-clean-1``, and R12 is reported as figures (lane 25,838 synthesized cells, top 53,608) rather than passed. The findings of the implementation (I1 to I8) take their status from the clean sign-off run ``signoff-clean-1``, I9 from run ``signoff-3``, I12 from run ``signoff-4``, the build of release 1.2, and I7, I10, I11, I13, I14 and I16 from run ``signoff-5``, the build of release 1.3, in all of which both levels end in SIGNOFF PASS. I15 takes its status from the trials of record ``unit-regions-1``.
 
 First review
 ------------
@@ -208,7 +208,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints (39 of 131, up to 46.2 ps, run ``signoff-clean-1``), which misses the specification's correlation target. The split by cause (record ``endpoint-split-1``) found the router moving a third of the long wire to other layer pairs than global route had chosen, and the clock trunks laid on M4 and M5 at global route and on M6 and M7 by the router, which made the clock 10 to 20 ps late at global route.
      - Serious
      - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
-     - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most), ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, and ``signoff-4`` (release 1.2: 11 of 128 over 25 ps, 53.4 ps at most, 12.9 ps mean, on the pending list)
+     - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most), ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, ``signoff-4`` (release 1.2: 11 of 128 over 25 ps, 53.4 ps at most, 12.9 ps mean) and ``signoff-5`` (release 1.3: 32 of 128, 54.5 ps at most, 17.5 ps mean, mostly density and layer on paths that the top's new wire rows left with fewer buffers, on the pending list)
      - Open
    * - I8
      - The probability table's assertion ``read_port_free`` was gated by ``rst_n`` alone, and fired from a random start state in the gate-level runs of the synthesized top, where the lanes run as RTL, before the lane's reset arrived (run ``top-final-1``).
@@ -225,13 +225,13 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I10
      - The lanes' registers are clocked up to 54.0 ps after the top's (``u_lane_3``, run ``signoff-clean-1``), against the clock-level limit of 62.5 ps, and the clock plan gave the figure no target of its own.
      - Minor
-     - The lanes' target is the limit at both corners, and the specification's Clocks section says why the figure holds: each lane's offset follows its clock pin's distance from the ``clk`` pin, which the floorplan fixes, and two builds gave every lane's offset within 4 ps.
-     - Own check ``check-clock-levels`` in runs ``signoff-clean-1``, ``signoff-2`` and ``signoff-3``. The third build moved the lanes by up to 31 ps, since its top's registers were clocked 53 ps later, so the figure holds only for an unchanged tree
-     - Open
+     - The top's tree stage estimates each lane's registers (its clock pin's arrival plus the lane's insertion from its timing view) and holds them within 44 ps of the top registers' mean at SS and FF, the limit less the largest change between the tree stage and sign-off in ``signoff-4`` (18.4 ps). The tree builder is asked for each lane's clock pin 15 ps ahead, which it builds as skew (record ``clock-plan-3``), an early lane gets delay buffers on its pin, and a late lane stops the build. Global route and the final report print the lanes' offsets (record ``clock-plan-2``). In ``signoff-5`` the lanes came out at -24.9 to +14.8 ps at SS and -15.7 to +18.5 ps at FF, but ``u_lane_7`` moved by 23.5 ps from the tree stage to sign-off, more than the 18.4 ps that the target allows for, so the target is to be taken again from this build.
+     - Own check ``check-clock-levels`` in runs ``signoff-clean-1`` to ``signoff-4``, and in run ``signoff-5`` on the changed tree of release 1.3
+     - Fixed
    * - I11
      - The top's port paths were timed in the flow from another reference register than at sign-off. The constraints take the register nearest the mean arrival when they are read, and every later stage reads the constraints that the stage before it wrote. The flow took it right after the tree was built, before the tree's moves, upsizing and delay chain, and kept it to the end: in run ``signoff-3`` it lay 27 ps below the top registers' mean at SS on sign-off's extraction, so the port paths read about 30 ps better in the flow, and the top's stage slack missed its margins at placement, global route and the route (``scan_in`` into ``scan_first_q``, +61.8 ps at sign-off).
      - Serious
-     - ``flow/top/port_budgets.tcl`` reads the constraints again on the finished tree before its repair, and in the ECO on sign-off's extraction. Placement counts the tree's variation on port paths (41 ps) into its setup uncertainty. In ``signoff-4`` the flow's reference lies 7.1 ps above the mean at SS and 4.3 ps at FF, and every stage keeps its margin (placement -7.2 ps lost, tree -41.5, global route -13.2, route -18.4).
+     - ``flow/top/port_budgets.tcl`` reads the constraints again on the finished tree before its repair, and in the ECO on sign-off's extraction. Placement counts the tree's variation on port paths (41 ps) into its setup uncertainty. In ``signoff-4`` the flow's reference lies 7.1 ps above the mean at SS and 4.3 ps at FF, and every stage keeps its margin (placement -7.2 ps lost, tree -41.5, global route -13.2, route -18.4). Global route now takes the reference again after its first estimate from the routes, and the final report after reading its extraction (record ``clock-plan-2``).
      - Own check ``check-stage-slack-top``, which passes in run ``signoff-4``
      - Fixed
    * - I12
@@ -243,18 +243,24 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I13
      - ``ctl_clk``'s delay chain stops by drift allowances from the tree stage to sign-off that were measured on run ``top-final-1`` (-31 ps at SS and -23 ps at FF), with the fitted layer RC table. With the measured table the drift is +4.7 ps at SS and +3.8 ps at FF (run ``signoff-4``), so the chain is longer than its rule asks, and ``ctl_clk`` arrives 52.7 ps after ``clk`` at SS (55.6 ps in ``signoff-3``) against the limit of 62.5 ps.
      - Minor
-     - The allowances are set to the drift measured on ``signoff-4``, +5 ps at SS and +4 ps at FF, after release 1.2. A trial route of the top from the placed database of ``signoff-4`` put one buffer at the root in place of four, and ``ctl_clk`` arrived -0.6 ps from ``clk`` at SS and -13.8 ps at FF (record ``ctl-drift-1``). No clean build has been made with them.
-     - Own check ``check-clock-levels`` in runs ``signoff-3``, ``signoff-4`` and the trial ``ctl-drift-1``
-     - Fixed in a trial
+     - The allowances are set to the drift measured on ``signoff-4``, +5 ps at SS and +4 ps at FF, after release 1.2. A trial route of the top from the placed database of ``signoff-4`` put one buffer at the root in place of four, and ``ctl_clk`` arrived -0.6 ps from ``clk`` at SS and -13.8 ps at FF (record ``ctl-drift-1``). Run ``signoff-5``, the clean build of release 1.3, put one buffer at the root.
+     - Own check ``check-clock-levels`` in runs ``signoff-3``, ``signoff-4``, the trial ``ctl-drift-1`` and run ``signoff-5``
+     - Fixed
    * - I14
      - The top's scan chain is ordered by placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates. Hops between neighbours on different leaves then have their capture flop clocked after their launch flop, and the flow's hold repair pads them: 2,245 hold buffers on scan hops in ``signoff-clean-1`` (record ``top-cells-1``), 2,359 in a build of release 1.2's sources to global route.
      - Minor
-     - The chain is stitched again on the fixed tree, before the tree stage's hold repair, by clock arrival at FF instead of placement alone: leaf by leaf, each next leaf the nearest one whose latest flop is clocked no later than the current flop, with both ends and the set of flops kept. In the trial of record ``scan-order-1`` the scan hold buffers fell from 2,359 to 101, but setup at global route fell from +128.3 to +99.9 ps, because the jumps across the die load the launch flops' functional nets. Long hops need their own buffer, or a bound on the jump, before the change is taken.
-     - Own check ``check-scan-top`` on the trial's netlist at global route, and the hold buffer counts of ``flow/cell_growth.tcl``
-     - Planned
+     - The chain is stitched again on the fixed tree, before the tree stage's hold repair, by clock arrival at FF instead of placement alone, as the Scan section of :doc:`floorplan` describes: leaf by leaf, each next leaf the nearest one within 25 um whose latest flop is clocked no later than the current flop, else the nearest, with each clock's flops in one run and the new hops buffered to the limits. The first flop behind the lanes, the flop that feeds ``scan_out`` and the set of flops are kept, so the chain's length and inversion do not change. The change was read against the requirements and the plan before the flow took it up, with these conditions: the chain keeps its ends and its flops and takes them from the existing chain, the two clocks' flops stay in one run each, the synchronizers stay out, and the release run shows the chain flushed on the routed netlist, shift-mode timing at both corners and the SLVT share. In run ``signoff-5`` the top's hold buffers fell from 3,600 to 1,397 (those feeding scan inputs from 2,348 to 370), hops between the clocks from 18 to 2 and scan wire from 53 to 26 mm, the chain flushed on the routed netlist, the shift mode passed at SS, TT and FF (+608.2 ps setup, +18.6 ps hold) and the top's SLVT share is 4.7%.
+     - Own checks ``check-scan-top`` and ``check-slvt-top``, sign-off's timing of the shift mode at SS and FF, and the hold buffer counts of ``flow/cell_growth.tcl``, in run ``signoff-5``
+     - Fixed
    * - I15
      - The regions of the drain, the parser and the control registers hold only their registers, since synthesis names only those after their unit, so about three quarters of their cells are placed outside them. The crossbar and the arbiter have no region, and 9,115 rebuffers sit on nets between the top's own cells (record ``top-cells-1``).
      - Minor
-     - The floorplan generator gives every unnamed cell to the unit of most of its neighbours and sizes each region for all of its unit's cells at 0.25, as the Spine and units section of :doc:`floorplan` derives. The crossbar and the arbiter keep no region, because a fence around the inner corner or over the whole spine missed setup by 609 and 461 ps at placement and overflowed global route. In the trial, placement adds 2,813 fewer cells and 535 fewer rebuffers sit between top cells, but the parser's region congests its bottom edge (124% at the tightest gcell, wire +11.7%), so its gates or its box change before the flow takes this up.
-     - Trial ``unit-regions-1`` to global route, and the CI floorplan check
-     - Planned
+     - Not changed. The floorplan generator can give every unnamed cell to the unit of most of its neighbours and size each region for all of them, as the Spine and units section of :doc:`floorplan` derives from the units' data flow. A fence for the crossbar and the arbiter missed setup by 461 to 609 ps at placement and overflowed global route. Joining the drain's, the parser's and the control registers' logic cut the cells added at placement by 2,800 to 4,100, but congested global route at the parser's region and, with the top's placement wire rows, overflowed it or left 7,405 tracks over (record ``unit-regions-1``). The regions keep their registers alone, and the top's wire rows (I16) cut the rebuffers on nets between top cells instead.
+     - Trials ``unit-regions-1`` to global route
+     - Open
+   * - I16
+     - Placement and its repair priced every signal wire of the top at the platform's row (0.0323 kohm/um), while the top's long nets are routed mostly on M6 and M7 (0.0120 and 0.0125 kohm/um). Timing-driven placement added about 17,500 rebuffers and the repair about 4,100 slew and load buffers, most of them on nets of 150 um and more, to the far lanes and between the top's own cells (records ``top-cells-1`` and ``top-cells-2``).
+     - Minor
+     - The top's placement takes its own signal and clock rows, the length-weighted mean of the measured layer rows over the layer split of its routed nets of 50 um and more in ``signoff-4`` (0.0164 kohm/um and 0.156 fF/um), as the Wire rows at placement section of :doc:`technology` derives. The lane keeps the table's rows, since its own row cost 42 ps at global route on its short nets. With fewer buffers, the far lanes' bus bits ran along the channel between the far and near lanes on spaced M6 and shorted there, so the bus plan now keeps and spaces only the segments that rise over a lane (record ``placement-rc-1``). In run ``signoff-5`` the top places 67,430 cells, 1.26 times its synthesized count (79,358 and 1.48 in ``signoff-4``), with 10,400 rebuffers and 1,604 slew and load buffers. One pin broke the slew limit at SS on the first extraction (0.33 ns against 0.32 ns), which the ECO mended, and every stage kept its slack margin.
+     - Sign-off's slew and capacitance limits at SS and the own checks ``check-wire-cap-top`` and ``check-stage-slack-top`` in run ``signoff-5``
+     - Fixed

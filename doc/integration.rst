@@ -45,33 +45,33 @@ Clocks
 
 ``clk`` runs at 800 MHz (1.25 ns). ``ctl_clk`` must be ``clk`` divided by two at the clock source, so that it rises with every second rising edge of ``clk``, the first at 0 ns. The block declares ``ctl_clk`` at its own pin with a period of 2.5 ns and that phase, and times every path between the two clocks as synchronous, so you must deliver both pins with the same arrival. No skew between the two pins is budgeted. In the ``shift`` mode both pins are driven by the tester's clock at 10 ns (100 MHz), in phase, so your divider needs a bypass for scan.
 
-Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked up to 50.9 ps after the top's at SS (``u_lane_3``). The mean arrival at the top's registers, as sign-off reads it from the pins, is:
+Inside the block the trees start at the pins. The control tree is balanced to the core tree at both corners, and the lanes' registers are clocked from 24.9 ps before to 14.8 ps after the top's at SS (run ``signoff-5``). The mean arrival at the top's registers, as sign-off reads it from the pins in run ``signoff-5``, is:
 
 =========== ============ ============ ============
 Clock       SS           TT           FF
 =========== ============ ============ ============
-``clk``     360.9 ps     269.5 ps     218.2 ps
-``ctl_clk`` 382.9 ps     281.8 ps     222.5 ps
+``clk``     477.3 ps     359.8 ps     292.7 ps
+``ctl_clk`` 483.0 ps     355.5 ps     281.4 ps
 =========== ============ ============ ============
 
-Each lane's registers are clocked after the top's by the offsets below (clock-level check, SS and FF). The layouts of release 1.2 are those of run ``signoff-4``. Two builds with the same tree settings gave the same figures within 4 ps, and run ``signoff-3``, whose top's registers were clocked 53 ps later, moved them by up to 31 ps.
+Each lane's registers are clocked after the top's by the offsets below (clock-level check, SS and FF). The layouts of release 1.3 are those of run ``signoff-5``, and those of release 1.2 of run ``signoff-4``. Two builds with the same tree settings gave the same figures within 4 ps, and run ``signoff-3``, whose top's registers were clocked 53 ps later, moved them by up to 31 ps.
 
 ============ ======================== ======================== ======================== ========================
-Lane         ``signoff-clean-1``      ``signoff-2``            ``signoff-3``            ``signoff-4``
+Lane         ``signoff-2``            ``signoff-3``            ``signoff-4``            ``signoff-5``
 ============ ======================== ======================== ======================== ========================
-``u_lane_0``  +35.7 ps, +27.7 ps       +35.0 ps, +27.7 ps      +34.3 ps, +14.7 ps       +16.8 ps, +15.0 ps
-``u_lane_1``  +4.5 ps, -0.2 ps         +1.2 ps, -1.9 ps        +9.3 ps, -11.7 ps        -4.0 ps, -3.3 ps
-``u_lane_2``  +29.2 ps, +21.3 ps       +27.6 ps, +21.4 ps      +30.2 ps, +9.3 ps        +4.5 ps, +2.0 ps
-``u_lane_3``  +54.0 ps, +44.3 ps       +50.9 ps, +42.5 ps      +19.6 ps, +10.9 ps       +27.6 ps, +24.7 ps
-``u_lane_4``  +28.2 ps, +19.7 ps       +26.3 ps, +19.3 ps      +9.3 ps, -5.1 ps         +22.1 ps, +12.4 ps
-``u_lane_5``  +49.2 ps, +37.2 ps       +49.4 ps, +38.4 ps      +16.2 ps, +7.4 ps        +22.7 ps, +16.8 ps
-``u_lane_6``  +22.4 ps, +15.8 ps       +21.5 ps, +15.6 ps      +3.5 ps, -4.3 ps         +26.6 ps, +16.3 ps
-``u_lane_7``  +43.0 ps, +33.5 ps       +42.0 ps, +33.1 ps      -2.6 ps, -1.1 ps         +15.1 ps, +15.9 ps
+``u_lane_0``  +35.0 ps, +27.7 ps       +34.3 ps, +14.7 ps       +16.8 ps, +15.0 ps       +9.9 ps, +18.5 ps
+``u_lane_1``  +1.2 ps, -1.9 ps         +9.3 ps, -11.7 ps        -4.0 ps, -3.3 ps         +7.6 ps, +14.9 ps
+``u_lane_2``  +27.6 ps, +21.4 ps       +30.2 ps, +9.3 ps        +4.5 ps, +2.0 ps         -8.5 ps, -8.0 ps
+``u_lane_3``  +50.9 ps, +42.5 ps       +19.6 ps, +10.9 ps       +27.6 ps, +24.7 ps       +5.0 ps, +6.3 ps
+``u_lane_4``  +26.3 ps, +19.3 ps       +9.3 ps, -5.1 ps         +22.1 ps, +12.4 ps       -24.9 ps, -15.7 ps
+``u_lane_5``  +49.4 ps, +38.4 ps       +16.2 ps, +7.4 ps        +22.7 ps, +16.8 ps       +14.8 ps, +17.5 ps
+``u_lane_6``  +21.5 ps, +15.6 ps       +3.5 ps, -4.3 ps         +26.6 ps, +16.3 ps       -13.6 ps, -5.1 ps
+``u_lane_7``  +42.0 ps, +33.1 ps       -2.6 ps, -1.1 ps         +15.1 ps, +15.9 ps       -7.6 ps, +5.1 ps
 ============ ======================== ======================== ======================== ========================
 
-From the next build on, the top's tree stage holds each lane's registers within 44 ps of the top's mean on ``clk`` at SS and FF, as the flow estimates them. That is the specification's 62.5 ps less the largest change between the tree stage and sign-off in run ``signoff-4`` (18.4 ps at SS, ``u_lane_7``). An early lane gets delay buffers on its clock pin, and a late lane stops the build, so a changed tree can no longer move a lane past the limit unseen. The flow's log prints each lane's offset at the tree, at global route and in the final report. No build has been signed off with this rule yet.
+Since release 1.3 the top's tree is asked for each lane's clock pin 15 ps ahead, and the tree stage holds each lane's registers within 44 ps of the top's mean on ``clk`` at SS and FF, as the flow estimates them. That is the specification's 62.5 ps less the largest change between the tree stage and sign-off in run ``signoff-4`` (18.4 ps at SS, ``u_lane_7``). An early lane gets delay buffers on its clock pin, and a late lane stops the build, so a changed tree can no longer move a lane past the limit unseen. The flow's log prints each lane's offset at the tree, at global route and in the final report. In run ``signoff-5`` the lanes read -16.4 to +17.2 ps at the tree stage, and ``u_lane_7`` then moved by 23.5 ps to sign-off, more than that allowance.
 
-Over the registers of both levels, the insertion delay of ``clk`` runs from 362.3 to 428.1 ps at SS and from 219.2 to 275.2 ps at FF (clock-level check, run ``signoff-4``). The ``ctl_clk`` registers are clocked 52.7 ps after the ``clk`` registers at SS and 15.5 ps after them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
+Over the registers of both levels, the insertion delay of ``clk`` runs from 448.0 to 502.1 ps at SS and from 273.4 to 320.2 ps at FF (clock-level check, run ``signoff-5``). The ``ctl_clk`` registers are clocked 5.7 ps after the ``clk`` registers at SS and 11.3 ps before them at FF, against the check's limit of 62.5 ps either way. Every clock was signed off with 40 ps of setup and 8 ps of hold uncertainty. A clock source with more jitter than that needs the block to be timed again.
 
 Resets
 ------

@@ -145,6 +145,8 @@ The Technology set-up and margins section of :doc:`specification` holds the esti
 ============ ======================== =================== ======================= ============= ========== ===================
 Level        Layout and table         Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
 ============ ======================== =================== ======================= ============= ========== ===================
+Lane         ``signoff-5``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
+Top          ``signoff-5``, measured  -1.90%              32 of 128               54.5 ps       17.5 ps    Fail on endpoints
 Lane         ``signoff-4``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
 Top          ``signoff-4``, measured  -0.94%              11 of 128               53.4 ps       12.9 ps    Fail on endpoints
 Lane         ``signoff-3``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
@@ -155,7 +157,7 @@ Top          ``signoff-clean-1``      -3.73%              39 of 131             
 Limit                                 within 5%           none                    25 ps
 ============ ======================== =================== ======================= ============= ========== ===================
 
-Runs ``signoff-3`` and ``signoff-4`` (release 1.2) were built from clean checkouts with the measured table at both levels, and the earlier runs with the fitted one. The lane did not change between them. Every endpoint that sign-off times is also timed at global route.
+Runs ``signoff-3``, ``signoff-4`` (release 1.2) and ``signoff-5`` (release 1.3) were built from clean checkouts with the measured table at both levels, and the earlier runs with the fitted one. In ``signoff-5`` the top's placement takes its own wire rows (see Wire rows at placement), which removed many of the buffers that split the worst paths, and its misses are mostly on paths whose longer nets global route spreads over several pairs (record ``signoff-5``). The lane did not change between them. Every endpoint that sign-off times is also timed at global route.
 
 A table holds one value per layer, so it can only be right for a net whose layers the router keeps. The split of the top's differences by cause (record ``endpoint-split-1``) showed that the router moved over a quarter of the wire to another layer pair on about 40% of the long nets, and that global route laid the clock trunks on M4 and M5 where the router lays them on M6 and M7. The top's routing stages now keep both, and plan the interface buses' pairs before global route (see :doc:`floorplan`). With the measured table, the nets that global route still spreads over several pairs, and that the router lays on one, carry the remaining misses of ``signoff-3``: the estimate prices their M2 and M3 pieces at the metal's resistance, which makes the drain's paths behind ``m_axis_tready`` up to 44 ps slow (record ``signoff-3``). With the fitted table on the same global route, the top reads 23 of 114 endpoints over 25 ps, so neither table meets the target there, and the target stays open.
 
@@ -178,4 +180,4 @@ Detailed route   ``LZD_ROUTE_MARGIN``   10 ps      44.0 ps, -12.1 ps            
 Sign-off                                           56.1 ps                        134.2 ps
 ================ ====================== ========== ============================== ==============================
 
-The figures are the stage slack check's in run ``signoff-2``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins. In run ``signoff-3``, with the measured table, the lane stays within every margin (placement -30.1 ps, global route +1.8 ps), and the top misses three of them (placement +109.9 ps, global route +26.4 ps, detailed route +28.6 ps), because sign-off times its port paths from a reference register 34 ps later than the flow does (record ``signoff-3``, design review I11). In run ``signoff-4``, which takes that reference on the finished tree and counts the tree's variation at placement, the top keeps every margin (placement -7.2 ps, clock tree -41.5 ps, global route -13.2 ps, detailed route -18.4 ps against sign-off's +145.4 ps; record ``signoff-4``).
+The figures are the stage slack check's in run ``signoff-2``, and every stage stays within its margin at both levels. At the top, placement has ideal clocks while the lanes' timing models carry their insertion delay, so its slack is optimistic on paths to and from the lanes, and it used 47.0 ps of its 60 ps margin. From global route on, both levels read less slack than sign-off does, so those stages lose none of their margins. In run ``signoff-3``, with the measured table, the lane stays within every margin (placement -30.1 ps, global route +1.8 ps), and the top misses three of them (placement +109.9 ps, global route +26.4 ps, detailed route +28.6 ps), because sign-off times its port paths from a reference register 34 ps later than the flow does (record ``signoff-3``, design review I11). In run ``signoff-4``, which takes that reference on the finished tree and counts the tree's variation at placement, the top keeps every margin (placement -7.2 ps, clock tree -41.5 ps, global route -13.2 ps, detailed route -18.4 ps against sign-off's +145.4 ps; record ``signoff-4``). In run ``signoff-5`` (release 1.3), with the top's own wire rows at placement, the top loses 28.4 ps at placement, 6.5 ps at the tree, 5.6 ps at global route and -17.0 ps at the detailed route against sign-off's +101.3 ps, all within their margins (record ``signoff-5``).

@@ -163,3 +163,41 @@ The lanes' rows in the top's table are zero in switching too, so the top's wires
     make: *** [flow/top/top.mk:200: top-power] Error 1
 
 The root makefile remakes the kit's cell list that ``flow/flow.mk`` includes from ``BUILD`` (``make -n`` shows it), so ``BUILD`` was set to a separate folder, and the two paths of the target pointed at the build of ``signoff-4``.
+
+After the recovery
+------------------
+
+Run ``signoff-5``, the clean build of release 1.3 (record ``signoff-5``), takes the top's own placement wire rows (record ``placement-rc-1``), the scan order by clock arrival (record ``scan-order-1``) and the lanes' clock lead (record ``clock-plan-3``). The units' regions were tried and not taken (record ``unit-regions-1``). The same script and ``make top-power`` read its stage databases and sign-off outputs.
+
+============================================ ================= ================= ==============
+Top, cells added after synthesis             ``signoff-4``     ``signoff-5``     Change
+============================================ ================= ================= ==============
+Synthesized cells removed or remapped        -2,251            -828              +1,423
+Port buffers                                 363               363               0
+Slew, load and fanout buffers                4,219             1,604             -2,615
+Rebuffering                                  17,522            10,400            -7,122
+Rewritten logic                              1,492             0                 -1,492
+Hold buffers at the tree and global route    3,113 and 487     1,200 and 175     -2,225
+Hold buffers in the ECO                      none              22                +22
+Hold buffers feeding scan inputs             2,348             370               -1,978
+Clock tree cells                             940               1,021             +81
+Placed cells, taps and fill aside            79,358            67,430            -11,928
+Placed over synthesized                      1.48              1.26              target 1.30
+Top's own cell area                          10,476.0 um2      9,427.9 um2       -10.0%
+Top's own power, TT, workload                16.527 mW         16.383 mW         -0.9%
+Of which clock tree cells                    5.305 mW          5.264 mW          -0.8%
+Of which added buffers outside the tree      0.463 mW          0.349 mW          -24.6%
+Leakage of the top's own cells               0.076 mW          0.045 mW          -40%
+Top wire length, routed                      1.518 m           1.430 m           -5.8%
+Top setup at SS, hold at FF                  +145.4, +18.1 ps  +101.3, +18.6 ps
+Top endpoints over 25 ps, largest            11 of 128, 53.4   32 of 128, 54.5
+============================================ ================= ================= ==============
+
+The rebuffers on nets between the top's own cells fell from 8,877 to 6,331, and those on the far lanes' nets (lanes 3, 4, 5 and 7) from 5,831 to 2,547. By span of the served net, the rebuffers on nets of 150 um and more fell from 10,839 to 5,951, and the slew and load buffers there from 3,723 to 1,368. The lane was not rebuilt (it keeps the table's wire rows), so its 29,786 cells and 31.640 mW stand. In all the design places 305,718 cells (eight lanes and the top), against 317,646 in release 1.2, about 225,000 in the requirements and 262,000 planned.
+
+The top's own power falls by only 0.14 mW, because the added buffers were never much of it: the clock tree and the registers take 15.8 of the 16.4 mW, and the later tree of ``clk`` (477 ps mean at SS against 390 ps) kept the tree's power where it was. Sign-off's total is 269.500 mW against 269.645 mW.
+
+Wires that lost their buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's electrical check on the top's first extraction found one pin over the slew limit at SS (``rebuffer16758/A 0.33 ns (at most 0.32)``) and none over the capacitance limit. The ECO widened its net (``net489``) and routed 57 nets again, and the final run passes at every corner, with the worst slew at SS 283.5 ps on ``u_lane_2/bwr_data[60]`` (limit 312.9 ps there) and the worst load 14.24 fF on ``_061573_/Y`` (limit 23.04 fF), against 282.6 ps and 13.08 fF in ``signoff-4``.

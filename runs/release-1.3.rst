@@ -1,0 +1,27 @@
+Release 1.3, run release-1.3
+============================
+
+Release 1.3 is commit ``f690fb3``, on the layouts of run ``signoff-5``. That run is one ``make signoff`` of commit ``33c57ba`` from a clean checkout with an empty build folder (record ``signoff-5``), and ``f690fb3`` adds only the figures that its ``--record`` wrote into ``runs/signoff.csv``. In the checkout and build folder of that run, at ``f690fb3``, the hand-off views were written and sign-off's release bars are applied to each level, one level at a time::
+
+    make handoff HANDOFF_RUN=signoff-5
+    signoff run signoff/lzd_lane.toml -j 6 --release --out build/signoff/lzd_lane-release
+    signoff run signoff/lzd_top.toml -j 12 --release --out build/signoff/lzd_top-release
+
+Hand-off views
+--------------
+
+``make handoff`` took under a minute and wrote 13 files a level, each listed with its checksum in ``manifest.json`` and ``SHA256SUMS`` under the run's name and commit ``f690fb3``. Its checks passed: one top cell in each GDS with the lane placed eight times in the top's, only the SRAM empty, pins and supplies in both abstracts and nothing in the DMA quarter, and every clocked output slower at SS than at TT and at FF.
+
+============ ================ =======================================
+Level        Files            Largest clock-to-output entry (ps)
+============ ================ =======================================
+``lzd_lane`` 13               SS 656.2, TT 440.2, FF 319.4
+``lzd_top``  13               SS 1,135.3, TT 860.7, FF 710.3
+============ ================ =======================================
+
+The top's clock-to-output grew by 136 ps at SS from release 1.2 (999.1 ps), since its tree of ``clk`` now ends 87 ps later. The timing models rest on the SRAM's typical view, so they are estimates. Nothing of the views is committed.
+
+Results
+-------
+
+The release runs had not ended when this record was first written.
