@@ -24,4 +24,10 @@ The top's clock-to-output grew by 136 ps at SS from release 1.2 (999.1 ps), sinc
 Results
 -------
 
-The release runs had not ended when this record was first written.
+The lane's run started at 17:12 UTC and took 45 minutes; the top's followed at 17:57.
+
+.. code-block:: text
+
+    SIGNOFF PASS lzd_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure that sign-off records for the lane stayed within its bound of ``runs/signoff.csv`` (its record check, 19 figures).
