@@ -24,10 +24,18 @@ The top's clock-to-output grew by 136 ps at SS from release 1.2 (999.1 ps), sinc
 Results
 -------
 
-The lane's run started at 17:12 UTC and took 45 minutes; the top's followed at 17:57.
+The lane's run started at 17:12 UTC and took 45 minutes, and the top's followed from 17:57 to 18:48 (52 minutes), most of it in the DRC deck, which ran on 858 of 4,290 windows at the top and 51 of 255 at the lane.
 
 .. code-block:: text
 
     SIGNOFF PASS lzd_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS lzd_top: 31 passed; not applicable: frozen, antenna, faults
 
-Every figure that sign-off records for the lane stayed within its bound of ``runs/signoff.csv`` (its record check, 19 figures).
+Every figure that sign-off records stayed within its bound of ``runs/signoff.csv`` (its record check, 19 figures of the lane and 22 of the top).
+
+The release is not signed off in full by the requirements' measure, because the project's own check of the top's worst endpoints misses (32 of 128 endpoints over 25 ps, 54.5 ps at most, 17.5 ps mean, on the pending list). The other 13 own checks of ``signoff-5`` pass. The top places 67,430 cells, 1.26 times its synthesized count, against the target of 1.30 (record ``top-cells-2``).
+
+Not run
+-------
+
+The DRC deck ran on sampled windows in the release runs too. LVS of the hand-off netlists against the GDS and chip-level timing on the models were not run.
