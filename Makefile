@@ -21,6 +21,7 @@ export ROOT BUILD
 -include tests/unit/decoder/decoder.mk
 -include tests/unit/lane/lane.mk
 -include tests/unit/top/top.mk
+-include eco/eco1/eco.mk
 
 .PHONY: help cases unit ci signoff
 

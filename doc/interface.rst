@@ -99,7 +99,7 @@ Code       Name           Condition
 11         END_BYTE       The end byte is not the last byte of the packet
 ========== ============== ==================================================================================================
 
-An error ends the stream. The failed chunk and every younger chunk of the same stream are aborted, and the output packet is closed as described above. If the input port is still inside the failed stream's packet, the rest of that packet is read and discarded up to and including its tlast beat. If the port has already moved on to a later packet, that packet is left untouched and decodes normally. Streams after the failed one are not affected in any way. The first error since ``ERROR`` was last cleared is recorded there, and ``ERRORS`` counts every stream that ended with an error.
+An error ends the stream. The failed chunk and every younger chunk of the same stream are aborted, and the output packet is closed as described above. If the input port is still inside the failed stream's packet, the rest of that packet is read and discarded up to and including its tlast beat. If the port has already moved on to a later packet, that packet is left untouched and decodes normally. Streams after the failed one are not affected in any way. The first error since ``ERROR`` was last cleared is recorded there, and ``ERRORS`` counts every stream that ended with an error. Both take a stream's error in the cycle of its last output beat, the tlast beat that carries the error flag.
 
 When two chunks of one stream fail, the older chunk's error is the one that is reported, because the younger chunk is aborted by it.
 
@@ -112,7 +112,7 @@ All registers are 32 bits wide. Unused bits read 0 and ignore writes. A read of 
 Offset    Name         Access Fields
 ========= ============ ====== =========================================================================================
 0x00      ID           RO     0x4C5A4400 plus the lane count (0x4C5A4408)
-0x04      CONTROL      RW     bit 0 ENABLE (reset 1): the engine starts a new input packet only while set. bit 1 CLEAR (write 1, reads 0): clears STREAMS, ERRORS, BYTES_IN and BYTES_OUT
+0x04      CONTROL      RW     bit 0 ENABLE (reset 1): the engine starts a new input packet only while set. bit 1 CLEAR (write 1, reads 0): clears STREAMS, ERRORS, BYTES_IN, BYTES_OUT and ERROR
 0x08      STATUS       RO     bit 0 BUSY: a packet is open at the input or the output, or a chunk is in flight. bit 1 CORE_RESET: the core domain is in reset. bits 15:8 LANE_BUSY: one bit a lane
 0x0C      ERROR        RW1C   bit 31 VALID, bits 11:8 SOURCE (the lane that found the error, or 0xF for the chunk parser), bits 3:0 CODE. Writing 1 to bit 31 clears the register
 0x10      STREAMS      RO     Output packets completed, with or without error
@@ -122,6 +122,10 @@ Offset    Name         Access Fields
 ========= ============ ====== =========================================================================================
 
 The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output), and a read returns a value at most four ``clk`` cycles old. ``CORE_RESET`` reads 1 from at most four ``clk`` cycles after ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
+
+A write of 1 to CONTROL.CLEAR clears ``ERROR`` in the same ``clk`` cycle as the counters. When that cycle meets a failed stream's last output beat, ``ERROR`` records the stream's error while ``ERRORS`` and ``STREAMS`` do not count the stream, so a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. A driver that starts each job with one write of 0x3 to CONTROL (CLEAR, with ENABLE kept at 1) therefore polls STATUS.BUSY first.
+
+Release 1.4 is the first release in which CLEAR clears ``ERROR``. In release 1.3 and earlier, ``ERROR`` keeps its error across a CLEAR and is cleared only by a write of 1 to ERROR.VALID, which still clears it in release 1.4.
 
 Requests that meet
 ------------------
@@ -138,6 +142,8 @@ Staging of a packed chunk and its first fetch               The chunk is dispatc
 AXI4-Lite read and write in the same cycle                  The write is taken first, and the read returns the value after the write
 A write of CONTROL.CLEAR in the cycle of a counted event    The counters read 0 afterwards, and the event is not counted
 A write of 1 to ERROR.VALID in the cycle of a new error     The new error is recorded
+A write of CONTROL.CLEAR in the cycle of a new error        ERROR holds the new error, whether or not it held an older one. The counters read 0 and the event of that cycle is not counted
+A write of CONTROL.CLEAR between an error and its last beat ERROR and the counters read 0 afterwards. At the failed stream's last output beat ERROR records the error and ERRORS counts the stream
 CONTROL.ENABLE cleared while a packet is open               The packet continues to its end; the next packet waits
 =========================================================== =====================================================================================================
 
