@@ -178,5 +178,5 @@ foreach cell $new_cells {
   report_checks -through [get_cells [$cell getName]] -path_delay min -digits 1
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc

@@ -95,9 +95,42 @@ names = [
 reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data and strobes of bits that no register holds"
 
 
-# The base's routed top, of which only the patch's cells, their nets and the fill beside them may change
+# The base's routed top, of which only the patch's cells and the wiring around them may change. Fill is not
+# compared by placement, so the fill that the wider cells take needs no entry.
 [frozen]
 start = "$base/final/lzd_top.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_058382_", "_058383_", "FILLER_*"]
-reason = "ECO 1 replaces the NAND2 and AOI21 that form the error registers' clear and record terms, and the fill beside each replaced cell is taken out for the wider cell and placed again"
+except = ["_058382_", "_058383_"]
+reason = "ECO 1 replaces the NAND2 and the AOI21 that form the error registers' clear and record terms with an AOI22 and an AOI221 that add the counters' clear pulse"
+
+# The logical patch replaces two cells and changes the pins of seven nets. The new cells are two sites wider than
+# the old ones, so the legalizer may place them one row further out, and the router rebuilds the wiring of every net
+# that crosses rows 370.98 to 372.33 um between x = 10.854 and 12.15 um in the base: 62 nets.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 62
+
+# A record condition that keeps the old clear term alone, with the new term in the clear branch only (review E3).
+# It passes every case in which ERROR.VALID is 0 before the CLEAR.
+[[fault]]
+patch = "eco/eco1/faults/record_condition.patch"
+build = "make eco1-sources"
+fails = "bench"
+
+[[fault]]
+name = "record_condition_unit"
+patch = "eco/eco1/faults/record_condition.patch"
+command = "make eco1-unit-csr"
+says = "older error held: ERROR reads 0x00000000"
