@@ -264,3 +264,85 @@ These came from runs, not from a review, and change the plan. Each needs the sam
      - The top's placement takes its own signal and clock rows, the length-weighted mean of the measured layer rows over the layer split of its routed nets of 50 um and more in ``signoff-4`` (0.0164 kohm/um and 0.156 fF/um), as the Wire rows at placement section of :doc:`technology` derives. The lane keeps the table's rows, since its own row cost 42 ps at global route on its short nets. With fewer buffers, the far lanes' bus bits ran along the channel between the far and near lanes on spaced M6 and shorted there, so the bus plan now keeps and spaces only the segments that rise over a lane (record ``placement-rc-1``). In run ``signoff-5`` the top places 67,430 cells, 1.26 times its synthesized count (79,358 and 1.48 in ``signoff-4``), with 10,400 rebuffers and 1,604 slew and load buffers. One pin broke the slew limit at SS on the first extraction (0.33 ns against 0.32 ns), which the ECO mended, and every stage kept its slack margin.
      - Sign-off's slew and capacitance limits at SS and the own checks ``check-wire-cap-top`` and ``check-stage-slack-top`` in run ``signoff-5``
      - Fixed
+
+ECO 1 review
+------------
+
+ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLEAR also clears ERROR, in the core cycle in which it clears the counters, as the Registers section of :doc:`the interface specification <interface>` states. The ECO's plan was reviewed in the same way (E1 to E3), and a second review, from the requirements and the changed interface alone, found E4 to E11. The statuses come from the ECO's trial on the base of run ``signoff-5`` (25 December 2026): the logical patch, the layout ECO and its frozen check, the unit bench ``eco1-unit-csr``, and the ECO's sign-off configuration run with ``--only lock,design,bench``, which passed 16 of 16 items. :doc:`flow` and :doc:`verification` describe them. The proof of the patched layout against the patched RTL and the ECO's whole sign-off come from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 20 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - Synthesis of the patched RTL gives 21 cells in the cone of the nine changed error registers, with their reset and hold terms. Copied into the routed top, they leave the routed cone's cells dead, to be removed outside the freeze's exceptions, and they join nets by their synthesis names, so the buffered root of the synchronous reset gets new loads and a route across the top. Goals set from a patch of one or two cells then fail.
+     - Serious
+     - The logical patch is computed before the layout is touched, as the smallest change of the routed netlist that gives the new function at the changed registers, and it is made as a local edit fed from nets that already drive that logic in the routed database. In the trial it replaced the NAND2 ``_058382_`` and the AOI21 ``_058383_`` with an AOI22 and an AOI221 that add the counters' clear term, kept their output nets and changed the pins of seven nets. The freeze's except list and the goals are taken from that patch.
+     - The ECO's frozen check and goals, and the report of slew, capacitance and timing on the changed nets before routing. In the trial the freeze held with its two exceptions, with 2 cells added and 2 removed (goals 2 and 2), none resized or moved (goal 0 for moved) and 36 nets rerouted (goal 62)
+     - Passed in the trial on signoff-5's base
+   * - E2
+     - A stream fails in chunk 2 and its last output beat comes about 1,000 cycles later under back-pressure. If ERROR recorded the error when it was found, a CLEAR 200 cycles later would clear both, and ERRORS would then count the stream with ERROR.VALID at 0. The case does not arise in this design, because the drain reports an error to ERROR with the failed stream's last output beat, in the cycle in which ERRORS counts it. The two disagree only when the CLEAR's cycle meets that last beat, where ERROR records the error and the counters do not count the stream.
+     - Minor
+     - The interface states that a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. Its meeting table gives both cases, a CLEAR in the cycle of a new error and a CLEAR between an error and its last beat.
+     - Bench run ``registers`` (a CLEAR between a stream's error and its held last beat) and the CLEAR sweep of bench run ``errors``
+     - Passed in the trial on signoff-5's base
+   * - E3
+     - With ERROR.VALID at 0 before the CLEAR, a design that puts the new clear term in the clear branch only still records a new error of the clearing cycle. It loses the new error only when an older error is held, so a test with VALID at 0 passes on it.
+     - Minor
+     - The meeting cases run with ERROR.VALID at 0 and again with an older error held, and the wrong record condition is a fault of the ECO's sign-off.
+     - Unit bench ``eco1-unit-csr`` and the sweep of bench run ``errors``, both with an older error held, and the mutant as two fault entries of the ECO's sign-off configuration. The unit bench reports "after power-up, new error at CLEAR+0, older error held: ERROR reads 0x00000000, expected 0x80000309" on it, and the ``errors`` run fails at step 8 of its sweep
+     - Passed in the trial on signoff-5's base
+   * - E4
+     - The interface clears ERROR in the same cycle as the counters but does not say which cycle after the write that is. A test cannot aim an error at it, and a driver cannot tell which errors a CLEAR removes.
+     - Serious
+     - The interface gives the cycle: with the port idle and the write's address and data offered together, the sixth ``clk`` cycle after the ``ctl_clk`` edge at which they are first offered. The unit bench measures it from the counters, after power-up and after a longer core reset. The write response's timing against the clear is not stated.
+     - Unit bench ``eco1-unit-csr``
+     - Fixed
+   * - E5
+     - A read of ERROR soon after a CLEAR may return ERROR as it was before the clear. That breaks the meeting table's row for a read and a write in one cycle, in which the read returns the value after the write.
+     - Serious
+     - None yet. No case reads ERROR in or just after the cycle of a CLEAR.
+     - Not run
+     - Open
+   * - E6
+     - A rule that ERROR records an error when it is found conflicts with the interface's rule that the older chunk's error is reported when two chunks of one stream fail, since the younger chunk can fail first.
+     - Serious
+     - The interface now states that ERROR and ERRORS both take a stream's error in the cycle of its last output beat, which follows stream order.
+     - Bench run ``registers`` (ERROR reads 0 while the failed stream's last beat is held)
+     - Fixed
+   * - E7
+     - A driver told to write CLEAR at the start of a job may write 0x2 to CONTROL, which also clears ENABLE and stops the engine at the next packet. A driver that reads STATUS.BUSY and then writes CLEAR can race a packet that starts in between.
+     - Serious
+     - The interface tells the driver to write 0x3 (CLEAR with ENABLE kept at 1) and to poll STATUS.BUSY first. The order of ENABLE and CLEAR within one write, and a packet that starts after BUSY has been read as 0, are not yet specified.
+     - Bench run ``registers``, whose CLEARs keep ENABLE at 1. The open cases are not run
+     - Open
+   * - E8
+     - ID reads 0x4C5A4408 in release 1.4 as in release 1.3, so a driver cannot tell a release in which CLEAR clears ERROR from one in which it does not.
+     - Minor
+     - ID is not changed. The interface states that release 1.3 keeps ERROR across a CLEAR, and :doc:`integration` gives a job start that behaves alike on both releases (read ERROR, write 1 to ERROR.VALID if it is set, then CLEAR).
+     - The integration notes' Release 1.4 section
+     - Fixed
+   * - E9
+     - The interface does not say how ERROR and the new CLEAR behave under reset. A control reset during a CLEAR could clear the counters and leave ERROR, and what ERROR does under ``ctl_rst_n`` alone is not stated.
+     - Minor
+     - A control write that a reset meets is completed or lost whole, as the interface states, so a CLEAR clears the counters and ERROR together or not at all. The interface's Resets section states that ERROR keeps its value under ``ctl_rst_n`` alone and that a CLEAR that the reset meets clears the counters and ERROR together or not at all.
+     - Bench run ``cross_clock`` (``ctl_rst_n`` at each of 14 ``clk`` edges of a CLEAR, with an error held)
+     - Fixed
+   * - E10
+     - The integration notes do not list what changes for chip integration from release 1.3 to release 1.4.
+     - Minor
+     - The integration notes have a Release 1.4 section with the programming model, what stays, the hand-off views that differ and the test patterns.
+     - The integration notes' Release 1.4 section
+     - Fixed
+   * - E11
+     - The interface does not say whether a CLEAR clears the whole ERROR word, whether one read returns VALID, SOURCE and CODE of one cycle, or which write strobes a CLEAR needs.
+     - Minor
+     - The register table names the fields that a CLEAR clears, and strobes are honoured byte by byte, so a CLEAR needs the strobe of byte 0. That a read returns one snapshot of the three fields is not yet specified.
+     - Bench run ``registers`` (the whole word after a CLEAR, and ERROR kept by a CLEAR without strobes). The snapshot is not run
+     - Open

@@ -123,7 +123,7 @@ Offset    Name         Access Fields
 
 The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output), and a read returns a value at most four ``clk`` cycles old. ``CORE_RESET`` reads 1 from at most four ``clk`` cycles after ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
 
-A write of 1 to CONTROL.CLEAR clears ``ERROR`` in the same ``clk`` cycle as the counters. When that cycle meets a failed stream's last output beat, ``ERROR`` records the stream's error while ``ERRORS`` and ``STREAMS`` do not count the stream, so a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. A driver that starts each job with one write of 0x3 to CONTROL (CLEAR, with ENABLE kept at 1) therefore polls STATUS.BUSY first.
+A write of 1 to CONTROL.CLEAR clears ``ERROR`` in the same ``clk`` cycle as the counters. With the port idle and the write's address and data offered together, that is the sixth ``clk`` cycle after the ``ctl_clk`` edge at which they are first offered. When that cycle meets a failed stream's last output beat, ``ERROR`` records the stream's error while ``ERRORS`` and ``STREAMS`` do not count the stream, so a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. A driver that starts each job with one write of 0x3 to CONTROL (CLEAR, with ENABLE kept at 1) therefore polls STATUS.BUSY first.
 
 Release 1.4 is the first release in which CLEAR clears ``ERROR``. In release 1.3 and earlier, ``ERROR`` keeps its error across a CLEAR and is cleared only by a write of 1 to ERROR.VALID, which still clears it in release 1.4.
 
@@ -163,7 +163,7 @@ Both resets are asserted asynchronously and released synchronously. Each reset's
      - Every stream in flight is dropped. ``s_axis_tready`` and ``m_axis_tvalid`` are low. STATUS.CORE_RESET reads 1, the counters and ERROR read 0. CONTROL keeps its value, and AXI4-Lite accesses continue
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles (8 ``clk`` cycles)
-     - CONTROL returns to ENABLE = 1. The AXI4-Lite port accepts nothing and has no response pending. Streams continue to decode and the core's counters keep counting
+     - CONTROL returns to ENABLE = 1. The AXI4-Lite port accepts nothing and has no response pending. Streams continue to decode, the core's counters keep counting and ERROR keeps its value. A CLEAR that the reset meets clears the counters and ERROR together or not at all
 
 The minimum lengths cover the synchronizer and retiming flops (four cycles of the domain's clock), the registered reset of the lanes (three more ``clk`` cycles) and the pipelines that the reset must empty, with margin for a reset that is asserted close to a clock edge.
 
