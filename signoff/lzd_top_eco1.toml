@@ -133,4 +133,4 @@ fails = "bench"
 name = "record_condition_unit"
 patch = "eco/eco1/faults/record_condition.patch"
 command = "make eco1-unit-csr"
-says = "older error held: ERROR reads 0x00000000"
+says = "older error held: ERROR reads 0x00000000, expected 0x80000309"

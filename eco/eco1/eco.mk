@@ -133,3 +133,9 @@ eco1-own-checks:
 	test -z "$$failed"
 
 -include $(ECO1_DIR)/unit/unit.mk
+
+# Hand-off views of the ECO's top, beside the base's, from the ECO's final database and sign-off
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) --no-print-directory HANDOFF=$(BUILD)/handoff-eco1 HANDOFF_DB_lzd_top=$(ECO1_RESULTS)/6_final.odb \
+	  HANDOFF_GDS_lzd_top=$(ECO1_FINAL)/$(TOP_NAME).gds HANDOFF_SIGNOFF_lzd_top=$(ECO1_SIGNOFF_OUT) handoff
