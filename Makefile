@@ -124,14 +124,13 @@ SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_TOP_ARGS ?=
 SIGNOFF_TOP_EXTRACTION := $(BUILD)/signoff/lzd_top-extraction
 
-# ECO 1 starts from the base's routed top once it is extracted, and is signed off after the base's top. The own
-# checks of both tops run whatever the other checks give.
+# ECO 1 starts from the base's routed top once it is extracted, and is signed off after the base's top, beside the
+# base's own checks. The own checks of both tops run whatever the other checks give.
 .PHONY: signoff-top top-extracted eco1-after-base
 signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-top eco1-after-base
-	$(MAKE) --no-print-directory signoff-eco1
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco1 own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
