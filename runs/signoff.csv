@@ -36,3 +36,23 @@ lzd_top,throughput_bytes_per_cycle,0.672697
 lzd_top,timed_endpoints,70492
 lzd_top,wire_length_um,1.43026e+06
 lzd_top,workload_ratio,2.52341
+lzd_top_eco1,bench_cycles,243557
+lzd_top_eco1,bench_free_profile_cycles,330547
+lzd_top_eco1,bench_free_profile_output_bytes,32768
+lzd_top_eco1,bench_input_bytes,64928
+lzd_top_eco1,bench_output_bytes,163840
+lzd_top_eco1,cell_area_um2,9427.92
+lzd_top_eco1,core_area_um2,415487
+lzd_top_eco1,die_area_um2,418322
+lzd_top_eco1,excepted_endpoints,16
+lzd_top_eco1,exceptions,5
+lzd_top_eco1,hold_slack_ns,0.018603
+lzd_top_eco1,max_delays_ns,0.625
+lzd_top_eco1,period_ns,1.25
+lzd_top_eco1,power_mw,269.5
+lzd_top_eco1,setup_slack_ns,0.10129
+lzd_top_eco1,synth_cells,53642
+lzd_top_eco1,throughput_bytes_per_cycle,0.672697
+lzd_top_eco1,timed_endpoints,70492
+lzd_top_eco1,wire_length_um,1.43031e+06
+lzd_top_eco1,workload_ratio,2.52341
