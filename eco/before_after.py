@@ -6,25 +6,27 @@ import sys
 from pathlib import Path
 
 ROWS = [
-    ("Cells added", "cells_added", 1, ""),
-    ("Cells removed", "cells_removed", 1, ""),
-    ("Cells resized", "cells_resized", 1, ""),
-    ("Cells moved", "cells_moved", 1, ""),
-    ("Nets rerouted", "nets_rerouted", 1, ""),
-    ("Placed cells", "placed_cells", 1, ""),
-    ("Setup slack, func, SS", "setup_slack_func_SS_ns", 1000, "ps"),
-    ("Hold slack, func, SS", "hold_slack_func_SS_ns", 1000, "ps"),
-    ("Setup slack, func, FF", "setup_slack_func_FF_ns", 1000, "ps"),
-    ("Hold slack, func, FF", "hold_slack_func_FF_ns", 1000, "ps"),
-    ("Setup slack, shift, SS", "setup_slack_shift_SS_ns", 1000, "ps"),
-    ("Hold slack, shift, SS", "hold_slack_shift_SS_ns", 1000, "ps"),
-    ("Setup slack, shift, FF", "setup_slack_shift_FF_ns", 1000, "ps"),
-    ("Hold slack, shift, FF", "hold_slack_shift_FF_ns", 1000, "ps"),
-    ("IR drop", "ir_drop_pct", 1, "%"),
-    ("DRC violations", "drc_violations", 1, ""),
-    ("Router violations", "router_violations", 1, ""),
-    ("Power on the workload", "power_mw", 1, "mW"),
-    ("Wire length", "wire_length_um", 1, "um"),
+    ("Cells added", "cells_added", 1, "", 0),
+    ("Cells removed", "cells_removed", 1, "", 0),
+    ("Cells resized", "cells_resized", 1, "", 0),
+    ("Cells moved", "cells_moved", 1, "", 0),
+    ("Nets rerouted", "nets_rerouted", 1, "", 0),
+    ("Placed cells", "placed_cells", 1, "", 0),
+    ("Setup slack, func, SS", "setup_slack_func_SS_ns", 1000, "ps", 1),
+    ("Hold slack, func, SS", "hold_slack_func_SS_ns", 1000, "ps", 1),
+    ("Setup slack, func, FF", "setup_slack_func_FF_ns", 1000, "ps", 1),
+    ("Hold slack, func, FF", "hold_slack_func_FF_ns", 1000, "ps", 1),
+    ("Setup slack, shift, SS", "setup_slack_shift_SS_ns", 1000, "ps", 1),
+    ("Hold slack, shift, SS", "hold_slack_shift_SS_ns", 1000, "ps", 1),
+    ("Setup slack, shift, FF", "setup_slack_shift_FF_ns", 1000, "ps", 1),
+    ("Hold slack, shift, FF", "hold_slack_shift_FF_ns", 1000, "ps", 1),
+    ("IR drop", "ir_drop_pct", 1, "%", 3),
+    ("DRC violations", "drc_violations", 1, "", 0),
+    ("Router violations", "router_violations", 1, "", 0),
+    ("Power on the workload", "power_mw", 1, "mW", 3),
+    ("Cell area", "cell_area_um2", 1, "um2", 2),
+    ("Wire length", "wire_length_um", 1, "um", 0),
+    ("Vias", "vias", 1, "", 0),
 ]
 
 
@@ -33,13 +35,11 @@ def figures(path):
     return report.get("verdict"), report.get("figures", {})
 
 
-def cell(value, scale, unit):
+def cell(value, scale, unit, digits):
     if value is None:
         return "not run"
     if isinstance(value, (int, float)):
-        number = value * scale
-        text = f"{number:,.1f}" if isinstance(number, float) and not float(number).is_integer() else f"{number:,.0f}"
-        return f"{text} {unit}".strip()
+        return f"{value * scale:+,.{digits}f} {unit}".strip() if unit == "ps" else f"{value * scale:,.{digits}f} {unit}".strip()
     return str(value)
 
 
@@ -55,9 +55,9 @@ def main():
     after_verdict, after = figures(args.after)
     print(f"before-after: {args.before_name} {before_verdict}, {args.after_name} {after_verdict}", file=sys.stderr)
     rows = [("Figure", args.before_name, args.after_name)]
-    for label, key, scale, unit in ROWS:
+    for label, key, scale, unit, digits in ROWS:
         start = before.get(key, 0 if key.startswith(("cells_", "nets_")) else None)
-        rows.append((label, cell(start, scale, unit), cell(after.get(key), scale, unit)))
+        rows.append((label, cell(start, scale, unit, digits), cell(after.get(key), scale, unit, digits)))
     widths = [max(len(row[k]) for row in rows) for k in range(3)]
     rule = " ".join("=" * width for width in widths)
     print(rule)
