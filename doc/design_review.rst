@@ -268,7 +268,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
 ECO 1 review
 ------------
 
-ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLEAR also clears ERROR, in the core cycle in which it clears the counters, as the Registers section of :doc:`the interface specification <interface>` states. The ECO's plan was reviewed in the same way (E1 to E3), and a second review, from the requirements and the changed interface alone, found E4 to E11. The statuses come from the ECO's trial on the base of run ``signoff-5`` (25 December 2026): the logical patch, the layout ECO and its frozen check, the unit bench ``eco1-unit-csr``, and the ECO's sign-off configuration run with ``--only lock,design,bench``, which passed 16 of 16 items. :doc:`flow` and :doc:`verification` describe them. The proof of the patched layout against the patched RTL and the ECO's whole sign-off come from the release run.
+ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLEAR also clears ERROR, in the core cycle in which it clears the counters, as the Registers section of :doc:`the interface specification <interface>` states. The ECO's plan was reviewed in the same way (E1 to E3), and a second review, from the requirements and the changed interface alone, found E4 to E11. The statuses come from run ``signoff-6``, the clean build of release 1.4, in which the ECO's top ends in SIGNOFF PASS (32 checks, its frozen check, goals and both faults among them) and the five own checks of its final layout pass, and from the unit bench ``eco1-unit-csr``. The ECO's trial on the base of run ``signoff-5`` (record ``eco1-trial-1``) gave the same layout. :doc:`flow` and :doc:`verification` describe them.
 
 .. list-table::
    :header-rows: 1
@@ -283,21 +283,21 @@ ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLE
    * - E1
      - Synthesis of the patched RTL gives 21 cells in the cone of the nine changed error registers, with their reset and hold terms. Copied into the routed top, they leave the routed cone's cells dead, to be removed outside the freeze's exceptions, and they join nets by their synthesis names, so the buffered root of the synchronous reset gets new loads and a route across the top. Goals set from a patch of one or two cells then fail.
      - Serious
-     - The logical patch is computed before the layout is touched, as the smallest change of the routed netlist that gives the new function at the changed registers, and it is made as a local edit fed from nets that already drive that logic in the routed database. In the trial it replaced the NAND2 ``_058382_`` and the AOI21 ``_058383_`` with an AOI22 and an AOI221 that add the counters' clear term, kept their output nets and changed the pins of seven nets. The freeze's except list and the goals are taken from that patch.
-     - The ECO's frozen check and goals, and the report of slew, capacitance and timing on the changed nets before routing. In the trial the freeze held with its two exceptions, with 2 cells added and 2 removed (goals 2 and 2), none resized or moved (goal 0 for moved) and 36 nets rerouted (goal 62)
-     - Passed in the trial on signoff-5's base
+     - The logical patch is computed before the layout is touched, as the smallest change of the routed netlist that gives the new function at the changed registers, and it is made as a local edit fed from nets that already drive that logic in the routed database. In run ``signoff-6`` it replaced the NAND2 ``_058382_`` and the AOI21 ``_058383_`` with an AOI22 and an AOI221 that add the counters' clear term, kept their output nets and changed the pins of seven nets. The freeze's except list and the goals are taken from that patch.
+     - The ECO's frozen check and goals, and the report of slew, capacitance and timing on the changed nets before routing. In run ``signoff-6`` the freeze held with its two exceptions, with 2 cells added and 2 removed (goals 2 and 2), none resized or moved (goal 0 for moved) and 36 nets rerouted (goal 62)
+     - Passed
    * - E2
      - A stream fails in chunk 2 and its last output beat comes about 1,000 cycles later under back-pressure. If ERROR recorded the error when it was found, a CLEAR 200 cycles later would clear both, and ERRORS would then count the stream with ERROR.VALID at 0. The case does not arise in this design, because the drain reports an error to ERROR with the failed stream's last output beat, in the cycle in which ERRORS counts it. The two disagree only when the CLEAR's cycle meets that last beat, where ERROR records the error and the counters do not count the stream.
      - Minor
      - The interface states that a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. Its meeting table gives both cases, a CLEAR in the cycle of a new error and a CLEAR between an error and its last beat.
      - Bench run ``registers`` (a CLEAR between a stream's error and its held last beat) and the CLEAR sweep of bench run ``errors``
-     - Passed in the trial on signoff-5's base
+     - Passed
    * - E3
      - With ERROR.VALID at 0 before the CLEAR, a design that puts the new clear term in the clear branch only still records a new error of the clearing cycle. It loses the new error only when an older error is held, so a test with VALID at 0 passes on it.
      - Minor
      - The meeting cases run with ERROR.VALID at 0 and again with an older error held, and the wrong record condition is a fault of the ECO's sign-off.
      - Unit bench ``eco1-unit-csr`` and the sweep of bench run ``errors``, both with an older error held, and the mutant as two fault entries of the ECO's sign-off configuration. The unit bench reports "after power-up, new error at CLEAR+0, older error held: ERROR reads 0x00000000, expected 0x80000309" on it, and the ``errors`` run fails at step 8 of its sweep
-     - Passed in the trial on signoff-5's base
+     - Passed
    * - E4
      - The interface clears ERROR in the same cycle as the counters but does not say which cycle after the write that is. A test cannot aim an error at it, and a driver cannot tell which errors a CLEAR removes.
      - Serious

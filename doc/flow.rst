@@ -391,7 +391,7 @@ Logical patch
 
 ``eco/logical_patch.py`` finds the smallest change of the routed netlist that gives the patched RTL's function. It gives the start points that both netlists name alike (register states, inputs and macro outputs) the same 2,048 random patterns, simulates the routed netlist and the patched top's synthesized netlist, and compares every register input, macro input and output port. ``scan_out`` is left out, since only the routed netlist has the chain. It then searches the routed cone of the endpoints that differ for one point, and then two, whose loads inside the cone one new cell can drive. The new cell takes the old cell's inputs and up to two nets of the routed design that compute a function which the new netlist uses for the changed registers, and each candidate is checked on every endpoint that the change reaches. Because every input comes from a net that the routed design already drives, the edit stays local. Copying the synthesized cone instead would leave the routed cone's cells dead (finding E1 of :doc:`design_review`).
 
-In the ECO's trial on the base of run ``signoff-5``, 9 of 15,388 endpoints differed, the inputs of ``u_csr.error_valid_q``, ``u_csr.error_source_q[3:0]`` and ``u_csr.error_code_q[3:0]``. Their routed cone holds 64 nets, and 50 signals of the routed design compute functions that the new netlist uses there. Synthesis gives 21 cells in the changed registers' cone. The patch replaces two cells:
+In the ECO's trial on the base of run ``signoff-5`` and again in run ``signoff-6``, the clean build of release 1.4, 9 of 15,388 endpoints differed, the inputs of ``u_csr.error_valid_q``, ``u_csr.error_source_q[3:0]`` and ``u_csr.error_code_q[3:0]``. Their routed cone holds 64 nets, and 50 signals of the routed design compute functions that the new netlist uses there. Synthesis gives 21 cells in the changed registers' cone. The patch replaces two cells:
 
 ============== ================ ========================================================= ============ =================
 Old cell       Old master       Net                                                       New cell     New master

@@ -213,7 +213,7 @@ The ports do not show which step of the sweep lands the error in the CLEAR's own
 
 The first version of the ``registers`` case with the last beat held back expected ERROR to hold the error as soon as the error was found, and it failed. The drain reports an error to ERROR with the failed stream's last output beat, in the cycle in which ERRORS counts it (``lzd_drain`` raises ``error_valid`` with ``main_take && main_record_q``). The interface now states this, and the case expects the error and the count after the last beat.
 
-In the ECO's trial on the base of run ``signoff-5``, ``signoff run signoff/lzd_top_eco1.toml --only lock,design,bench`` passed 16 of 16 items.
+In the ECO's trial on the base of run ``signoff-5``, ``signoff run signoff/lzd_top_eco1.toml --only lock,design,bench`` passed 16 of 16 items, and in run ``signoff-6`` the ECO's whole sign-off passed with its bench and both faults.
 
 Unit bench
 ~~~~~~~~~~
