@@ -16,7 +16,7 @@ A driver that reads ERROR as a log kept across CLEARs must change. For example, 
 
 Both releases then start the job with ERROR and the counters at 0. The poll comes first because a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0, as the interface's Registers section states. Note that a write of 0x2 to CONTROL also clears ENABLE, so the engine takes no new packet after it.
 
-Nothing else changes at the block's boundary. The ports, the pins and their order, the outline, the constraints of both modes, the clocks and their trees, the resets, the scan chain with its 65,563 flops in the same order, and the ID value are those of release 1.3. The lane does not change, nor do any of its views. Inside the top, the ECO replaced two cells of the control registers' logic and routed again the nets around them (36 nets in run ``signoff-6``), as the ECO 1 section of :doc:`flow` describes.
+Nothing else changes at the block's boundary. The ports, the pins and their order, the outline, the constraints of both modes, the clocks and their trees, the resets, the scan chain with its 65,563 flops in the same order, and the ID value are those of release 1.3. The lane does not change, nor do any of its views, except that its GDS carries new time stamps in its structure records (the hand-off of run ``signoff-6`` against that of ``signoff-5``). Inside the top, the ECO replaced two cells of the control registers' logic and routed again the nets around them (36 nets in run ``signoff-6``), as the ECO 1 section of :doc:`flow` describes.
 
 Of the top's 13 hand-off views, those that follow the routed top's cells or wires differ from release 1.3's:
 
@@ -32,7 +32,7 @@ LEF                             Same         The outline, the pins, the supply a
 SDC, ``func`` and ``shift``     Same         The constraints, which the ECO keeps
 =============================== ============ ==========================================================
 
-The manifest, which holds the SHA-256 of every view and names the run and the commit, differs too.
+The manifest, which holds the SHA-256 of every view and names the run and the commit, differs too. The table was checked against the checksums of the hand-off views of runs ``signoff-5`` and ``signoff-6``.
 
 No test patterns are delivered (see Scan). Any that you generate from release 1.3's netlist must be generated again from release 1.4's, because the logic in front of the nine error registers (``u_csr.error_valid_q``, ``u_csr.error_source_q`` and ``u_csr.error_code_q``) changed. The chain is unchanged, so its load time and shift check stay as the Scan section gives them.
 
