@@ -17,9 +17,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its derate is doubled to cover the slow and fast corners.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The SRAM has a typical view only. Its delays are scaled to SS (late) and FF (early) by the clock-to-output ratio
+# of the kit's DFFHQNx1 between its corner views, with the 5% on-chip variation on top, and its setup check by the
+# SS ratio; its hold check keeps its typical value. kit/sram_derate.py derives the factors and checks these lines.
+set_timing_derate -late 1.60 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.67 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.52 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Hold scan_en low, which selects the functional path of every scan flop and clock gate.
 set_case_analysis 0 [get_ports scan_en]
