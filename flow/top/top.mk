@@ -18,9 +18,11 @@ top-synth: $(TOP_NETLIST)
 $(TOP)/synth/sources.sha256: $(wildcard $(RTL_DIR)/*.sv) stamp-always
 	$(content_stamp)
 
-$(TOP)/synth/$(TOP_NAME).v: $(TOP)/synth/sources.sha256 $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl
+$(TOP)/synth/$(TOP_NAME).v: $(TOP)/synth/sources.sha256 $(TOP_SDC) $(KIT)/cells.mk $(TOOLS_DIR)/synth.tcl \
+  $(TOP_FLOW)/lane_names.py
 	mkdir -p $(TOP)/synth
 	$(call synthesize,$(TOP_NAME),$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,$(TOP_BLACKBOXES),$(TOP_THREADS))
+	$(PYTHON) $(TOP_FLOW)/lane_names.py $@ || { rm -f $@; exit 1; }
 	$(PYTHON) $(ROOT)/flow/cell_count.py $@ --estimate 54000 --planned 54000 || { rm -f $@; exit 1; }
 	$(PYTHON) $(ROOT)/kit/slvt_share.py $@ --cap $(KIT_SLVT_CAP_PCT) || { rm -f $@; exit 1; }
 
