@@ -93,3 +93,11 @@ names = [
 ]
 reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data and strobes of bits that no register holds"
 
+
+# A new error in the cycle of a CONTROL.CLEAR is recorded also while ERROR holds an older one. The top's bench lands
+# no error on that cycle, and the control registers' unit bench does, with and without an older error.
+[[fault]]
+name = "csr_record_condition_unit"
+patch = "tests/faults/csr_record_condition.patch"
+command = "make unit-top-csr"
+says = "older error held: ERROR reads 0x00000000, expected 0x80000309"

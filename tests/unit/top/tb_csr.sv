@@ -351,7 +351,7 @@ module tb_csr
   task automatic read_write_together();
     @(posedge ctl_clk);
     #1;
-    $display("  read and write together, copy phase %0d after a control edge", dut.copy_phase_q);
+    $display("  read and write together, control phase %0d", dut.control_phase_q);
     for (int round = 0; round < 4; round++) begin
       logic [7:0] address;
       logic [31:0] value;

@@ -62,6 +62,8 @@ unit-top-csr:
 	  --top tb_csr,1)
 	$(call top_unit_run,csr_random_start,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_csr.sv \
 	  $(TOP_UNIT_DIR)/tb_csr.sv --top tb_csr --two-state=random:7 --two-state-module lzd_csr,7)
+	$(call top_unit_run,csr_clear,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) rtl/lzd_csr.sv $(TOP_UNIT_DIR)/tb_csr_clear.sv \
+	  --top tb_csr_clear,1)
 
 unit-top-smoke:
 	$(call top_unit_run,top_smoke,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
