@@ -21,7 +21,6 @@ export ROOT BUILD
 -include tests/unit/decoder/decoder.mk
 -include tests/unit/lane/lane.mk
 -include tests/unit/top/top.mk
--include eco/eco1/eco.mk
 
 .PHONY: help cases unit ci signoff
 
@@ -59,9 +58,8 @@ CI_LANE_BENCH = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --onl
 CI_LANE_MUTANTS = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --only mutants,coverage --out $(CI)/lane-mutants
 CI_LANE_EARLY = $(SIGNOFF) run signoff/lzd_lane.toml -j $(CI_SIDE_THREADS) --early $(LANE_PLACED)/lzd_lane.def --out $(CI)/lane-early
 CI_TOP_EARLY = $(SIGNOFF) run signoff/lzd_top.toml -j $(CI_SIDE_THREADS) --early $(TOP_NETLIST) --out $(CI)/top-early
-CI_ECO1_BENCH = $(SIGNOFF) run signoff/lzd_top_eco1.toml -j $(CI_SIDE_THREADS) --only lock,design,bench --out $(CI)/eco1-bench
 
-.PHONY: ci ci-top-mutants ci-side ci-function ci-layout ci-early ci-eco1
+.PHONY: ci ci-top-mutants ci-side ci-function ci-layout ci-early ci-units
 
 # Run both streams, each job to its end, then list the jobs
 ci:
@@ -82,7 +80,7 @@ ci-side:
 	@status=0; \
 	$(call ci_job,top-bench,$(CI_SIGNOFF_LINES),$(CI_TOP_BENCH)) || status=1; \
 	$(call ci_job,lane-bench,$(CI_SIGNOFF_LINES),$(CI_LANE_BENCH)) || status=1; \
-	$(call ci_job,eco1-bench,$(CI_SIGNOFF_LINES)|^eco1,make --no-print-directory ci-eco1) || status=1; \
+	$(call ci_job,units,^(unit-top|PASS|FAIL|ERROR|sram derate),make --no-print-directory ci-units) || status=1; \
 	$(call ci_job,layout,$(CI_LAYOUT_LINES),make --no-print-directory FLOW_THREADS=$(CI_SIDE_THREADS) \
 	  TOP_THREADS=$(CI_SIDE_THREADS) ci-layout) || status=1; \
 	$(call ci_job,lane-early,$(CI_SIGNOFF_LINES),$(CI_LANE_EARLY)) || status=1; \
@@ -97,9 +95,10 @@ ci-function:
 	$(CI_TOP_MUTANTS)
 	$(CI_LANE_MUTANTS)
 
-# ECO 1's patched copy of the sources, its unit bench of the control registers and its top bench as sign-off runs it
-ci-eco1: eco1-unit-csr
-	$(CI_ECO1_BENCH)
+# The unit benches of the control registers, and the SRAM's derate against the kit
+ci-units: unit-top-csr
+	$(PYTHON) kit/sram_derate.py --platform $(KIT_PLATFORM) --check constraints/lzd_lane.func.sdc \
+	  constraints/lzd_lane.shift.sdc
 
 # The placed lane's own checks include the floorplan and scan check
 ci-layout: lane-place lane-equivalence ci-top-floorplan
@@ -119,23 +118,18 @@ ci-early: lane-place top-synth
 # Every level to GDS, then sign-off and the own checks
 # The lane is signed off first, since the top's sign-off needs the lane's passing run. The top's ECO is timed on
 # sign-off's extraction of the routed top, so the top is routed and extracted before the ECO and its final run.
-# The top is built and extracted on the lane's views while the lane's sign-off runs.
+# The top is built and extracted on the lane's views while the lane's sign-off runs. The own checks run whatever
+# sign-off gives.
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_TOP_ARGS ?=
 SIGNOFF_TOP_EXTRACTION := $(BUILD)/signoff/lzd_top-extraction
 
-# ECO 1 starts from the base's routed top once it is extracted, and is signed off after the base's top, beside the
-# base's own checks. The own checks of both tops run whatever the other checks give.
-.PHONY: signoff-top top-extracted eco1-after-base
+.PHONY: signoff-top top-extracted
 signoff:
-	$(MAKE) --no-print-directory -j 2 signoff-top eco1-after-base
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-eco1 own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-eco1-after-base: top-extracted
-	$(MAKE) --no-print-directory eco1-final
 
 top-extracted: $(LANE_FINAL_FILES) top-lane-views
 	$(MAKE) --no-print-directory TOP_ECO=0 top-final
