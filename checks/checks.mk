@@ -193,3 +193,23 @@ checks-bad-inputs:
 	$(CHECK_SLVT) $(ROOT)/tests/cases/flow/slvt_over.v && status=1; \
 	if [ $$status = 0 ]; then echo "bad inputs: every check failed, as it must"; else echo "bad inputs: FAIL, a check passed a bad input"; fi; \
 	exit $$status
+
+# Worst slack of the paths into and out of the lane's SRAMs on sign-off's layout, one corner a session
+# The SRAM has a typical view only, and these figures show what its derate leaves at each corner.
+CHECK_SRAM_LEFS ?= $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) $(KIT_SRAM_LEF)
+CHECK_SRAM_LIBS_SS ?= $(foreach lib,$(KIT_LIBS_SS),$(firstword $(wildcard $(CHECK_SIGNOFF_LANE)/liberty$(lib)) $(lib))) \
+  $(KIT_SRAM_LIB)
+CHECK_SRAM_LIBS_FF ?= $(foreach lib,$(KIT_LIBS_FF),$(firstword $(wildcard $(CHECK_SIGNOFF_LANE)/liberty$(lib)) $(lib))) \
+  $(KIT_SRAM_LIB)
+
+.PHONY: sram-paths sram-paths-SS sram-paths-FF
+sram-paths: sram-paths-SS sram-paths-FF
+
+sram-paths-SS sram-paths-FF: sram-paths-%:
+	@mkdir -p $(CHECKS_OUT)/sram_paths
+	@log=$(CHECKS_OUT)/sram_paths/$*.log; \
+	SRAM_CORNER=$* SRAM_SDC=$(ROOT)/constraints/lzd_lane.func.sdc SRAM_LIBS="$(CHECK_SRAM_LIBS_$*)" \
+	  SRAM_LEFS="$(CHECK_SRAM_LEFS)" SRAM_DEF=$(CHECK_LANE_DEF) SRAM_SPEF=$(CHECK_SIGNOFF_LANE)/parasitics/$*.spef \
+	  SRAM_OUT=$(CHECKS_OUT)/sram_paths/$*.tsv $(CHECKS_TOOL) $(CHECKS_DIR)/sram_paths.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; echo "sram paths: FAIL, $*"; exit 1; }; \
+	grep '^sram paths:' $$log
