@@ -95,8 +95,9 @@ ci-function:
 	$(CI_TOP_MUTANTS)
 	$(CI_LANE_MUTANTS)
 
-# The unit benches of the control registers, and the SRAM's derate against the kit
-ci-units: unit-top-csr
+# The unit benches of the control registers, the top's testbench with the CLEAR cases, and the SRAM's derate
+# against the kit
+ci-units: unit-top-csr unit-top-clear
 	$(PYTHON) kit/sram_derate.py --platform $(KIT_PLATFORM) --check constraints/lzd_lane.func.sdc \
 	  constraints/lzd_lane.shift.sdc
 

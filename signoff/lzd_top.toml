@@ -95,9 +95,16 @@ reason = "AXI4-Lite address bits 1:0 of word-aligned registers, and write data a
 
 
 # A new error in the cycle of a CONTROL.CLEAR is recorded also while ERROR holds an older one. The top's bench lands
-# no error on that cycle, and the control registers' unit bench does, with and without an older error.
+# no error on that cycle. The control registers' unit bench does, with and without an older error, and so does the
+# top's bench with the CLEAR cases added.
 [[fault]]
 name = "csr_record_condition_unit"
 patch = "tests/faults/csr_record_condition.patch"
 command = "make unit-top-csr"
 says = "older error held: ERROR reads 0x00000000, expected 0x80000309"
+
+[[fault]]
+name = "csr_record_condition_clear_cases"
+patch = "tests/faults/csr_record_condition.patch"
+command = "make unit-top-clear"
+says = "CLEAR in the cycle of a new error, step 8"

@@ -22,7 +22,7 @@ endef
 
 .PHONY: unit-top unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke
 
-unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke
+unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke unit-top-clear
 
 unit-top-lint:
 	@echo "unit-top: lint"
@@ -74,3 +74,34 @@ unit-top-smoke:
 	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/late_error\",1)
 	$(call top_unit_run,top_smoke_in_place,$(TOP_CELL_MODELS) $(TOP_WRAPPERS) $(TOP_LANE) $(TOP_UNITS) \
 	  $(TOP_UNIT_DIR)/tb_top_smoke.sv --top tb_top_smoke --threads 3 -G CASE=\"tests/cases/error_in_place\" -G ROUNDS=4,1)
+
+# The top's testbench with the cases of a CLEAR against errors and the last output beat, added by a patch to a copy
+# in the build folder. Sign-off's bench runs the testbench as it stands.
+TOP_CLEAR := $(TOP_UNIT_BUILD)/clear
+TOP_CLEAR_RUNS := errors registers cross_clock
+TOP_CLEAR_JOBS ?= 4
+TOP_CLEAR_RTL = rtl/lzd_pkg.sv $(filter-out rtl/lzd_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
+TOP_CLEAR_TB := lzd_tb_pkg.sv lzd_stream_source.sv lzd_stream_sink.sv lzd_axil_master.sv lzd_tb.sv
+
+.PHONY: unit-top-clear
+unit-top-clear:
+	@echo "unit-top: clear cases"
+	@rm -rf $(TOP_CLEAR) && mkdir -p $(TOP_CLEAR)/tb
+	@cp $(addprefix tb/,$(TOP_CLEAR_TB)) $(TOP_CLEAR)/tb/
+	@patch -p1 --quiet --forward -d $(TOP_CLEAR) < $(TOP_UNIT_DIR)/clear_cases.patch \
+	  || { echo "unit-top: FAIL, clear_cases.patch does not apply to tb/lzd_tb.sv"; exit 1; }
+	@verilator --binary --timing -Wno-fatal --build-jobs $(TOP_CLEAR_JOBS) -j $(TOP_CLEAR_JOBS) \
+	  -Mdir $(TOP_CLEAR)/obj --top-module lzd_tb -o lzd_tb $(TOP_CLEAR_RTL) $(addprefix $(TOP_CLEAR)/tb/,$(TOP_CLEAR_TB)) \
+	  > $(TOP_CLEAR)/build.log 2>&1 || { tail -n 30 $(TOP_CLEAR)/build.log; exit 1; }
+	@status=0; \
+	for run in $(TOP_CLEAR_RUNS); do \
+	  args="$$(grep -E "^\+test=$$run( |$$)" tb/runs.txt)"; \
+	  log=$(TOP_CLEAR)/$$run.log; \
+	  $(TOP_CLEAR)/obj/lzd_tb $$args +period_ns=1.25 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    echo "PASS clear cases, $$run"; \
+	  else \
+	    echo "FAIL clear cases, $$run, see $$log"; grep -m 5 'BENCH FAIL' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
