@@ -301,7 +301,7 @@ ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLE
    * - E4
      - The interface clears ERROR in the same cycle as the counters but does not say which cycle after the write that is. A test cannot aim an error at it, and a driver cannot tell which errors a CLEAR removes.
      - Serious
-     - The interface gives the cycle: with the port idle and the write's address and data offered together, the sixth ``clk`` cycle after the ``ctl_clk`` edge at which they are first offered. The unit bench measures it from the counters, after power-up and after a longer core reset. The write response's timing against the clear is not stated.
+     - The interface gives the edge: with the port idle and the write's address and data offered together, the third ``clk`` edge after the ``ctl_clk`` edge that first samples them, with the events at that edge and at the one before it. The unit bench measures it from the counters, after power-up and after a longer core reset. The write response's timing against the clear is not stated.
      - Unit bench ``eco1-unit-csr``
      - Fixed
    * - E5

@@ -244,4 +244,4 @@ Each engine is specified to yield at least 0.6 output byte a cycle on a 2.5:1 wo
 * every copy source lies in its own chunk or in an earlier chunk at or before the current offset
 * a chunk whose output could overwrite packed bytes that the lane has not yet read is written uncompressed
 
-A stream outside the profile still decodes correctly, but slower. A stream written with lc = 3 and no distance rule gave 0.099 byte a cycle. A stream that breaks the in-place rule and is not written uncompressed ends with the error IN_PLACE. Back-pressure on the decompressed stream holds the drain, and a long stall fills every slot of the window and then stops the compressed stream.
+A stream outside the profile still decodes correctly, but slower. A stream written with lc = 3 and no distance rule gave 0.099 byte a cycle. A stream that breaks the in-place rule and is not written uncompressed either decodes or ends with IN_PLACE. Back-pressure on the decompressed stream holds the drain, and a long stall fills every slot of the window and then stops the compressed stream.

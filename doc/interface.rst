@@ -69,7 +69,7 @@ Control byte   Chunk                                   Header bytes after the co
 
 The properties byte is (pb x 5 + lp) x 9 + lc. The engine accepts lc + lp of at most 3 and pb of at most 4. Every chunk except the last of its stream must hold exactly 4,096 output bytes, and the last one 1 to 4,096. Packed sizes above 4,096 are not accepted. The dictionary is at most 16 KiB, so every match distance is at most 16,384.
 
-``s_axis_tready`` is low while the engine has no free slot for the next chunk, while ``CONTROL.ENABLE`` is 0 at the start of a packet, and while the core is in reset. Input may stall for any number of cycles between beats.
+Once the engine has no free slot for the next chunk, it takes at most two more beats into its input queue and then holds ``s_axis_tready`` low. ``s_axis_tready`` is also low while ``CONTROL.ENABLE`` is 0 at the start of a packet, and while the core is in reset. Input may stall for any number of cycles between beats.
 
 Decompressed stream
 -------------------
@@ -93,7 +93,7 @@ Code       Name           Condition
 5          CONTROL        A control byte of 0x03 to 0x7F
 6          DISTANCE       A match distance above 16,384, or reaching before the last dictionary reset
 7          RC_START       The first byte of an LZMA chunk's range-coder data is not 0
-8          RC_END         The range coder does not end with code 0 exactly at the chunk's packed size, a match runs past the chunk's unpacked size, or the stream holds an end-of-payload marker
+8          RC_END         The range coder needs a byte past the chunk's packed size, or does not end with code 0 exactly at it, a match runs past the chunk's unpacked size, or the stream holds an end-of-payload marker
 9          IN_PLACE       The chunk's output would overwrite packed bytes that the lane has not read while its 64-byte input buffer is full
 10         FRAMING        tlast before the end byte, or a partial beat before tlast
 11         END_BYTE       The end byte is not the last byte of the packet
@@ -117,15 +117,13 @@ Offset    Name         Access Fields
 0x0C      ERROR        RW1C   bit 31 VALID, bits 11:8 SOURCE (the lane that found the error, or 0xF for the chunk parser), bits 3:0 CODE. Writing 1 to bit 31 clears the register
 0x10      STREAMS      RO     Output packets completed, with or without error
 0x14      ERRORS       RO     Output packets completed with the error flag
-0x18      BYTES_IN     RO     Bytes accepted on the compressed stream
+0x18      BYTES_IN     RO     Bytes accepted on the compressed stream, counted as the set ``s_axis_tkeep`` bits of each beat taken, a malformed beat included
 0x1C      BYTES_OUT    RO     Bytes returned on the decompressed stream
 ========= ============ ====== =========================================================================================
 
-The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output), and a read returns a value at most four ``clk`` cycles old. ``CORE_RESET`` reads 1 from at most four ``clk`` cycles after ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
+The counters wrap at 2\ :sup:`32`. They count an event in the cycle of the port handshake (for STREAMS and ERRORS, the tlast beat of the output). A read of any register returns its value at most four ``clk`` cycles before the ``ctl_clk`` edge at which ``s_axil_rvalid`` rises. ``CORE_RESET`` reads 1 from at most four ``clk`` cycles after ``rst_n`` falls until the core has left reset, and the counters and ``ERROR`` read 0 meanwhile.
 
-A write of 1 to CONTROL.CLEAR clears ``ERROR`` in the same ``clk`` cycle as the counters. With the port idle and the write's address and data offered together, that is the sixth ``clk`` cycle after the ``ctl_clk`` edge at which they are first offered. When that cycle meets a failed stream's last output beat, ``ERROR`` records the stream's error while ``ERRORS`` and ``STREAMS`` do not count the stream, so a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. A driver that starts each job with one write of 0x3 to CONTROL (CLEAR, with ENABLE kept at 1) therefore polls STATUS.BUSY first.
-
-Release 1.4 is the first release in which CLEAR clears ``ERROR``. In release 1.3 and earlier, ``ERROR`` keeps its error across a CLEAR and is cleared only by a write of 1 to ERROR.VALID, which still clears it in release 1.4.
+A write of 1 to CONTROL.CLEAR clears ``ERROR`` in the same ``clk`` cycle as the counters. With the port idle and the write's address and data offered together, it acts at the third ``clk`` edge after the ``ctl_clk`` edge that first samples them: an event sampled at that edge is not counted, and one sampled at the edge before it is counted and then cleared. A write of 1 to ERROR.VALID, offered the same way, acts at the same edge. When that cycle meets a failed stream's last output beat, ``ERROR`` records the stream's error while ``ERRORS`` and ``STREAMS`` do not count the stream, so a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0. A driver that starts each job with one write of 0x3 to CONTROL (CLEAR, with ENABLE kept at 1) therefore polls STATUS.BUSY first.
 
 Requests that meet
 ------------------
@@ -167,7 +165,7 @@ Both resets are asserted asynchronously and released synchronously. Each reset's
 
 The minimum lengths cover the synchronizer and retiming flops (four cycles of the domain's clock), the registered reset of the lanes (three more ``clk`` cycles) and the pipelines that the reset must empty, with margin for a reset that is asserted close to a clock edge.
 
-Both clocks run during reset. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from at most three ``clk`` edges after ``rst_n`` falls until the core has left reset, which is at most 6 ``clk`` cycles after ``rst_n`` rises. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from at most three ``ctl_clk`` edges after ``ctl_rst_n`` falls until at most 4 ``ctl_clk`` cycles after it rises. A transfer taken in the cycles between the fall of a reset and its arrival at the logic is dropped with the rest of the traffic. A transfer that was offered during reset is taken once the port leaves reset. A control write that is in flight between the clocks when either domain is reset is either completed or lost whole, never applied in part.
+Both clocks run during reset. No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from at most three ``clk`` edges after ``rst_n`` falls until the core has left reset, which is at most 6 ``clk`` cycles after ``rst_n`` rises. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from at most three ``ctl_clk`` edges after ``ctl_rst_n`` falls until at most 4 ``ctl_clk`` cycles after it rises. A stream beat taken between the fall of ``rst_n`` and its arrival at the logic is dropped with the rest of the traffic. An AXI4-Lite transfer taken between the fall of ``ctl_rst_n`` and its arrival gets no response, and a write among them is completed or lost whole. A transfer that was offered during reset is taken once the port leaves reset. A control write that is in flight between the clocks when either domain is reset is either completed or lost whole, never applied in part.
 
 Lane partition ports
 --------------------

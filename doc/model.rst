@@ -34,14 +34,14 @@ Name                 Meaning
 
 A symbol is ``('lit', byte)`` or ``('copy', distance, length)``, where a short rep is a copy of length 1. The trace holds one entry a symbol with its kind (``lit``, ``mlit`` for a matched literal, ``match``, ``rep0`` to ``rep3``, ``srep``), its decisions, its direct bits and the packed bytes consumed after it. ``LzmaChunkDecoder(lc, lp, pb, state=None)`` takes the ``LzmaState`` (probabilities, state and the four rep distances) carried from the previous LZMA chunk, or None for a state reset. Its ``decode(packed, unpacked, history, position)`` takes the bytes since the last dictionary reset (at least the last 16 KiB of them) and returns the output, symbols, trace, error, decisions, direct bits and consumed bytes. The state object is left as the chunk ends, so the next chunk without state reset goes on from it. With ``strict=False`` only LZMA2's own limits apply, which is how the decoder is compared with liblzma's encoder.
 
-The range decoder normalizes right after every decision and every direct bit, as the lane does. The count of consumed bytes is therefore final when a symbol ends, and a valid chunk ends with exactly its packed size consumed and a code of 0. ``beats`` can give the bytes of each beat: a beat before the last that is not full, or an empty last beat, ends the packet at the start of that beat. The case files always hold full beats, so they give FRAMING only as tlast before the end byte.
+The range decoder normalizes right after every decision and every direct bit, as the lane does. The count of consumed bytes is therefore final when a symbol ends, and a valid chunk ends with exactly its packed size consumed and a code of 0. ``beats`` can give the bytes of each beat: a beat before the last that is not full, or an empty last beat, ends the packet at the start of that beat with FRAMING, also after a complete stream. The case files always hold full beats, so they give FRAMING only as tlast before the end byte.
 
 Error points
 ~~~~~~~~~~~~
 
-The parser checks each chunk in this order. A control byte other than the end byte after a short chunk gives CHUNK_SIZE for the short chunk. Then follow CONTROL, RESET_ORDER, FRAMING when the packet ends inside the header, CHUNK_SIZE and PACKED_SIZE from the sizes, PROPERTIES, and FRAMING when the packet ends inside the payload. An end byte that is not the last byte of the packet gives END_BYTE. A lane checks each symbol once its decisions are done, in this order: the end marker (RC_END), the distance (DISTANCE), a copy past the unpacked size (RC_END) and the in-place rule (IN_PLACE). Chunks are taken in order, so the oldest failing chunk is the one reported.
+The parser checks each chunk in this order. A control byte other than the end byte after a short chunk gives CHUNK_SIZE for the short chunk. A short chunk that is not the last and fails in its lane gives the lane's error. Then follow CONTROL, RESET_ORDER, FRAMING when the packet ends inside the header, CHUNK_SIZE and PACKED_SIZE from the sizes, PROPERTIES, and FRAMING when the packet ends inside the payload. An end byte that is not the last byte of the packet gives END_BYTE. A lane checks each symbol once its decisions are done, in this order: the end marker (RC_END), the distance (DISTANCE) and a copy past the unpacked size (RC_END), and the model then checks the in-place condition (IN_PLACE). Packed bytes that run out give RC_END before the symbol's checks. Chunks are taken in order, so the oldest failing chunk is the one reported.
 
-The output of a failed stream is cut as the table gives. Every byte in it is decoded from the stream, so the engine must never return more than ``out_max`` bytes, and it must return at least ``out_min``.
+The output of a failed stream is cut as the table gives. Every byte in it is decoded from the stream, so the engine must never return more than ``out_max`` bytes, except for IN_PLACE, and it must return at least ``out_min``.
 
 ================================================ ====================================================================
 Error                                            Output of the failed chunk in ``output``
@@ -52,17 +52,17 @@ RC_START                                         None
 DISTANCE, end marker, packed bytes run out       The bytes before the failing symbol
 A copy past the unpacked size                    The bytes up to the end of the chunk
 Code not 0, or bytes left over at the end        The whole chunk
-IN_PLACE                                         The bytes up to the last row that the rule allows
+IN_PLACE                                         A correct prefix of the chunk's output
 ================================================ ====================================================================
 
 In-place condition
 ~~~~~~~~~~~~~~~~~~
 
-A chunk of C packed bytes is staged at offsets 4096 - C to 4095 of its slot, and its output is written over them from offset 0 in rows of 16 bytes. The model and the engine use this static condition, for every output count o of the chunk::
+A chunk of C packed bytes is staged at offsets 4096 - C to 4095 of its slot, and its output is written over them from offset 0 in rows of 16 bytes. The model uses this static condition, for every output count o of the chunk::
 
     16 * ceil(o / 16) <= 4096 - C + min(C, c(o) + 64)
 
-Here c(o) is the number of packed bytes that the range decoder has consumed when output byte o is produced, counted right after the last decision of the symbol that produces it. The left side is the end of the row that holds byte o. The right side is the end of what the 64-byte FIFO can have fetched at that point. The lane must evaluate exactly this condition when it decodes each symbol, and stop with IN_PLACE at the first o that breaks it, so that the error does not depend on fetch timing. A copy that breaks it keeps the bytes of the rows that the condition still allows. When the condition holds, the row that holds byte o ends within what a full FIFO covers, so the lane can write the row once its fetches have caught up and never waits on a full FIFO. When it fails, the row covers packed bytes that the lane can fetch only after it has consumed more, and the chunk would stop for good.
+Here c(o) is the number of packed bytes that the range decoder has consumed when output byte o is produced, counted right after the last decision of the symbol that produces it. The left side is the end of the row that holds byte o. The right side is the end of what the 64-byte FIFO can have fetched at that point. The lane does not evaluate this condition. It writes a row once the row's packed bytes have returned, and stops with IN_PLACE when a row waits while the FIFO is full. A chunk that meets the condition therefore always decodes, and a chunk that breaks it either decodes correctly or ends with IN_PLACE after a correct prefix. When the condition holds, the row that holds byte o ends within what a full FIFO covers, so the lane can write the row once its fetches have caught up and never waits on a full FIFO. The model cuts a chunk that breaks the condition at the last row that the condition allows, and a copy that breaks it keeps the bytes of the rows that the condition still allows.
 
 Storage format encoder
 ----------------------

@@ -112,7 +112,7 @@ In-place decoding
 
 A chunk's output overwrites its own packed bytes in the slot. The output may overwrite only packed bytes that the lane has read, and a packed byte counts as read only once its response has returned, because reads and writes travel on separate channels and a write can reach the bank ahead of an earlier read. The bank writes whole 16-byte rows, so the output may enter a row only when every packed byte in that row has been read. If a write would reach an unread byte while the 64-byte FIFO is full, the lane stops the chunk with IN_PLACE.
 
-The rule holds when no suffix of a chunk's packed bytes is longer than the output that it decodes to by more than 64 bytes less the row rounding. The rounding can take up to 15 bytes, so a suffix that is at most 49 bytes longer is safe at every row phase. Typical LZMA output grows by about 1% on data that does not compress (a random literal costs about 8.05 bits), which is 41 bytes over a 4,096-byte chunk, plus the range coder's five bytes, or 46 bytes (estimate). This is not a bound: literals that take the less likely branch at every decision cost about 8.4 bits a byte, and the reference model's in-place case holds a valid chunk that breaks the rule. The storage format's encoder therefore checks the rule on every chunk and writes any chunk that could break it uncompressed. The engine reports IN_PLACE for any other stream that breaks it.
+The rule holds when no suffix of a chunk's packed bytes is longer than the output that it decodes to by more than 64 bytes less the row rounding. The rounding can take up to 15 bytes, so a suffix that is at most 49 bytes longer is safe at every row phase. Typical LZMA output grows by about 1% on data that does not compress (a random literal costs about 8.05 bits), which is 41 bytes over a 4,096-byte chunk, plus the range coder's five bytes, or 46 bytes (estimate). This is not a bound: literals that take the less likely branch at every decision cost about 8.4 bits a byte, and the reference model's in-place case holds a valid chunk that breaks the rule. The storage format's encoder therefore checks the rule on every chunk and writes any chunk that could break it uncompressed. Any other stream that breaks it either decodes or ends with IN_PLACE.
 
 Lane
 ----
