@@ -123,7 +123,7 @@ shift     ``clk``          10,000 ps   Both levels, the tester's clock
 shift     ``ctl_clk``      10,000 ps   Top only, the same tester clock, in phase with ``clk``
 ========= ================ =========== ============================================================
 
-Every clock has 40 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late. The SRAM has a typical view only, so its cells are derated by 10% instead. ``scan_en`` is held at 0 in func and at 1 in shift by case analysis. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+Every clock has 40 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late. The SRAM has a typical view only, so its delays are derated by 60% late and 33% early instead, and its setup check by 52%, as :doc:`technology` derives. ``scan_en`` is held at 0 in func and at 1 in shift by case analysis. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -156,7 +156,7 @@ Each exception has its reason written above it in the SDC. There are three kinds
 
 * the case analysis of ``scan_en`` in each mode,
 * the bound and the hold exclusion on the asynchronous resets at the top,
-* the 10% derate of the SRAM.
+* the corner derate of the SRAM.
 
 The flow's own SDC is the func file, read with the case analysis of ``scan_en`` released (``flow/hooks/scan_free.tcl``). Shift paths are then timed at the func period, so that they get hold repair, and ``scan_en`` gets a buffer tree. Both sign-off modes hold ``scan_en`` constant and never time it, so in the flow it arrives at the clock edge rather than at the end of the port budget. Otherwise the placement repair works on the enable tree, as it did in run ``lane-place-1``.
 
@@ -368,73 +368,9 @@ Once the layout is clean, you run every group but the function checks, in about 
 ECO 1
 -----
 
-Release 1.4 is release 1.3's lane with ECO 1 on release 1.3's routed top. The ECO makes CONTROL.CLEAR clear ERROR too, as the Registers section of :doc:`the interface specification <interface>` states. Release 1.3's sources, constraints, flow and sign-off configurations stay as they are, so make still rebuilds the base's databases, and the ECO works on those databases in ``build/eco1/``. Its make rules stand in ``eco/eco1/eco.mk``.
+ECO 1 made a write of CONTROL.CLEAR clear ERROR on release 1.3's routed top, and that layout is release 1.4. The change is part of the RTL since release 1.5, whose layout is built anew, so the ECO's stages are not part of the build. Its scripts and make rules stay in ``eco/``, its design file and sign-off configuration in ``designs/lzd_top_eco1.json`` and ``signoff/lzd_top_eco1.toml``, and they run at release 1.4's commit ``0f9d696``, where ``make eco1-final`` builds the ECO's top from the base's routed top and ``make signoff-eco1`` signs it off. Record ``signoff-6`` gives that run.
 
-=================== ========================================== ===============================================================
-Target              Output                                     What it does
-=================== ========================================== ===============================================================
-``eco1-sources``    ``build/eco1/src/``                        Copies ``rtl/`` and ``tb/`` and applies ``eco/eco1/*.patch`` in name order with ``patch -p1``
-``eco1-synth``      ``build/eco1/synth/lzd_top.v``             Synthesis of the patched top, with the lanes as black boxes and the top's settings
-``eco1-patch``      ``build/eco1/patch/``                      Logical patch of the routed netlist, as JSON and as Tcl for the layout
-``eco1-layout``     ``6_0_eco.odb``                            Layout ECO on the base's final database
-``eco1-final``      ``build/eco1/final/``                      Final report, DEF, netlist, GDS with the lanes merged, and a picture
-``eco1-extracted``  ``build/signoff/lzd_top_eco1-extraction/`` Sign-off's extraction and electrical checks, and the extraction ECO if they fail
-``signoff-eco1``    ``build/signoff/lzd_top_eco1/``            The whole sign-off of the ECO's top
-``eco1-own-checks`` ``build/checks/eco1/``                     The project's own checks that read the ECO's final layout
-``eco1-unit-csr``   ``build/eco1/unit/``                       Unit bench of the control registers on the patched copy
-=================== ========================================== ===============================================================
-
-A patch that no longer applies stops ``eco1-sources``, so no later stage runs on a copy without it. The databases of the layout ECO lie under ``build/eco1/orfs/results/asap7/lzd_top/base/``.
-
-Logical patch
-~~~~~~~~~~~~~
-
-``eco/logical_patch.py`` finds the smallest change of the routed netlist that gives the patched RTL's function. It gives the start points that both netlists name alike (register states, inputs and macro outputs) the same 2,048 random patterns, simulates the routed netlist and the patched top's synthesized netlist, and compares every register input, macro input and output port. ``scan_out`` is left out, since only the routed netlist has the chain. It then searches the routed cone of the endpoints that differ for one point, and then two, whose loads inside the cone one new cell can drive. The new cell takes the old cell's inputs and up to two nets of the routed design that compute a function which the new netlist uses for the changed registers, and each candidate is checked on every endpoint that the change reaches. Because every input comes from a net that the routed design already drives, the edit stays local. Copying the synthesized cone instead would leave the routed cone's cells dead (finding E1 of :doc:`design_review`).
-
-In the ECO's trial on the base of run ``signoff-5`` and again in run ``signoff-6``, the clean build of release 1.4, 9 of 15,388 endpoints differed, the inputs of ``u_csr.error_valid_q``, ``u_csr.error_source_q[3:0]`` and ``u_csr.error_code_q[3:0]``. Their routed cone holds 64 nets, and 50 signals of the routed design compute functions that the new netlist uses there. Synthesis gives 21 cells in the changed registers' cone. The patch replaces two cells:
-
-============== ================ ========================================================= ============ =================
-Old cell       Old master       Net                                                       New cell     New master
-============== ================ ========================================================= ============ =================
-``_058382_``   ``NAND2xp5``     ``_018246_``, the inverted clear term of ERROR            ``eco1_1``   ``AOI22xp5``
-``_058383_``   ``AOI21xp5``     ``_018247_``, the inverted record condition               ``eco1_2``   ``AOI221xp5``
-============== ================ ========================================================= ============ =================
-
-Each new cell keeps the old cell's inputs and adds the counters' clear term from two nets of the counters' clear logic, ``_012960_`` and ``_018613_``. The output nets are kept, so no load moves, and seven nets change pins (``_012955_``, ``_012958_``, ``_012960_``, ``_017284_``, ``_018246_``, ``_018247_`` and ``_018613_``). The simulation does not prove the patch. Sign-off's equivalence check proves the patched layout against the patched RTL.
-
-Layout ECO
-~~~~~~~~~~
-
-``eco/eco_layout.tcl`` loads the base's final database and checks each point of the patch against it, with the driver, its master and the loads that the patch read. Each added input is taken from the net of the patch's function whose driver lies nearest to the old cell. The script then removes the fill, replaces the cells and places the two new cells with every other cell locked. It reports slew and capacitance on the changed nets and timing through the new cells on the placement estimate, before any routing, and then routes the changed nets incrementally with the rest of the wiring kept, repairs antennas, fills the free sites and writes the database. The final report and the GDS merge with the lanes follow as in the base's flow.
-
-If sign-off's electrical check of the ECO's top fails, ``eco1-extracted`` runs the base's extraction ECO (``flow/top/eco.tcl``) on sign-off's extraction of that top and builds the final layout again. The trial did not need it.
-
-====================================================== =================== ===================
-Trial on the base of ``signoff-5``                     ``eco1_1``          ``eco1_2``
-====================================================== =================== ===================
-Placed at                                              (11.772, 370.98) um (10.854, 372.06) um
-Setup and hold slack on the placement estimate         +840.7 ps, +71.1 ps +787.3 ps, +58.7 ps
-The same after routing, on the global route's estimate +844.8 ps, +71.7 ps +792.3 ps, +59.3 ps
-====================================================== =================== ===================
-
-Each new cell lies within 1.0 um of the cell that it replaces. The router reported 3 violations after its first iteration and none after the second, and no net broke the antenna ratio.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/lzd_top_eco1.toml`` includes the top's locked limits and power file, and adds a ``[frozen]`` table against the base's routed top and goals of its own. The table keeps the pins, their order, the outline, the placement and the clock tree, with the two replaced cells as its only exceptions. Fill is not compared by placement. The goals come from the logical patch, and the configuration's comments derive them. The new cells are two sites wider than the old ones and may be placed one row further out, so the router may rebuild every net that crosses rows 370.98 to 372.33 um between x = 10.854 and 12.15 um in the base, which are 62 nets.
-
-=================== ====== ========================
-Figure              Goal   Trial on ``signoff-5``
-=================== ====== ========================
-``cells_added``     2      2
-``cells_removed``   2      2
-``cells_resized``   none   0
-``cells_moved``     0      0
-``nets_rerouted``   62     36
-=================== ====== ========================
-
-The configuration also runs the patched bench and holds the record-condition mutant as two faults, as :doc:`verification` describes. ``make signoff`` runs the ECO after the base's top. Once the base's top is extracted, ``eco1-final`` runs beside the base's sign-off, and ``signoff-eco1`` follows it. The own checks of both tops end the target, and each set runs whatever the other gives. The checks of the global route, the stage slack and the placed floorplan read only the base's stages, which the ECO does not change, so they are not run on the ECO's top.
+The method is kept for later ECOs. ``eco/logical_patch.py`` finds the smallest change of the routed netlist that gives the patched RTL's function. It simulates the routed netlist and the patched top's synthesized netlist on the same random patterns at every register, macro and port endpoint, then searches the routed cone of the endpoints that differ for one point, and then two, that a new cell can drive from nets that the routed design already has. Copying the synthesized cone instead would leave the routed cone's cells dead (finding E1 of :doc:`design_review`). ``eco/eco_layout.tcl`` checks each point of the patch against the final database by query, replaces the cells, places the new ones with every other cell locked, reports slew, capacitance and timing on the changed nets before routing, and routes them incrementally. The ECO's sign-off configuration holds a ``[frozen]`` table against the base's routed top, with the replaced cells as its only exceptions.
 
 Runs
 ----
@@ -443,6 +379,6 @@ You build the placed lane and prove it with ``make lane-place lane-equivalence``
 
 Synthesis of each level depends on a checksum of its sources (``sources.sha256`` in the synthesis folder), which make rewrites only when their content changes. A checkout, or an edit of a unit that only the top uses, therefore does not rebuild the routed lane. The later stages follow the dates of their inputs.
 
-``make signoff`` builds both levels to GDS and runs the lane's whole sign-off, then the top's. The top is first routed without an ECO and its extraction and electrical checks are run. The ECO stage (``flow/top/eco.tcl``, on sign-off's extraction) and a new final layout follow only when that check fails. The top's whole sign-off, the sign-off of ECO 1's top (see `ECO 1`_) and the project's own checks end the target.
+``make signoff`` builds both levels to GDS and runs the lane's whole sign-off, then the top's. The top is first routed without an ECO and its extraction and electrical checks are run. The ECO stage (``flow/top/eco.tcl``, on sign-off's extraction) and a new final layout follow only when that check fails. The top's whole sign-off and the project's own checks end the target.
 
 The runs that decided something are listed in ``runs/runs.rst``, each with a record of its own. The latest, ``lane-signoff-2`` and ``top-final-1``, give the whole sign-off of both levels at RTL freeze.

@@ -28,7 +28,7 @@ Name                 Meaning
 ``error_source``     0xF for an error that the chunk parser finds, 0xE for one that a lane finds, 0 without error
 ``error_chunk``      Index of the failed chunk in the stream, or None
 ``out_min``          Output bytes of the chunks before the failed chunk (the whole output without error)
-``out_max``          ``len(output)``, the most that the engine can return before the error beat
+``out_max``          ``len(output)``, the most that the engine can return before the error beat, IN_PLACE aside
 ``chunks``           One ``Chunk`` a parsed chunk: ``control``, ``lzma``, ``unpacked``, ``packed``, ``lc``, ``lp``, ``pb``, ``dict_reset``, ``state_reset``, ``reach`` (earlier chunks of the dictionary, 0 to 4), ``out_start``, ``decisions``, ``direct_bits``, ``symbols`` and ``trace``
 ==================== ====================================================================================================
 

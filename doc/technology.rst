@@ -27,7 +27,7 @@ Script                           Writes                                         
 ``kit/slvt_share.py``            A line on the console                                    Fails a netlist or DEF whose SLVT share is above the cap
 ================================ ======================================================== ====================================================================
 
-``build/kit/cells.mk`` is the file that the flow includes. It sets ``KIT_DONT_USE`` (every removed cell), ``KIT_CLOCK_BUFFERS``, ``KIT_CLOCK_INVERTERS``, and the Liberty files of each corner (``KIT_LIBS_SS``, ``KIT_LIBS_TT`` and ``KIT_LIBS_FF``). The removed cells are barred in synthesis and in every repair step of the layout, hold repair included. The SRAM (``fakeram_256x128``) is taken as installed, with its LEF and its one Liberty file, which is typical only. The constraints derate it by 10% early and late, twice the 5% on-chip variation of the other cells, to cover the slow and the fast corner.
+``build/kit/cells.mk`` is the file that the flow includes. It sets ``KIT_DONT_USE`` (every removed cell), ``KIT_CLOCK_BUFFERS``, ``KIT_CLOCK_INVERTERS``, and the Liberty files of each corner (``KIT_LIBS_SS``, ``KIT_LIBS_TT`` and ``KIT_LIBS_FF``). The removed cells are barred in synthesis and in every repair step of the layout, hold repair included. The SRAM (``fakeram_256x128``) is taken as installed, with its LEF and its one Liberty file, which is typical only. The constraints scale it to the slow and the fast corner by the spread that the kit's own corner views show. The clock-to-output delay of ``DFFHQNx1_ASAP7_75t_R`` at the first entry of its table grows from TT to SS by 1.519 (the larger of rise and fall) and shrinks from TT to FF by 0.710 (the smaller). With the 5% on-chip variation of every other cell on top, the SRAM's delays take 1.60 late and 0.67 early, so its clock-to-output arc of 218 ps is timed at 349 ps for setup and 146 ps for hold. The flip-flop's own setup and hold tables cross zero and give no ratio, so the SRAM's setup check takes the delay ratio, 1.52 (76 ps for its 50 ps), and its hold check keeps its typical 50 ps, more than the FF ratio would leave. ``kit/sram_derate.py`` reads the three Liberty files, prints the factors, and with ``--check`` fails unless both lane constraint files hold exactly these lines. The SRAM paths are still estimates, since the kit gives no corner data for the macro itself.
 
 Cell list
 ---------

@@ -196,39 +196,25 @@ Module                      Arms    Not reached
 
 The lane's run misses the same 15 arms of ``lzd_bank``, ``lzd_lane`` and ``lzd_symbol_decoder``.
 
-ECO 1
------
+CLEAR and ERROR
+---------------
 
-Release 1.4's CLEAR, which clears ERROR with the counters (see the Registers section of :doc:`the interface specification <interface>`), is tested by a patch of the testbench, ``eco/eco1/tb.patch``. ``make eco1-sources`` applies it with the RTL patch to the copy in ``build/eco1/src/``, and the ECO's sign-off configuration runs the patched bench. The patch adds cases to three runs and no run of its own, because twelve runs is the most that sign-off takes.
+A write of CONTROL.CLEAR clears ERROR with the counters (see the Registers section of :doc:`the interface specification <interface>`). The top's testbench lands no error on the CLEAR's own cycle, so the control registers' unit bench, ``tests/unit/top/tb_csr_clear.sv`` in ``make unit-top-csr``, tests it on ``lzd_csr`` with the reset synchronizers and the lanes' reset stage. The bench drives the core's events and errors directly, so it can place an error in any core cycle. It finds the CLEAR's edge from the counters, which count one event in every cycle after the write is launched, and lands a new error from two cycles before that edge to two cycles after it. Each case runs with ERROR.VALID at 0 and with an older error held, first after power-up and again after a core reset one cycle longer than the shortest, which moves the phase of the core's register copies. It also checks a CLEAR with an error held, a CLEAR without strobes, a write of 0 to CLEAR and ERROR's write-1-to-clear. The bench fails 18 times on the control registers of release 1.3, whose CLEAR keeps ERROR.
 
-=============== ==========================================================================================
-Run             Cases added
-=============== ==========================================================================================
-``errors``      A CLEAR against a new error. A packet that holds only the control byte 0x03, which the parser fails a fixed number of cycles after its beat is taken, is sent 0 to 15 cycles after the start of a step whose CLEAR write starts 16 cycles after it, so the error walks across the CLEAR's cycle. The sweep runs with ERROR.VALID at 0 and again with an older error (RESET_ORDER) held. ERROR must read 0 or the new error at every step, both sweeps must give the same outcome step by step, and the outcome must change from 0 to the new error once
-``registers``   ERROR kept by a CLEAR without strobes and cleared whole by a CLEAR. After each CLEAR during traffic, ERROR at 0 unless a stream failed after the CLEAR. A CLEAR between a stream's error and its last output beat. The stream fails in the header of its third chunk with the output held, and the prefix goes out a beat at a time with the last beat held back. ERROR must read 0 while that beat is held, ERROR, ERRORS and STREAMS must read 0 after the CLEAR, and after the last beat ERROR must hold the error with ERRORS and STREAMS at 1
-``cross_clock`` An error held before every CLEAR that ``ctl_rst_n`` meets, and ERROR cleared when the counters are cleared and kept when they are kept, at each of the 14 ``clk`` edges of the write
-=============== ==========================================================================================
-
-The ports do not show which step of the sweep lands the error in the CLEAR's own cycle, so the sweep judges each step against the other sweep, and the unit bench below places the error to the cycle.
-
-The first version of the ``registers`` case with the last beat held back expected ERROR to hold the error as soon as the error was found, and it failed. The drain reports an error to ERROR with the failed stream's last output beat, in the cycle in which ERRORS counts it (``lzd_drain`` raises ``error_valid`` with ``main_take && main_record_q``). The interface now states this, and the case expects the error and the count after the last beat.
-
-In the ECO's trial on the base of run ``signoff-5``, ``signoff run signoff/lzd_top_eco1.toml --only lock,design,bench`` passed 16 of 16 items, and in run ``signoff-6`` the ECO's whole sign-off passed with its bench and both faults.
-
-Unit bench
-~~~~~~~~~~
-
-``make eco1-unit-csr`` runs ``eco/eco1/unit/tb_csr_eco1.sv`` on ``lzd_csr`` of the patched copy, with the reset synchronizers and the lanes' reset stage. The bench drives the core's events and errors directly, so it can place an error in any core cycle. It finds the CLEAR's cycle from the counters, which count one event in every cycle after the write is launched, and lands a new error from two cycles before that cycle to two cycles after it. Each case runs with ERROR.VALID at 0 and with an older error held, first after power-up and again after a core reset one cycle longer than the shortest, which moves the phase of the core's register copies. It also checks a CLEAR with an error held, a CLEAR without strobes, a write of 0 to CLEAR and ERROR's write-1-to-clear.
-
-In every case the CLEAR took effect 6 core cycles after the ``ctl_clk`` edge after which the bench offers the write's address and data together. The bench passes on the patched RTL and gives 18 failures on release 1.3's RTL. ``make ci-eco1`` runs it and then the ECO's lock, design and bench groups.
-
-Faults
-~~~~~~
-
-The ECO's sign-off configuration holds one mutant of the RTL patch as two fault entries. ``eco/eco1/faults/record_condition.patch`` keeps the old clear term alone in the record condition and gives the new term to the clear branch only, so a new error in the cycle of a CLEAR is lost whenever ERROR already holds an error. One entry expects the bench to fail, and the ``errors`` run does so at step 8 of its sweep. The other runs the unit bench and expects its message, which reads:
+The top's sign-off configuration holds one fault for it, in two entries. ``tests/faults/csr_record_condition.patch`` keeps the write to ERROR.VALID alone in the record condition while the clear branch also takes CLEAR, so a new error in the cycle of a CLEAR is lost whenever ERROR already holds one. The unit bench must then fail with this message:
 
 .. code-block:: text
 
    after power-up, new error at CLEAR+0, older error held: ERROR reads 0x00000000, expected 0x80000309
 
-With ERROR.VALID at 0 before the CLEAR the mutant still records the new error, so only the cases with an older error held can catch it.
+With ERROR.VALID at 0 before the CLEAR the fault still records the new error, so only the cases with an older error held can catch it. ``make unit-top-clear`` adds the CLEAR cases to a copy of the top's testbench (``tests/unit/top/clear_cases.patch``) and runs ``errors``, ``registers`` and ``cross_clock`` with their arguments from ``tb/runs.txt``. Sign-off runs the testbench as it stands, so these cases run only here.
+
+=============== ==========================================================================================
+Run             Cases added
+=============== ==========================================================================================
+``errors``      A packet that holds only the control byte 0x03, which the parser fails a fixed number of cycles after its beat is taken, is sent 0 to 15 cycles after the start of a step whose CLEAR write starts 16 cycles after it, so the error walks across the CLEAR's cycle. The sweep runs with ERROR.VALID at 0 and again with an older error (RESET_ORDER) held. ERROR must read 0 or the new error at every step, both sweeps must give the same outcome step by step, and the outcome must change from 0 to the new error once
+``registers``   ERROR kept by a CLEAR without strobes and cleared whole by a CLEAR. After each CLEAR during traffic, ERROR at 0 unless a stream failed after the CLEAR. A CLEAR between a stream's error and its last output beat, with the output held: ERROR must read 0 while that beat is held, ERROR, ERRORS and STREAMS must read 0 after the CLEAR, and after the last beat ERROR must hold the error with ERRORS and STREAMS at 1
+``cross_clock`` An error held before every CLEAR that ``ctl_rst_n`` meets, and ERROR cleared when the counters are cleared and kept when they are kept, at each of the 14 ``clk`` edges of the write
+=============== ==========================================================================================
+
+The ports do not show which step of the sweep lands the error in the CLEAR's own cycle, so the sweep judges each step against the other sweep, and the unit bench places the error to the cycle. The fault above fails the ``errors`` run at step 8 of its sweep, which a second fault entry expects.
