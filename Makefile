@@ -80,7 +80,7 @@ ci-side:
 	@status=0; \
 	$(call ci_job,top-bench,$(CI_SIGNOFF_LINES),$(CI_TOP_BENCH)) || status=1; \
 	$(call ci_job,lane-bench,$(CI_SIGNOFF_LINES),$(CI_LANE_BENCH)) || status=1; \
-	$(call ci_job,units,^(unit-top|PASS|FAIL|ERROR|sram derate),make --no-print-directory ci-units) || status=1; \
+	$(call ci_job,units,^(unit-top|top lanes bench|PASS|FAIL|ERROR|sram derate),make --no-print-directory ci-units) || status=1; \
 	$(call ci_job,layout,$(CI_LAYOUT_LINES),make --no-print-directory FLOW_THREADS=$(CI_SIDE_THREADS) \
 	  TOP_THREADS=$(CI_SIDE_THREADS) ci-layout) || status=1; \
 	$(call ci_job,lane-early,$(CI_SIGNOFF_LINES),$(CI_LANE_EARLY)) || status=1; \
@@ -95,9 +95,9 @@ ci-function:
 	$(CI_TOP_MUTANTS)
 	$(CI_LANE_MUTANTS)
 
-# The unit benches of the control registers, the top's testbench with the CLEAR cases, and the SRAM's derate
+# The unit benches of the control registers, the top's testbench with the CLEAR cases, the six-lane top, and the SRAM's derate
 # against the kit
-ci-units: unit-top-csr unit-top-clear
+ci-units: unit-top-csr unit-top-clear unit-top-lanes6
 	$(PYTHON) kit/sram_derate.py --platform $(KIT_PLATFORM) --check constraints/lzd_lane.func.sdc \
 	  constraints/lzd_lane.shift.sdc
 

@@ -149,7 +149,7 @@ Each domain has one ``lzd_reset_sync``. The lanes take the core reset through ``
 Results
 -------
 
-The unit benches are run with ``make unit-top`` (the fragment ``tests/unit/top/top.mk``), which takes about 20 s. Each bench prints its progress and a closing PASS or FAIL line.
+The unit benches are run with ``make unit-top`` (the fragment ``tests/unit/top/top.mk``), which takes about two minutes. Each bench prints its progress and a closing PASS or FAIL line.
 
 =================== ====================================================================================================
 Bench               What it checks
@@ -158,6 +158,8 @@ Bench               What it checks
 ``tb_drain``        120 packets with chunks of random size, empty and fault entries, aborts in mid-chunk, two faults in one stream, random rows, reads of 8 to 14 cycles and random back-pressure, at 8 and 6 lanes. It checks every byte, tkeep, tlast, the error beat, the prefix bounds, the grant rule on every read, the drained marks and the error record
 ``tb_csr``          Every register and response, strobes, CLEAR and ERROR with an event in the same cycle, a read and a write taken in one cycle at both phases of the core's copies, each reset alone and both together at the minimum length, a reset in each of ten cycles of a CLEAR crossing, and the ready timing around a control reset. It is run a second time from a random start state of ``lzd_csr``
 ``tb_top_smoke``    ``lzd_top`` with its eight lanes on ``cross_chunk_copies``, ``error_rc_end``, ``late_error`` and ``error_in_place``, with random input gaps and back-pressure: every output byte, the error flag, STREAMS, ERRORS, BYTES_OUT and STATUS, and the time of every window read. The case ``error_in_place`` is sent four times in a row, so that a lane that stopped on IN_PLACE takes later chunks
+``tb_csr_clear``    CLEAR and ERROR, with a new error landed on every core cycle from two before the CLEAR's edge to two after it, with ERROR.VALID at 0 and with an older error held (see :doc:`verification`)
+``tb_top_lanes``    ``lzd_top`` built with LANES = 6 from a copy of ``lzd_pkg``: six streams from ``tests/cases`` (LZMA, uncompressed, mixed, single and short chunks) started in each of the 12 slots after a core reset and empty packets, every byte, tlast, tkeep, tuser, STREAMS, BYTES_OUT and STATUS, a hang reported with its slot after 50,000 idle cycles, and the workload's throughput against 0.45 byte a cycle. It runs in the simulator and in Verilator, after a lint at six lanes
 =================== ====================================================================================================
 
 Each bench was seen to fail once on a changed design: a tag counter that wraps at 32 at six lanes, a slot counter that wraps at 16, a dispatch that ignores the preferred lane, a reach counted from 0, FRAMING replaced by END_BYTE after an end byte at the end of a beat, a drain without the pointer check, a drain that drops a chunk before it is complete, a lost error code, a level in place of the edge of CLEAR, a new error that loses to a clear of ERROR, readies not gated with the reset, a write that answers one control cycle early, and a grant check that asks for 16 rows more than a read needs (the assertion that no held read targets its own chunk then fails). The smoke runs on ``late_error`` and on ``error_in_place`` failed on two lane faults that the testbench's ``errors`` run had shown (record ``errors-run-1``): a symbol decoder that still counted the context replies of an aborted chunk, so its next chunk never finished, and a copy unit that kept its IN_PLACE flag after the chunk, so the lane stopped its next chunk at once with that code. A crossbar without the lane's release still passed ``tb_top_smoke``, because neither case holds a read when its chunk is aborted. The release is covered by the testbench cases that the window ordering protocol lists.

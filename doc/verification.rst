@@ -218,3 +218,12 @@ Run             Cases added
 =============== ==========================================================================================
 
 The ports do not show which step of the sweep lands the error in the CLEAR's own cycle, so the sweep judges each step against the other sweep, and the unit bench places the error to the cycle. The fault above fails the ``errors`` run at step 8 of its sweep, which a second fault entry expects.
+
+Six lanes
+---------
+
+The specification allows LANES from 6 to 8, and every layout is built at 8. ``make unit-top-lanes6`` builds the top with a copy of ``lzd_pkg`` at LANES = 6 and runs ``tests/unit/top/tb_top_lanes.sv``: six streams from ``tests/cases`` (six LZMA chunks with copies one to four chunks back, three uncompressed chunks, a mix of both, one LZMA chunk of 700 bytes, one of 16 bytes and one uncompressed byte), each started in every one of the 12 slots after a core reset and as many empty packets as the slot's number, then the workload at full rate. Every output byte, tlast, tkeep and tuser is checked, and STREAMS, BYTES_OUT and STATUS afterwards. A stream after which neither port moves for 50,000 cycles is reported with its slot. The target first lints the top at six lanes, then runs the bench in the simulator and in Verilator.
+
+On the top that built ``u_lane_6`` and ``u_lane_7`` at every lane count, the lint reported the out-of-range lane indices and the Verilator run failed 41 times, with streams that hung in slots 0, 1, 6 and 7 and the workload hung after 400 bytes. The simulator passed that top, because it drops a write to an element out of range, as the standard says, and the lanes then sat idle. On the mended top the workload gave 163,840 bytes in 326,931 cycles, 0.501 byte a cycle against the goal of 0.45 (the same bench at eight lanes gives 0.673, the figure of the testbench's workload run).
+
+The slot of each stream follows from the specification's order of slots and is not observed, since no port shows it. Error and abort streams and chains of chunks without a state reset are not run at six lanes, and the throughput comes from one run without stalls.

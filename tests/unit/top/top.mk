@@ -22,7 +22,7 @@ endef
 
 .PHONY: unit-top unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke
 
-unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke unit-top-clear
+unit-top: unit-top-lint unit-top-parser unit-top-drain unit-top-csr unit-top-smoke unit-top-clear unit-top-lanes6
 
 unit-top-lint:
 	@echo "unit-top: lint"
@@ -104,4 +104,40 @@ unit-top-clear:
 	    echo "FAIL clear cases, $$run, see $$log"; grep -m 5 'BENCH FAIL' $$log; status=1; \
 	  fi; \
 	done; \
+	exit $$status
+
+# Six lanes: a copy of the package with LANES = 6 takes the original's place, and rtl/ is left as it is.
+# TOP_LANES6_TOP names the top's source, so that another version of it can be run in the same way.
+TOP_LANES6_BUILD := $(TOP_UNIT_BUILD)/lanes6
+TOP_LANES6_TOP ?= rtl/lzd_top.sv
+TOP_LANES6_RTL = $(TOP_CELL_MODELS) $(TOP_LANES6_BUILD)/lzd_pkg.sv $(filter-out rtl/lzd_pkg.sv,$(TOP_WRAPPERS)) \
+	$(TOP_LANE) $(filter-out rtl/lzd_top.sv,$(TOP_UNITS)) $(TOP_LANES6_TOP)
+TOP_LANES6_LINES := ^(top lanes bench|PASS|FAIL|ERROR)|%Error
+VERILATOR ?= verilator
+
+$(TOP_LANES6_BUILD)/lzd_pkg.sv: rtl/lzd_pkg.sv
+	@mkdir -p $(@D)
+	@sed 's/localparam int LANES = [0-9]*;/localparam int LANES = 6;/' $< > $@
+	@grep -q "localparam int LANES = 6;" $@ || { echo "unit-top: no LANES in $<"; rm -f $@; exit 1; }
+
+# Run the lint and the bench in both simulators, and fail at the end if any of them failed. The simulator drops a
+# write to an element out of range, as the standard says, so a lane wired past LANES shows only in the lint and in
+# Verilator, in which sign-off runs the testbench.
+.PHONY: unit-top-lanes6
+unit-top-lanes6: $(TOP_LANES6_BUILD)/lzd_pkg.sv
+	@status=0; out=$(TOP_LANES6_BUILD); set -o pipefail; \
+	echo "unit-top: lanes6 lint"; \
+	$(VERILATOR) --lint-only -Wall $(TOP_UNIT_DIR)/lint.vlt $(TOP_LANES6_RTL) --top-module lzd_top > $$out/lint.log 2>&1 \
+	  || { grep -m 10 "^%" $$out/lint.log; echo "FAIL lint at six lanes"; status=1; }; \
+	echo "unit-top: lanes6 bench in the simulator"; \
+	stdbuf -oL $(SIMULATE) $(TOP_LANES6_RTL) $(TOP_UNIT_DIR)/tb_top_lanes.sv --top tb_top_lanes --threads 3 --seed 1 2>&1 \
+	  | tee $$out/bench.log | grep --line-buffered -E "$(TOP_LANES6_LINES)" && grep -q "^PASS" $$out/bench.log || status=1; \
+	echo "unit-top: lanes6 bench in Verilator"; \
+	rm -rf $$out/obj; \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -j 3 --build-jobs 3 --threads 1 -Mdir $$out/obj \
+	  --top-module tb_top_lanes -o tb_top_lanes $(TOP_LANES6_RTL) $(TOP_UNIT_DIR)/tb_top_lanes.sv > $$out/build.log 2>&1 \
+	  || { tail -n 20 $$out/build.log; status=1; }; \
+	test -x $$out/obj/tb_top_lanes && stdbuf -oL $$out/obj/tb_top_lanes +verilator+seed+1 2>&1 \
+	  | tee $$out/bench_verilator.log | grep --line-buffered -E "$(TOP_LANES6_LINES)" \
+	  && grep -q "^PASS" $$out/bench_verilator.log || status=1; \
 	exit $$status
