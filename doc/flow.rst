@@ -180,7 +180,7 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core holds the cells and the six SRAMs at 52% utilization, with flops counted at the size of their scan twins. The generator recomputes the sizes at every synthesis. From the synthesis of run ``lane-place-2``:
+The core was sized at RTL freeze to hold the cells and the six SRAMs at 52% utilization, with flops counted at the size of their scan twins. From the synthesis of run ``lane-place-2``:
 
 =============================================== ===================
 Item                                            Figure
@@ -193,7 +193,7 @@ Core, at the plan's aspect of 160 to 142        164.21 x 145.80 um
 Die, with a 1.08 um margin all round            166.37 x 147.96 um
 =============================================== ===================
 
-The lane is larger than the plan's 160 x 142 um because its cells take 3,546 um2 against the plan's 3,400 um2, and scan adds 476 um2.
+The lane is larger than the plan's 160 x 142 um because its cells take 3,546 um2 against the plan's 3,400 um2, and scan adds 476 um2. The outline is frozen since, so the flow passes that core to the generator (``LANE_CORE`` in ``flow/flow.mk``), which then only checks it against the site grid and the SRAM row. Sized afresh from the synthesis under the SRAM's corner derate, the core came out one site wider, which sign-off's goal on the die area failed.
 
 SRAMs
 ~~~~~

@@ -75,9 +75,13 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(LANE)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) LZD_LANE=$(LANE) PLATFORM_DIR=$(KIT)/asap7 \
   OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)"
 
+# Keep the die outline of the RTL freeze, 166.374 by 147.96 um, less the 1.08 um margin on each side, since the
+# synthesized area moves with every change of the RTL or the constraints.
+LANE_CORE ?= 164.214 145.8
+
 $(LANE_FLOORPLAN)/floorplan.json: $(FLOW_DIR)/lane/floorplan.py $(FLOW_DIR)/lane/grid.mk $(LANE_NETLIST)
 	$(PYTHON) $< --netlist $(LANE_NETLIST) --lef $(LANE_LEFS) --grid $(FLOW_DIR)/lane/grid.mk \
-	  $(LANE_SRAM_NAMES) --out $(LANE_FLOORPLAN)
+	  $(LANE_SRAM_NAMES) --core $(LANE_CORE) --out $(LANE_FLOORPLAN)
 
 .PHONY: lane-floorplan
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb

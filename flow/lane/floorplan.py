@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=160 / 142, help="width over height")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core in um")
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core size in um, which then replaces the one sized from the cells")
     parser.add_argument("--halo", type=float, default=2.0, help="row keep-out around each SRAM in um")
     parser.add_argument("--least-channel", type=float, default=18.0, help="narrowest channel between SRAMs in um")
     parser.add_argument("--pin-pitch", type=float, default=0.096, help="least pitch of signal pins in um")
@@ -117,6 +119,14 @@ def main():
     width = max(width, least_width)
     core_width = snap(width, SITE_WIDTH)
     core_height = math.ceil(core_area / core_width / ROW_HEIGHT) * ROW_HEIGHT
+
+    # keep a given core, which must lie on the site grid and hold the SRAM row
+    if args.core:
+        core_width, core_height = args.core
+        if snap(core_width, SITE_WIDTH) != round(core_width, 4) or snap(core_height, ROW_HEIGHT) != round(core_height, 4):
+            raise SystemExit(f"error: the core {core_width:g} x {core_height:g} um is off the site grid")
+        if core_width < least_width:
+            raise SystemExit(f"error: the core is narrower than the SRAM row's {least_width:g} um")
     if core_height < sram_height + 10 * ROW_HEIGHT:
         raise SystemExit("error: the core is too low for the SRAMs")
     core_x0 = core_y0 = args.margin
