@@ -3,38 +3,22 @@ Piopio-LZD integration
 
 Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-2``, which rebuilt the top with its routing layers kept on the stages of the clean run ``signoff-clean-1`` and gave SIGNOFF PASS at both levels, and from the project's own checks in that run, unless another run is named.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is release 1.3 with one change of the programming model, made as an ECO on release 1.3's routed top. A write of 1 to CONTROL.CLEAR now clears ERROR (VALID, SOURCE and CODE) in the core cycle in which it clears the counters, and a new error in that same cycle is recorded. In release 1.3 ERROR keeps its error across a CLEAR, until a write of 1 to ERROR.VALID clears it. The Registers section of :doc:`the interface specification <interface>` gives the rule, and its table of requests that meet gives the cases in which a CLEAR meets an error.
+Release 1.5 is a new layout of both levels, built from the RTL, and it keeps release 1.4's programming model. A write of 1 to CONTROL.CLEAR clears ERROR (VALID, SOURCE and CODE) in the core cycle in which it clears the counters, and a new error in that same cycle is recorded. In release 1.3 and earlier ERROR keeps its error across a CLEAR, until a write of 1 to ERROR.VALID clears it. The Registers section of :doc:`the interface specification <interface>` gives the rule, and its table of requests that meet gives the cases in which a CLEAR meets an error.
 
-A driver that reads ERROR as a log kept across CLEARs must change. For example, a driver that writes CLEAR at the start of each job, but keeps ERROR as the first error since its own last write of 1 to ERROR.VALID, finds that error gone in release 1.4. ID reads 0x4C5A4408 in both releases, so a driver cannot tell them apart. This job start behaves alike on both:
+A driver that reads ERROR as a log kept across CLEARs must change from release 1.3. For example, a driver that writes CLEAR at the start of each job, but keeps ERROR as the first error since its own last write of 1 to ERROR.VALID, finds that error gone since release 1.4. ID reads 0x4C5A4408 in every release, so a driver cannot tell them apart. This job start behaves alike on all of them:
 
 #. Poll STATUS.BUSY until it reads 0.
 #. Read ERROR. If VALID is set, keep the error and write 0x8000_0000 to ERROR.
 #. Write 0x3 to CONTROL (CLEAR, with ENABLE kept at 1).
 
-Both releases then start the job with ERROR and the counters at 0. The poll comes first because a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0, as the interface's Registers section states. Note that a write of 0x2 to CONTROL also clears ENABLE, so the engine takes no new packet after it.
+The engine then starts the job with ERROR and the counters at 0. The poll comes first because a CLEAR separates the figures of one job from those of the next only when it is written while STATUS.BUSY reads 0, as the interface's Registers section states. Note that a write of 0x2 to CONTROL also clears ENABLE, so the engine takes no new packet after it.
 
-Nothing else changes at the block's boundary. The ports, the pins and their order, the outline, the constraints of both modes, the clocks and their trees, the resets, the scan chain with its 65,563 flops in the same order, and the ID value are those of release 1.3. The lane does not change, nor do any of its views, except that its GDS carries new time stamps in its structure records (the hand-off of run ``signoff-6`` against that of ``signoff-5``). Inside the top, the ECO replaced two cells of the control registers' logic and routed again the nets around them (36 nets in run ``signoff-6``), as the ECO 1 section of :doc:`flow` describes.
+The ports, the outline, the constraints of the top, the clocks, the resets and the ID value are those of release 1.4. The lane's constraints time its SRAMs at the slow and fast corners by the kit's corner spread (see Hand-off views), and both levels were placed and routed again, so their layouts and the views taken from them are new. Any test patterns that you generated from an earlier netlist must be generated again from release 1.5's (see Scan).
 
-Of the top's 13 hand-off views, those that follow the routed top's cells or wires differ from release 1.3's:
-
-=============================== ============ ==========================================================
-View                            Release 1.4  Follows
-=============================== ============ ==========================================================
-GDS                             Differs      The cells and the wires, with the eight lanes merged in
-Database                        Differs      The cells and the wires
-Netlist, and netlist for LVS    Differ       The cells
-SPEF, SS, TT and FF             Differ       The wires, as sign-off extracts them
-Liberty, SS, TT and FF          Differ       The cells and the wires, since each is timed from the database and the SPEF
-LEF                             Same         The outline, the pins, the supply and the obstructions, which the ECO keeps
-SDC, ``func`` and ``shift``     Same         The constraints, which the ECO keeps
-=============================== ============ ==========================================================
-
-The manifest, which holds the SHA-256 of every view and names the run and the commit, differs too. The table was checked against the checksums of the hand-off views of runs ``signoff-5`` and ``signoff-6``.
-
-No test patterns are delivered (see Scan). Any that you generate from release 1.3's netlist must be generated again from release 1.4's, because the logic in front of the nine error registers (``u_csr.error_valid_q``, ``u_csr.error_source_q`` and ``u_csr.error_code_q``) changed. The chain is unchanged, so its load time and shift check stay as the Scan section gives them.
+The top builds only the lanes that the parameter LANES asks for, so an RTL build at six lanes decodes, where up to release 1.4 it hung on chunks in several slots. The delivered block has eight lanes, and its function does not change.
 
 Outline
 -------
@@ -219,7 +203,16 @@ Manifest        The SHA-256 of every file, and the run and commit that built the
 
 The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. Each Liberty file is written without the other corners, because a session with several corners gives every model the slow clock-to-output. The drive of the ports is left out of the models, so you add your own driver.
 
-The kit's SRAM has no layout, so the 48 SRAMs stay empty cells in the GDS. The top's LVS traces each lane to its pins, and the lane's own LVS checks inside it, with each SRAM as a black box of its LEF pins. The SRAM's timing view is typical only. Sign-off times the SRAM paths with it at both corners and derates it by 10%, twice the 5% on-chip variation of every other cell, so those paths are estimates. They lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
+The kit's SRAM has no layout, so the 48 SRAMs stay empty cells in the GDS. The top's LVS traces each lane to its pins, and the lane's own LVS checks inside it, with each SRAM as a black box of its LEF pins. The SRAM's timing view is typical only. The lane's constraints scale its delays to SS and FF by the corner spread of the kit's flip-flop, 1.60 late and 0.67 early with the 5% on-chip variation included, and its setup check by 1.52, while its hold check keeps its typical 50 ps (derived in :doc:`technology`). Sign-off times every corner with these factors, so the SRAM paths are estimates. In run ``signoff-8`` (``make sram-paths``) they gave:
+
+=============================== =============== ===============
+Worst slack of the SRAM paths   Into the SRAMs  Out of them
+=============================== =============== ===============
+Setup at SS                     +140.7 ps       +455.2 ps
+Hold at FF                      +17.8 ps        +83.7 ps
+=============================== =============== ===============
+
+The lane's worst paths lie elsewhere, +36.5 ps of setup at SS and +16.1 ps of hold at FF. The SRAM paths lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
 
 Check the README's table of targets before you take the views. It says whether the block is signed off.
 

@@ -171,7 +171,7 @@ Figure                                              Value
 =================================================== ===================================================
 Shortest window read, cycles 1 to 9                 9 cycles (``cross_chunk_copies`` and ``workload``)
 Mean window read on ``workload``                    12.6 cycles, held copy reads included
-``workload`` (163,840 bytes), first input to last output   243,558 cycles, 0.67 byte a cycle, with random stalls at both streams
+Workload, first input to last output                243,558 cycles for 163,840 bytes, 0.67 byte a cycle, with random stalls at both streams
 =================================================== ===================================================
 
 The first synthesis, done alone for each unit at the slow corner with RVT cells and no layout, gives these estimates. The top's registers of the table copies are counted once, because synthesis joins equal registers unless the flow keeps them. Kept, they add about 1,700 registers.
