@@ -268,7 +268,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
 ECO 1 review
 ------------
 
-ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLEAR also clears ERROR, in the core cycle in which it clears the counters, as the Registers section of :doc:`the interface specification <interface>` states. The ECO's plan was reviewed in the same way (E1 to E3), and a second review, from the requirements and the changed interface alone, found E4 to E11. The statuses come from run ``signoff-6``, the clean build of release 1.4, in which the ECO's top ends in SIGNOFF PASS (32 checks, its frozen check, goals and both faults among them) and the five own checks of its final layout pass, and from the unit bench ``eco1-unit-csr``. The ECO's trial on the base of run ``signoff-5`` (record ``eco1-trial-1``) gave the same layout. :doc:`flow` and :doc:`verification` describe them.
+ECO 1 changes the programming model for release 1.4. A write of 1 to CONTROL.CLEAR also clears ERROR, in the core cycle in which it clears the counters, as the Registers section of :doc:`the interface specification <interface>` states. The ECO's plan was reviewed in the same way (E1 to E3), and a second review, from the requirements and the changed interface alone, found E4 to E11. The statuses come from run ``signoff-6``, the clean build of release 1.4, in which the ECO's top ends in SIGNOFF PASS (32 checks, its frozen check, goals and both faults among them) and the five own checks of its final layout pass, and from the unit bench ``eco1-unit-csr``. The ECO's trial on the base of run ``signoff-5`` (record ``eco1-trial-1``) gave the same layout. :doc:`flow` and :doc:`verification` describe them. Since release 1.5 the change is part of the RTL: the unit bench is ``tb_csr_clear`` in ``make unit-top-csr``, the bench cases of E2 and E3 run in ``make unit-top-clear`` on a copy of the top's testbench, and the wrong record condition is a fault of the top's sign-off, caught by both in run ``signoff-8``.
 
 .. list-table::
    :header-rows: 1
