@@ -129,7 +129,7 @@ The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A 
 Results
 -------
 
-``make own-checks`` in run ``signoff-2``, on the sign-off results of both levels and with the routed lane in every lane instance, ran 14 checks, and one of them failed:
+``make own-checks`` in run ``signoff-8``, the layouts of release 1.5, ran 14 checks, and two of them failed:
 
 =================== ============================================================================================== ========
 Check               Figures                                                                                        Result
@@ -137,19 +137,20 @@ Check               Figures                                                     
 Scan shift, lane    6,605 bits out of ``scan_out``, inverted, after exactly 6,541 cycles                           PASS
 Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes and the top's own flops)             PASS
 Four-state, top     12 control outputs known from the release of reset to cycle 759                                PASS
-Flat timing         Worst setup +56.1 ps (func, SS), worst hold +16.1 ps (func, FF), both inside ``u_lane_7``,     PASS
-                    8 checks
-Clock levels        Insertion on clk 340.6 to 419.5 ps at SS, skew 79.0 ps over 65,498 registers of both levels.   PASS
-                    Lanes up to 50.9 ps after the top's mean arrival (``u_lane_3``, SS), ``ctl_clk`` 21.9 ps
-                    after it at SS and 4.3 ps at FF, against 62.5 ps
-SLVT share          Lane 1.5% of 29,408 cells, top 7.2% of 79,048 cells (cap 35%)                                  PASS
-Top floorplan       Widest channel 10.37 um, 66.1% of the L on the placed top                                      PASS
-Wire capacitance    Lane -0.07%, top -4.02% (239.6 pF estimated against 249.6 pF extracted, limit 5%)              PASS
-Endpoints           Lane 17.1 ps at most (0 of 111 over 25 ps), top 68.8 ps at most (4 of 117 over 25 ps)          FAIL at the top
-Stage slack         Lane and top within every stage's margin (top: placement lost 47.0 ps of 60)                   PASS
+Flat timing         Worst setup +106.7 ps (func, SS), worst hold +17.4 ps (func, FF), 8 checks                     PASS
+Clock levels        Insertion on clk 505.4 to 564.2 ps at SS, skew 58.8 ps over 65,498 registers of both levels.   PASS
+                    Lanes up to 23.5 ps after the top's mean arrival (``u_lane_2``, SS), ``ctl_clk`` 6.0 ps
+                    before it at SS and 16.2 ps at FF, against 62.5 ps
+SLVT share          Lane 1.1% of 29,932 cells, top 6.0% of 71,124 cells (cap 35%)                                  PASS
+Top floorplan       Widest channel 10.37 um, 66.5% of the core on the placed top                                   PASS
+Wire capacitance    Lane +0.43%, top -0.99% (237.9 pF estimated against 240.3 pF extracted, limit 5%)              PASS
+Endpoints           Lane 31.7 ps at most (1 of 108 over 25 ps), top 13.2 ps at most (0 of 119)                     FAIL at the lane
+Stage slack         Lane placement lost 65.3 ps of 60; the top within every stage's margin                         FAIL at the lane
 =================== ============================================================================================== ========
 
-The top's endpoint check is the one miss. In run ``signoff-clean-1`` it missed on 39 of 131 endpoints, by up to 46.2 ps, because the router moved long nets to other layer pairs than global route had chosen and global route laid the clock trunks on slower layers (record ``endpoint-split-1``). With both kept in the top's routers, 4 endpoints miss, the worst by 68.8 ps on a path whose nets spread over all three pairs. The Correlation section of :doc:`technology` gives the figures and the attempts.
+Both misses are the lane's, and ``signoff/pending`` gives their causes. The lane's endpoint is an address input of a probability SRAM, which entered the worst 100 once the SRAM's setup check was derated to its slow-corner value, and which global route times 31.7 ps worse than sign-off. The lane's placement lost 65.3 ps because the clock tree stage's hold repair put two buffers on the input ``brsp_ready``, which placement cannot see. The top's endpoint check, which failed from run ``signoff-clean-1`` to run ``signoff-6`` (54.5 ps at most), passes in this build. The Correlation section of :doc:`technology` gives its earlier figures and the attempts.
+
+``make sram-paths`` is no check of a target. It runs ``checks/sram_paths.tcl`` in one session for each corner on the lane's layout from sign-off and prints the worst setup and hold slack of the paths into the SRAMs' inputs and out of their outputs, beside the lane's worst, with a full report of each. In run ``signoff-8`` the paths into the SRAMs kept +140.7 ps of setup at SS and +17.8 ps of hold at FF.
 
 Failures on bad inputs
 ----------------------
