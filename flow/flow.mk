@@ -73,7 +73,8 @@ LANE_SRAM_NAMES ?= --probability '*u_table*' --history '*u_bank*'
 LANE_RESULTS := $(LANE)/orfs/results/asap7/$(LANE_TOP)/base
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/lane/config.mk \
   WORK_HOME=$(LANE)/orfs LZD_ROOT=$(ROOT) LZD_BUILD=$(BUILD) LZD_LANE=$(LANE) PLATFORM_DIR=$(KIT)/asap7 \
-  OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)"
+  OPENROAD_EXE=$(PLACE_ROUTE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(KIT_DONT_USE)" \
+  LANE_TOOL_NET_LAYERS=$(PLACE_ROUTE_NET_LAYERS)
 
 # Keep the die outline of the RTL freeze, 166.374 by 147.96 um, less the 1.08 um margin on each side, since the
 # synthesized area moves with every change of the RTL or the constraints.
@@ -129,21 +130,22 @@ LANE_HOOKS := $(FLOW_DIR)/hooks
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_HOOKS)/cts_prepare.tcl $(LANE_HOOKS)/cts_repair.tcl \
-  $(LANE_HOOKS)/scan_free.tcl $(LANE_SDC)
+  $(LANE_HOOKS)/scan_free.tcl $(LANE_HOOKS)/port_nets.tcl $(FLOW_DIR)/scan/order.tcl $(LANE_SDC)
 	$(LANE_ORFS) do-cts
 
 # Lane global route
 .PHONY: lane-grt
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_HOOKS)/grt_prepare.tcl
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_HOOKS)/grt_prepare.tcl $(FLOW_DIR)/lane/grt_prepare.tcl \
+  $(LANE_HOOKS)/port_nets.tcl $(FLOW_DIR)/net_layers.tcl $(PLACE_ROUTE_NET_LAYERS)
 	$(LANE_ORFS) do-grt
 
 # Lane detailed route and fill
 .PHONY: lane-route
 lane-route: $(LANE_RESULTS)/5_route.odb
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(FLOW_DIR)/lane/route_prepare.tcl $(FLOW_DIR)/net_layers.tcl
 	$(LANE_ORFS) do-route
 
 # Lane final layout, netlist and GDS

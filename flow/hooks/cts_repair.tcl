@@ -96,11 +96,19 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 # Legalize the SRAM clock buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Order the scan chain by clock arrival on the built tree, and buffer the new hops to the slew, load and length limits
+source $::env(LZD_ROOT)/flow/scan/order.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup to the clock tree stage's margin and hold to the hold margin, at both corners
+source $::env(LZD_ROOT)/flow/hooks/port_nets.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(LZD_CTS_MARGIN)
 repair_timing_helper
 detailed_placement

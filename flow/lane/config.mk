@@ -66,11 +66,26 @@ export POST_CTS_TCL = $(LZD_ROOT)/flow/hooks/cts_repair.tcl
 export LZD_SDC = $(SDC_FILE)
 export LZD_CTS_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
+# Scan order by clock arrival after the tree, as at the top (flow/scan/order.tcl)
+export LZD_SCAN_ORDER_TOLERANCE = 0
+export LZD_SCAN_ORDER_REACH = 25
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/hooks/grt_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LZD_ROOT)/flow/lane/grt_prepare.tcl
+# Clock nets that drive only tree cells stay on M5 and M6 in both routers, where the router lays them, so that the
+# launch clock at global route follows the routed tree
+export LZD_CLOCK_CELLS = $(KIT_CLOCK_BUFFERS) $(KIT_CLOCK_INVERTERS)
+export LZD_CLOCK_TRUNK_LAYERS = M5-M6
+# Nets into the SRAM pins stay on M5 and M6, where they cross the SRAMs, in both routers. Global route laid the
+# probability SRAMs' address and enable nets on M6 and the router partly on M4 beside the SRAMs, and the estimate
+# read them 10% high (record lane-correlation-1).
+export LZD_SRAM_INPUT_LAYERS = M5-M6
 export LZD_GRT_MARGIN = 25
 
 # Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(LZD_ROOT)/flow/lane/route_prepare.tcl
+# Signal nets of 20 um and more keep to the layer pair that holds at least 60% of their global route, as at the top
+export LZD_ROUTE_KEEP_LENGTH = 20
+export LZD_ROUTE_KEEP_SHARE = 0.6
 # The routed lane is not repaired again, so this margin only bounds what its slack may lose to sign-off.
 export LZD_ROUTE_MARGIN = 10

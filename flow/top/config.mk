@@ -56,6 +56,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export TOP_SCAN_BAND_UM = 5.4
 export TOP_SCAN_HEAD = scan_first_q*
+export SCAN_ORDER_HEAD = $(TOP_SCAN_HEAD)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LZD_ROOT)/flow/top/scan_chain.tcl
 export LZD_PLACE_MARGIN = 60
 # Setup uncertainty of both clocks in the constraints, and the clock tree's on-chip variation that placement adds to

@@ -204,7 +204,7 @@ source $::env(LZD_ROOT)/flow/top/port_budgets.tcl
 estimate_parasitics -placement
 
 # Order the scan chain by clock arrival on the fixed tree
-source $::env(LZD_ROOT)/flow/top/scan_order.tcl
+source $::env(LZD_ROOT)/flow/scan/order.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 

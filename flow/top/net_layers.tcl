@@ -2,25 +2,7 @@
 
 source $::env(TOP_TOOL_NET_LAYERS)
 
-# Put each clock net that drives only tree cells on the layers given. Global route laid these trunks on M4 and M5
-# and the router on M6 and M7, so the clock latency at global route ran 10 to 20 ps late against sign-off.
-proc keep_clock_trunks {block layers} {
-  set tree_cells $::env(LZD_CLOCK_CELLS)
-  set trunks {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads 0
-    set trunk 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      incr loads
-      if {[lsearch -exact $tree_cells [[[$iterm getInst] getMaster] getName]] < 0} { set trunk 0 }
-    }
-    if {$trunk && $loads > 0} { lappend trunks [$net getName] }
-  }
-  keep_net_layers $layers [get_nets $trunks]
-  puts "route: [llength $trunks] clock trunks kept on $layers"
-}
+source $::env(LZD_ROOT)/flow/net_layers.tcl
 
 # Put every bit of the planned interface buses on its pair, before global route, so that both routers and the
 # estimate see one pair for each bus. A bit's route runs through repair buffers and inverters, so the plan follows the
@@ -111,39 +93,4 @@ proc plan_bus_layers {block plan min_length max_ends spaced} {
     puts "route: [llength $spread] nets of the planned buses spaced on M6 and M7"
   }
   return $planned
-}
-
-# Keep each long signal net on the layer pair that holds most of its global route. The router moves wire between
-# pairs on about 40% of such nets, which the estimate at global route can't follow.
-proc keep_guide_layers {block min_length min_share {planned {}}} {
-  set dbu [$block getDbUnitsPerMicron]
-  set pairs {M2-M3 M4-M5 M6-M7}
-  set groups [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $planned [$net getName]]} continue
-
-    # Sum the guides' lengths by pair
-    set lengths {0 0 0}
-    foreach guide [$net getGuides] {
-      set level [[$guide getLayer] getRoutingLevel]
-      if {$level < 2} continue
-      set box [$guide getBox]
-      set index [expr {($level - 2) / 2}]
-      lset lengths $index [expr {[lindex $lengths $index] + max([$box dx], [$box dy])}]
-    }
-    set total [expr {[lindex $lengths 0] + [lindex $lengths 1] + [lindex $lengths 2]}]
-    if {$total < $min_length * $dbu} continue
-
-    # Keep the net to its main pair, if it has one
-    set best 0
-    foreach index {1 2} {
-      if {[lindex $lengths $index] > [lindex $lengths $best]} { set best $index }
-    }
-    if {[lindex $lengths $best] < $min_share * $total} continue
-    dict lappend groups [lindex $pairs $best] [$net getName]
-  }
-  dict for {layers names} $groups {
-    keep_net_layers $layers [get_nets $names]
-    puts "route: [llength $names] nets kept on $layers"
-  }
 }

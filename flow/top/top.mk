@@ -123,7 +123,7 @@ $(TOP)/groute/routed: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/global_route.tcl
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP_FLOW)/cts_prepare.tcl \
-  $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/clock_arrival.tcl \
+  $(TOP_FLOW)/cts_repair.tcl $(ROOT)/flow/scan/order.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/clock_arrival.tcl \
   $(TOP_FLOW)/lane_clocks.tcl $(TOP_FLOW)/regions.tcl $(ROOT)/flow/hooks/scan_free.tcl \
   $(TOP_SDC)
 	$(TOP_ORFS) do-cts
@@ -132,7 +132,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PLACED)/checked $(TOP
 .PHONY: top-grt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(TOP_FLOW)/regions.tcl \
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(ROOT)/flow/net_layers.tcl $(TOP_FLOW)/regions.tcl \
   $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/lane_clocks.tcl $(ROOT)/flow/hooks/grt_prepare.tcl \
   $(PLACE_ROUTE_NET_LAYERS)
 	$(TOP_ORFS) do-grt
@@ -141,7 +141,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/grt_prepare.tcl
 .PHONY: top-route
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl $(TOP_FLOW)/net_layers.tcl \
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_prepare.tcl $(TOP_FLOW)/net_layers.tcl $(ROOT)/flow/net_layers.tcl \
   $(PLACE_ROUTE_NET_LAYERS)
 	$(TOP_ORFS) do-route
 

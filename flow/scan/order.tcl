@@ -1,47 +1,50 @@
-# Top scan chain by clock arrival
+# Scan chain by clock arrival, at the top and in the lane
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set tolerance $::env(LZD_SCAN_ORDER_TOLERANCE)
 set reach [expr {$::env(LZD_SCAN_ORDER_REACH) * $scale}]
 
-# Follow a net up through buffers and inverters to the pin that drives it
+# Follow a net up through buffers and inverters to the pin that drives it, or to the input port that drives it
 proc scan_source {net} {
   while 1 {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] ? "PORT" : "NULL"}] }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return $driver }
     set net [[$inst findITerm A] getNet]
   }
 }
 
-# Find the top's chain flops, each with its launch flop, leaving out the RTL's first flop
+# Find the chain flops, each with its launch flop, leaving out the top's RTL head flop (SCAN_ORDER_HEAD)
+set head [expr {[info exists ::env(SCAN_ORDER_HEAD)] ? $::env(SCAN_ORDER_HEAD) : ""}]
 set flops {}
 set launch {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[string match $::env(TOP_SCAN_HEAD) [$inst getName]]} continue
+  if {$head ne "" && [string match $head [$inst getName]]} continue
   set source [scan_source [[$inst findITerm SI] getNet]]
   if {$source eq "NULL"} { error "scan order: nothing drives the scan input of [$inst getName]" }
   lappend flops $inst
-  dict set launch [$inst getName] [[$source getInst] getName]
+  dict set launch [$inst getName] [expr {$source eq "PORT" ? "PORT" : [[$source getInst] getName]}]
 }
 
-# Keep both ends: the flop behind the lanes' chain and the one that feeds scan_out
+# Keep both ends: the flop behind the chain's start (the lanes' chain at the top, scan_in in the lane) and the one
+# that feeds scan_out
 set first ""
 set launched {}
 foreach inst $flops {
-  set source [$block findInst [dict get $launch [$inst getName]]]
-  if {[[$source getMaster] isBlock]} {
-    if {$first ne ""} { error "scan order: the lanes feed both $first and [$inst getName]" }
+  set name [dict get $launch [$inst getName]]
+  set source [expr {$name eq "PORT" ? "NULL" : [$block findInst $name]}]
+  if {$source eq "NULL" || [[$source getMaster] isBlock]} {
+    if {$first ne ""} { error "scan order: the chain's start feeds both $first and [$inst getName]" }
     set first [$inst getName]
   } else {
     dict set launched [$source getName] 1
   }
 }
 set ends [lmap inst $flops { if {[dict exists $launched [$inst getName]]} continue; $inst getName }]
-if {$first eq "" || [llength $ends] != 1} { error "scan order: the top's flops do not form one chain behind the lanes" }
+if {$first eq "" || [llength $ends] != 1} { error "scan order: the flops do not form one chain from its start" }
 set last [lindex $ends 0]
 
 # Measure each flop's clock and its arrival at FF, midway between early and late
@@ -195,6 +198,6 @@ set dropped [expr {$dropped - [llength [$block getInsts]]}]
 
 lassign [hops $old $place $tolerance $scale] old_late old_length old_crossings
 lassign [hops $order $place $tolerance $scale] new_late new_length new_crossings
-puts [format "scan order: %d top flops on %d leaves, %d hops between leaves clocked late by more than %s ps (was %d), %.0f um of hops (was %.0f um), %d hops between clocks (was %d), %d buffers dropped" \
+puts [format "scan order: %d flops on %d leaves, %d hops between leaves clocked late by more than %s ps (was %d), %.0f um of hops (was %.0f um), %d hops between clocks (was %d), %d buffers dropped" \
   [llength $order] [llength [lsort -unique [lmap name $order { lindex [dict get $place $name] 4 }]]] \
   $new_late $tolerance $old_late $new_length $old_length $new_crossings $old_crossings $dropped]
