@@ -119,10 +119,10 @@ check-floorplan-top:
 
 # Global route against sign-off
 CHECK_GRT_LANE = $(PYTHON) $(CHECKS_DIR)/global_route.py --tool "$(CHECKS_TOOL)" --database $(CHECK_LANE_GRT_DB) \
-  --rc $(CHECK_RC) --sdc $(ROOT)/constraints/lzd_lane.func.sdc --libs $(KIT_LIBS_SS) $(KIT_SRAM_LIB) \
+  --design lzd_lane --rc $(CHECK_RC) --sdc $(ROOT)/constraints/lzd_lane.func.sdc --libs $(KIT_LIBS_SS) $(KIT_SRAM_LIB) \
   --out $(CHECKS_OUT)/global_route_lane
 CHECK_GRT_TOP = $(PYTHON) $(CHECKS_DIR)/global_route.py --tool "$(CHECKS_TOOL)" --database $(CHECK_TOP_GRT_DB) \
-  --rc $(CHECK_RC) --sdc $(ROOT)/constraints/lzd_top.func.sdc \
+  --design lzd_top --rc $(CHECK_RC) --sdc $(ROOT)/constraints/lzd_top.func.sdc \
   --libs $(KIT_LIBS_SS) $(CHECK_TOP_LANE_LIB_SLOW) $(KIT_SRAM_LIB) --out $(CHECKS_OUT)/global_route_top
 
 check-wire-cap-lane:

@@ -25,8 +25,9 @@ $(KIT)/cells.mk: $(ROOT)/kit/cells.py $(ROOT)/kit/kit.mk
 $(KIT)/layer_rc.csv: $(ROOT)/kit/layer_rc.py $(ROOT)/kit/kit.mk
 	$(PYTHON) $< --platform $(KIT_PLATFORM) --out $@
 
-$(KIT)/asap7/setRC.tcl: $(ROOT)/kit/platform.py $(KIT_RC_TABLE) $(KIT_PLACEMENT_RC)
-	$(PYTHON) $< --platform $(KIT_PLATFORM) --table $(KIT_RC_TABLE) --placement $(KIT_PLACEMENT_RC) --out $(KIT)/asap7
+$(KIT)/asap7/setRC.tcl: $(ROOT)/kit/platform.py $(KIT_RC_TABLE) $(KIT_PLACEMENT_RC) $(KIT_LEVEL_RC_FILES)
+	$(PYTHON) $< --platform $(KIT_PLATFORM) --table $(KIT_RC_TABLE) --placement $(KIT_PLACEMENT_RC) \
+	  --level-table $(KIT_LEVEL_RC) --out $(KIT)/asap7
 
 -include $(KIT)/cells.mk
 

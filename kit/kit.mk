@@ -12,6 +12,12 @@ KIT_SRAM_LEF := $(KIT_PLATFORM)/lef/fakeram_256x128.lef
 # Layer RC table, measured on the extraction of both levels (make kit-rc-measure, make kit-rc-table)
 KIT_RC_TABLE ?= $(KIT_DIR)/layer_rc_measured.csv
 
+# A level's own layer rows at global route, which its sessions take in place of the table's (make kit-rc-lane-table).
+# The rows that both levels share priced the lane's clock trunks on M5 and M6 17 to 34% high and its M2 and M3 wires
+# low; M6 is the lane's top routing layer, with nothing above it (record lane-correlation-1).
+KIT_LEVEL_RC ?= lzd_lane=$(KIT_DIR)/layer_rc_lane.csv
+KIT_LEVEL_RC_FILES = $(foreach entry,$(KIT_LEVEL_RC),$(lastword $(subst =, ,$(entry))))
+
 # Signal and clock wire rows of each level at placement (make kit-placement-rc)
 KIT_PLACEMENT_RC ?= $(KIT_DIR)/placement_rc.csv
 
@@ -107,6 +113,14 @@ kit-placement-rc:
 kit-rc-table:
 	$(PYTHON) $(KIT_DIR)/measured_table.py --measured $(KIT_RC_MEASURE_OUT)/layer_rc_measured.csv \
 	  --base $(KIT_DIR)/layer_rc_fitted.csv --run $(KIT_RC_MEASURE_RUN) --out $(KIT_DIR)/layer_rc_measured.csv
+
+# The lane's own layer rows, from make kit-rc-measure KIT_RC_MEASURE_LEVELS=lzd_lane: C fitted to the extraction on
+# the lengths that global route prices, R per micron of routed wire
+.PHONY: kit-rc-lane-table
+kit-rc-lane-table:
+	$(PYTHON) $(KIT_DIR)/measured_table.py --measured $(KIT_RC_MEASURE_OUT)/layer_rc_measured.csv \
+	  --base $(KIT_DIR)/layer_rc_measured.csv --fit priced --run $(KIT_RC_MEASURE_RUN) --target kit-rc-lane-table \
+	  --out $(KIT_DIR)/layer_rc_lane.csv
 
 .DEFAULT_GOAL := $(KIT_GOAL)
 endif

@@ -206,6 +206,11 @@ def measure_level(args, index):
     c_plain[used] = lstsq(length[:, used], total_c)
     c_coupling[used] = lstsq(np.column_stack([length[:, used], pins]), coupling_c)[:-1]
 
+    # Fit C per layer once more on the lengths that global route prices, which is what the estimate multiplies
+    priced_used = [column for column in used if estimate_length[:, column].sum() > 500.0]
+    c_priced = np.full(len(LAYERS), np.nan)
+    c_priced[priced_used] = lstsq(estimate_length[:, priced_used], total_c)
+
     # Check on nets that lie on one layer: 95% of their wire, 10 um or more
     single = {}
     for column in used:
@@ -244,9 +249,11 @@ def measure_level(args, index):
                      "r_one_layer": f"{one[1]:.6g}" if one else "", "r_table": f"{table[layer][0]:.6g}",
                      "r_rules": f"{rules.get(layer, float('nan')):.6g}", "c_extracted": f"{c_total[column]:.6g}",
                      "c_extracted_plain": f"{c_plain[column]:.6g}",
-                     "c_coupling": f"{c_coupling[column]:.6g}", "c_table": f"{table[layer][1]:.6g}"})
+                     "c_coupling": f"{c_coupling[column]:.6g}", "c_table": f"{table[layer][1]:.6g}",
+                     "c_global_route": f"{c_priced[column]:.6g}"})
     print(f"  pin term: {pin_ohms:.2f} ohm and {pin_ff:.3f} fF a pin, {pins.sum()} pins; C/um without it "
           + " ".join(f"{LAYERS[c]} {c_plain[c]:.4f}" for c in used))
+    print("  C/um fitted on global route's priced lengths " + " ".join(f"{LAYERS[c]} {c_priced[c]:.4f}" for c in priced_used))
 
     # Compare the vias of the estimate with the routed ones
     print(f"measure: {level}: vias by cut layer, routed against global route")

@@ -42,11 +42,29 @@ def level_script(table):
     return "\n".join(lines) + "\n"
 
 
+def level_layers(level, table):
+    """Return the set_layer_rc lines of a level's own table, chosen by the design name of the session."""
+    lines = [f"# Layer RC of {level} at global route, from {table}",
+             "set rc_level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : {}}]",
+             f"if {{$rc_level eq \"{level}\"}} {{"]
+    with table.open() as stream:
+        for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+            if row["layer"] in ("signal", "clock"):
+                continue
+            lines.append(f"  # {row['layer']}: {row['source']}")
+            lines.append(f"  set_layer_rc -layer {row['layer']} -resistance {float(row['r_kohm_per_um']):.6g} "
+                         f"-capacitance {max(float(row['c_ff_per_um']), 1e-10):.6g}")
+    lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--placement", type=Path, help="signal and clock rows of each level")
+    parser.add_argument("--level-table", nargs="*", default=[], metavar="LEVEL=TABLE",
+                        help="a level's own layer rows, which its sessions take in place of the table's")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -66,9 +84,14 @@ def main():
     # write the wire values of the table
     text = "# Layer RC from " + str(args.table) + "\n" + rc_script(args.table) + "\n".join(vias) + "\n"
 
-    # Sessions without a level's design name keep the table's signal and clock rows
+    # Sessions without a level's design name keep the table's rows
     if args.placement:
         text += level_script(args.placement)
+    for entry in args.level_table:
+        level, _, table = entry.partition("=")
+        if not level or not table:
+            raise SystemExit(f"kit: --level-table {entry!r} is not LEVEL=TABLE")
+        text += level_layers(level, Path(table))
     (args.out / "setRC.tcl").write_text(text)
     print(f"kit: platform copy in {args.out}, RC from {args.table.name}")
 
