@@ -44,7 +44,7 @@ def session(args, label):
     # Key the record on its inputs' content, because a restored build folder can hold changed files with old dates.
     settings = dict(GRT_DB=str(args.database), GRT_RC=str(args.rc), GRT_SDC=str(args.sdc),
                     GRT_LIBS=" ".join(str(p) for p in args.libs), GRT_SPEF=str(spef), GRT_OUT=str(record),
-                    DESIGN_NAME=args.design)
+                    DESIGN_NAME=args.design, LZD_RC_STAGE="global_route")
     key = content_key(inputs, dict(settings, tool=args.tool))
     key_path = args.out / "global_route.key"
     stored = key_path.read_text().strip() if key_path.is_file() else None
@@ -192,7 +192,8 @@ def main():
     parser.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--database", type=Path, required=True, help="the level's database after global route")
     parser.add_argument("--rc", type=Path, required=True, help="the layer RC script that the flow used")
-    parser.add_argument("--design", required=True, help="the level's design name, by which the RC script picks its rows")
+    parser.add_argument("--design", required=True,
+                        help="the level's design name, by which the RC script picks its rows for global routes")
     parser.add_argument("--sdc", type=Path, required=True, help="the main mode's constraints")
     parser.add_argument("--libs", type=Path, nargs="+", required=True, help="the slow corner's Liberty files")
     parser.add_argument("--extracted", type=Path, help="sign-off's SPEF at the slow corner")

@@ -12,7 +12,8 @@ KIT_SRAM_LEF := $(KIT_PLATFORM)/lef/fakeram_256x128.lef
 # Layer RC table, measured on the extraction of both levels (make kit-rc-measure, make kit-rc-table)
 KIT_RC_TABLE ?= $(KIT_DIR)/layer_rc_measured.csv
 
-# A level's own layer rows at global route, which its sessions take in place of the table's (make kit-rc-lane-table).
+# A level's own layer rows for global routes, which its global route stage and the global-route check take in place
+# of the table's (make kit-rc-lane-table); the stages before, the clock tree's among them, keep the table's.
 # The rows that both levels share priced the lane's clock trunks on M5 and M6 17 to 34% high and its M2 and M3 wires
 # low; M6 is the lane's top routing layer, with nothing above it (record lane-correlation-1).
 KIT_LEVEL_RC ?= lzd_lane=$(KIT_DIR)/layer_rc_lane.csv

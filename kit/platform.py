@@ -43,10 +43,15 @@ def level_script(table):
 
 
 def level_layers(level, table):
-    """Return the set_layer_rc lines of a level's own table, chosen by the design name of the session."""
-    lines = [f"# Layer RC of {level} at global route, from {table}",
+    """Return the set_layer_rc lines of a level's own table, for the sessions of that design that price global routes.
+
+    Such a session sets LZD_RC_STAGE to global_route before it sources this script; the stages before global route,
+    the clock tree's among them, keep the table's rows.
+    """
+    lines = [f"# Layer RC of {level} for global routes, from {table}",
              "set rc_level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : {}}]",
-             f"if {{$rc_level eq \"{level}\"}} {{"]
+             "set rc_stage [expr {[info exists ::env(LZD_RC_STAGE)] ? $::env(LZD_RC_STAGE) : {}}]",
+             f"if {{$rc_level eq \"{level}\" && $rc_stage eq \"global_route\"}} {{"]
     with table.open() as stream:
         for row in csv.DictReader(line for line in stream if not line.startswith("#")):
             if row["layer"] in ("signal", "clock"):

@@ -2,6 +2,11 @@
 
 source $::env(LZD_ROOT)/flow/hooks/grt_prepare.tcl
 
+# Price the global routes with the lane's own layer rows (kit/layer_rc_lane.csv). The stages before, the clock tree's
+# among them, keep the table's rows, which the tree was built on.
+set ::env(LZD_RC_STAGE) global_route
+source $::env(PLATFORM_DIR)/setRC.tcl
+
 # The hold repair after global route keeps off the input port nets, as the tree stage's does
 source $::env(LZD_ROOT)/flow/hooks/port_nets.tcl
 
