@@ -207,7 +207,7 @@ These came from runs, not from a review, and change the plan. Each needs the sam
    * - I7
      - At the top, global route's timing differs from sign-off's by more than 25 ps on many of the worst endpoints (39 of 131, up to 46.2 ps, run ``signoff-clean-1``), which misses the specification's correlation target. The split by cause (record ``endpoint-split-1``) found the router moving a third of the long wire to other layer pairs than global route had chosen, and the clock trunks laid on M4 and M5 at global route and on M6 and M7 by the router, which made the clock 10 to 20 ps late at global route.
      - Serious
-     - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
+     - Clock trunks are kept on M6 and M7 and each long signal net on the layer pair of its global route, in both routers (``flow/top/net_layers.tcl``, whose trunk and pair rules now stand in ``flow/net_layers.tcl``). The misses fell to 4 of 117 and the mean difference from 18.2 to 7.2 ps, and the clock's part of each difference to -5.0 to +9.4 ps. The worst endpoint grew to 68.8 ps, on nets spread over all three pairs, which stay free. Further attempts are in record ``correlation-trials-2``.
      - Own check ``check-endpoints-top`` in runs ``signoff-2`` (68.8 ps at most), ``signoff-3``, where the buses' layer plan and the measured layer RC table (I9) brought the largest difference to 46.0 ps but 79 of 114 endpoints over 25 ps, ``signoff-4`` (release 1.2: 11 of 128 over 25 ps, 53.4 ps at most, 12.9 ps mean) and ``signoff-5`` (release 1.3: 32 of 128, 54.5 ps at most, 17.5 ps mean, mostly density and layer on paths that the top's new wire rows left with fewer buffers, on the pending list)
      - Open
    * - I8

@@ -146,7 +146,7 @@ Scan
 
 The RTL puts one flop behind ``scan_in`` and the eight lanes in series behind it, and drives ``scan_out`` from the last lane's scan output through an AND with ``scan_en``, so that it is low in functional operation. After the scan swap and a first rough placement, ``flow/top/scan_chain.tcl`` splices the top's own scan flops between the last lane and that gate. They are taken in bands of 5.4 um from the top of the die down, each band in the other direction, starting with the flop nearest the last lane's scan output and ending with the flop nearest ``scan_out``. The RTL's first flop (``TOP_SCAN_HEAD``) keeps its place, and its scan input joins its data input, which is ``scan_in``. The synchronizer flops are not swapped and stay out of the chain.
 
-That order follows placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates, so most hops between leaves needed hold buffers. Once the tree is built and fixed, ``flow/top/scan_order.tcl`` therefore stitches the top's flops again, before the tree stage's hold repair. It keeps the flop behind the last lane and the flop that feeds ``scan_out``, and the same flops in between, so the chain's length and inversion do not change. Each flop's clock arrival is taken at FF, midway between early and late. The flops are grouped by the leaf net on their clock pin, and the walk goes from leaf to leaf. The next leaf is the nearest one within ``LZD_SCAN_ORDER_REACH`` (25 um, one clock cluster across) whose latest flop is clocked no later than the current flop plus ``LZD_SCAN_ORDER_TOLERANCE``, or else the nearest leaf, whose hop may then need a hold buffer. Inside a leaf the flops go by distance alone. A scan input joins its launch flop's functional output, so a long hop loads a functional path, and ``repair_design`` buffers the new hops to the slew, load and length limits before the tree stage's repair. Without the reach, jumps across the die to the latest leaf cost 28 ps of setup at global route (record ``scan-order-1``).
+That order follows placement alone, and the top's tree of ``clk`` spreads its leaves over about 180 ps behind the clock gates, so most hops between leaves needed hold buffers. Once the tree is built and fixed, ``flow/scan/order.tcl`` therefore stitches the top's flops again, before the tree stage's hold repair. It keeps the flop behind the last lane and the flop that feeds ``scan_out``, and the same flops in between, so the chain's length and inversion do not change. Each flop's clock arrival is taken at FF, midway between early and late. The flops are grouped by the leaf net on their clock pin, and the walk goes from leaf to leaf. The next leaf is the nearest one within ``LZD_SCAN_ORDER_REACH`` (25 um, one clock cluster across) whose latest flop is clocked no later than the current flop plus ``LZD_SCAN_ORDER_TOLERANCE``, or else the nearest leaf, whose hop may then need a hold buffer. Inside a leaf the flops go by distance alone. A scan input joins its launch flop's functional output, so a long hop loads a functional path, and ``repair_design`` buffers the new hops to the slew, load and length limits before the tree stage's repair. Without the reach, jumps across the die to the latest leaf cost 28 ps of setup at global route (record ``scan-order-1``). The lane's tree stage runs the same script on the lane's chain, from the flop behind ``scan_in`` to the flop before ``scan_out``, which took the lane's hold buffers on scan inputs from 990 to 243 (record ``lane-correlation-1``).
 
 The tolerance is what a hop keeps above the flow's hold margin at FF. On the hold paths of run ``signoff-4``'s tree stage, ``SDFHx1`` launches in about 34 ps and asks for 5 to 6.5 ps of hold on ``SI``:
 

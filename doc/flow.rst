@@ -265,7 +265,9 @@ The tree is built on the placed lane from the kit's twelve LVT buffers (``CTS_BU
 
 Before the tree is built, the six SRAM clock pins are taken off the clock net. The tree builder would otherwise give the SRAMs a tree of their own, clocked well ahead of the registers, and hold repair would pay for the difference. Once the register tree stands, each SRAM gets an LVT ``BUFx12`` of its own, placed 2.5 um above its clock pin and fed from the input net of the leaf buffer nearest to that pin. The SRAM is then clocked with the registers around it, and its clock pin, which alone loads the buffer with 25 fF, gets a slew like theirs. Only leaves outside the clock gate, with the clock upright, are taken.
 
-The repair hook then refuses any buffer or inverter on the clock network that is not on the kit's clock lists. It reads the func constraints again with the tree counted as built, so that the port budgets count from the registers' mean arrival, and releases ``scan_en`` as in placement. Setup is repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together, and the cells are legalized. The stage record is written again at the end, so that it holds the repaired slack rather than that from before the repair.
+The repair hook then refuses any buffer or inverter on the clock network that is not on the kit's clock lists. It reads the func constraints again with the tree counted as built, so that the port budgets count from the registers' mean arrival, and releases ``scan_en`` as in placement. It stitches the scan chain again by clock arrival (``flow/scan/order.tcl``, as at the top; see the Scan section of :doc:`floorplan`), from the flop behind ``scan_in`` to the flop before ``scan_out``, and repairs the new hops to the slew, load and length limits. Setup is then repaired to ``LZD_CTS_MARGIN`` and hold to ``HOLD_SLACK_MARGIN`` (20 ps), at the slow and the fast corner together, and the cells are legalized. The stage record is written again at the end, so that it holds the repaired slack rather than that from before the repair.
+
+During that repair and the one after global route, the nets from the lane's input ports to their port buffers are kept from change (``flow/hooks/port_nets.tcl``, ``set_dont_touch``). Such a net has the port buffer as its only load, so a hold buffer there delays every path from the input, the setup-critical ones too, where placement cannot see it: in run ``signoff-8`` two hold buffers (73 ps) on ``brsp_ready`` cost the lane 65 ps of setup. With the nets kept, the hold buffers go after the port buffer, on the branches that are short (record ``lane-correlation-1``).
 
 The hold margin of 20 ps covers what extraction takes from the flow's estimate. In run ``lane-final-2`` the flow kept 20.0 ps at global route, its own extraction read 15.7 ps, and sign-off 15.3 ps at FF. What is left also serves the top: in run ``signoff-clean-1`` flat timing read the same 16.1 ps of hold inside a lane as the lane's own sign-off.
 
@@ -298,9 +300,9 @@ The port budgets count from the register nearest the registers' mean arrival, wh
 Routing
 -------
 
-Global routing uses M2 to M6 for signals and M4 to M6 for clocks, with the platform's 25% cut of every layer's capacity. On the wires that it estimates from the global route, the flow repairs setup to ``LZD_GRT_MARGIN`` (set by ``flow/hooks/grt_prepare.tcl``) and hold to the hold margin, and routes the changed nets again. You judge the lane here, before detailed routing: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make lane-grt`` stops at this stage. In run ``lane-final-2``, 8 edges were one track over the cut capacity, all of them with tracks left, and setup stood at +73.5 ps.
+Global routing uses M2 to M6 for signals and M4 to M6 for clocks, with the platform's 25% cut of every layer's capacity. The lane's hook (``flow/lane/grt_prepare.tcl``) keeps the clock trunks, the clock nets that drive only tree cells, on M5-M6 (``LZD_CLOCK_TRUNK_LAYERS``) and the nets into the SRAM pins on M5-M6, where they cross the SRAMs (``LZD_SRAM_INPUT_LAYERS``), in both routers. It prices the global routes with the lane's own layer rows, which the technology set-up describes, and keeps the input port nets from the repair as the tree stage does. On the wires that it estimates from the global route, the flow repairs setup to ``LZD_GRT_MARGIN`` (set by ``flow/hooks/grt_prepare.tcl``) and hold to the hold margin, and routes the changed nets again. You judge the lane here, before detailed routing: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make lane-grt`` stops at this stage. In run ``lane-final-2``, 8 edges were one track over the cut capacity, all of them with tracks left, and setup stood at +73.5 ps.
 
-The detailed router then finishes every net. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing to repair. Every free site is filled with the platform's filler and decap cells (53,814 cells). There is no metal density fill, since the platform gives no fill rules and the lane's sign-off does not ask for the density rules.
+Before the detailed router, ``flow/lane/route_prepare.tcl`` sets the trunks and the SRAM nets again, and keeps each signal net of 20 um and more on the layer pair that holds 60% of its global route (M2-M3, M4-M5 or M6 alone), as the top does, so that the router lays the wire that the estimate priced (record ``lane-correlation-1``). The detailed router then finishes every net. The ASAP7 technology LEF has no antenna rules, so the antenna check finds nothing to repair. Every free site is filled with the platform's filler and decap cells (53,814 cells). There is no metal density fill, since the platform gives no fill rules and the lane's sign-off does not ask for the density rules.
 
 Final layout
 ------------

@@ -20,6 +20,8 @@ Script                           Writes                                         
 ``kit/measure_layer_rc.tcl``                                                              routed and extracted levels (``make kit-rc-measure``)
 ``kit/measured_table.py``        ``kit/layer_rc_measured.csv``, committed                 Writes the layer RC table from the measurement
                                                                                           (``make kit-rc-table``)
+``kit/measured_table.py``        ``kit/layer_rc_lane.csv``, committed                     Writes the lane's own layer rows for global routes from a
+``--fit priced``                                                                          measurement of the lane alone (``make kit-rc-lane-table``)
 ``kit/fit_layer_rc.py`` with     ``kit/layer_rc_fitted.csv``, committed                   Fits each layer's resistance and capacitance to the block's own
 ``kit/layer_rc_samples.tcl``                                                              extraction (``make kit-rc-fit``), the earlier table
 ``kit/placement_rc.py`` with     ``kit/placement_rc.csv``, committed                      Prices the signal and clock wires of each level at placement by the
@@ -79,7 +81,7 @@ Every estimate of wire resistance and capacitance in the flow, and the correlati
 - A layer's capacitance is the extracted capacitance of its routed wire over the length that global route prices on it, which runs 5% to 17% long on M2, M3, M4 and M6. It thus carries the coupling of a wire with the neighbours that it had in those layouts.
 - The vias keep the platform's cut resistances, which are sign-off's.
 
-M1 carries no wire at global route, so it keeps the platform's value. The table's signal and clock rows are used only by a session that names no level, because the top's sessions take the top's own rows (see Wire rows at placement). The earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison.
+M1 carries no wire at global route, so it keeps the platform's value. The table's signal and clock rows are used only by a session that names no level, because the top's sessions take the top's own rows (see Wire rows at placement). The earlier fitted table (``kit/layer_rc_fitted.csv``, record ``rc-fit-2``) stays for comparison. The lane prices its global routes with rows of its own (see Lane rows at global route).
 
 ========= ======================== ======================== ======================== ===========================================
 Row       Platform, kohm/um, fF/um Fitted, kohm/um, fF/um   Table, kohm/um, fF/um    Source of the table's row
@@ -97,6 +99,25 @@ clock     0.0514, 0.145            0.0361, 0.228            0.0361, 0.228       
 ========= ======================== ======================== ======================== ===========================================
 
 The fitted table's resistance lay 15% to 42% below the metal's on M2 to M5 and M7. The fit had absorbed three effects there (record ``layer-rc-1``). Global route places 8% fewer vias than the router on the top, mostly on the stacks of long nets, so their resistance went into the layers. The estimate's capacitive length is 19% long on nets under 5 um, which makes the many short-net paths slow at global route, and a low resistance offset that. The fit's weighting over short nets lowered M2 and M3 by a further 10%. The measured table puts the metal's value in each row and the length that global route prices into the capacitance. What it cannot hold is the short nets' excess, which depends on a net's length and not on its layer, so the estimate of short-net paths stays slow by up to 38 ps at the top (``u_xbar.copy_head``).
+
+Lane rows at global route
+-------------------------
+
+The table, fitted to both levels together, priced the lane's wires unevenly: on ``signoff-8``'s lane its clock trunks on M5 and M6 read 17 to 34% above their extraction, which put the launch clock of its worst paths 8 to 11 ps late at global route, and the nets into the SRAM pins read 14% high. M6 is the lane's top routing layer, with nothing above it. The lane's global routes are therefore priced with rows of its own, ``kit/layer_rc_lane.csv``. Their resistance is measured as the table's is. Their capacitance is a least-squares fit of each signal net's extracted capacitance on the lengths that global route prices on each layer, over the lane's 30,208 signal nets, the fit that ``make kit-rc-measure`` now also writes (column ``c_global_route``). The table's own method, capacitance over global route's length per layer, gave 0.292 fF/um on the lane's M2, which is routed half again as long as global route prices it.
+
+====== ================== ======================= ==========================================
+Layer  Table, fF/um       Lane's row, fF/um       Source of the lane's row
+====== ================== ======================= ==========================================
+M2     0.158              0.187                   Fitted on the lane of run ``lane-correlation-1``
+M3     0.124              0.145                   Same
+M4     0.156              0.146                   Same
+M5     0.152              0.146                   Same
+M6     0.173              0.141                   Same
+====== ================== ======================= ==========================================
+
+``kit/platform.py --level-table lzd_lane=kit/layer_rc_lane.csv`` writes the rows into ``setRC.tcl`` for sessions whose ``DESIGN_NAME`` is ``lzd_lane`` and whose ``LZD_RC_STAGE`` is ``global_route``. The lane's global route hook sets both and sources ``setRC.tcl`` again, and the global-route check sets them too (``--design``). Placement and the clock tree keep the table's rows: with the lane's rows in force from the start, the tree builder, which reads the layer rows, built 146 leaves instead of 250 and the lane's insertion delay grew by about 35 ps at SS (record ``lane-correlation-1``). An entry that is not ``LEVEL=TABLE`` stops the script::
+
+    kit: --level-table 'lzd_lane' is not LEVEL=TABLE
 
 Wire rows at placement
 ~~~~~~~~~~~~~~~~~~~~~~
