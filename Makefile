@@ -124,6 +124,9 @@ ci-early: lane-place top-synth
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_TOP_ARGS ?=
 SIGNOFF_TOP_EXTRACTION := $(BUILD)/signoff/lzd_top-extraction
+# Rounds of the top's ECO at most, each timed on sign-off's extraction of the layout that the round before gave. The
+# wires that the first round routes again can push a neighbour's slew over its limit (run signoff-9).
+TOP_ECO_ROUNDS ?= 3
 
 .PHONY: signoff-top top-extracted
 signoff:
@@ -134,8 +137,17 @@ signoff:
 
 top-extracted: $(LANE_FINAL_FILES) top-lane-views
 	$(MAKE) --no-print-directory TOP_ECO=0 top-final
-	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --only parasitics,electrical --out $(SIGNOFF_TOP_EXTRACTION) \
-	  || $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$(SIGNOFF_TOP_EXTRACTION) top-final
+	@out=$(SIGNOFF_TOP_EXTRACTION); round=1; \
+	while ! $(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --only parasitics,electrical --out $$out; do \
+	  if [ $$round -gt $(TOP_ECO_ROUNDS) ]; then \
+	    echo "top eco: the extraction still fails after $(TOP_ECO_ROUNDS) rounds, sign-off judges the layout"; break; fi; \
+	  if [ $$round -eq 1 ]; then \
+	    $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$$out top-final || exit 1; \
+	  else \
+	    $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$$out top-eco-again top-final || exit 1; \
+	  fi; \
+	  out=$(SIGNOFF_TOP_EXTRACTION)-$$round; round=$$((round + 1)); \
+	done
 
 signoff-top: signoff-lane top-extracted
 	$(SIGNOFF) run signoff/lzd_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/lzd_top $(SIGNOFF_TOP_ARGS)

@@ -1,7 +1,8 @@
 # Top ECO on the routed database
 
+# The first round starts from the routed database, a later round from the last round's (LZD_ECO_FROM)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(LZD_ECO_FROM).odb $::env(LZD_ECO_FROM).sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LZD_ROOT)/flow/top/regions.tcl
@@ -29,8 +30,10 @@ foreach net [$block getNets] {
 # Widen the nets whose slew fails, before and after the repair. They cross a channel between lane columns, where no
 # row gives a repeater a place, and the wide widths of the technology cut their resistance about five times. A
 # buffer that the repair adds leaves the long wire on the driver's side, so the net is widened before it too.
-create_ndr -name eco_wide -width {M2:0.09 M3:0.09 M4:0.12 M5:0.12 M6:0.16 M7:0.16} \
-  -spacing {M2:0.072 M3:0.072 M4:0.072 M5:0.072 M6:0.072 M7:0.072}
+if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
+  create_ndr -name eco_wide -width {M2:0.09 M3:0.09 M4:0.12 M5:0.12 M6:0.16 M7:0.16} \
+    -spacing {M2:0.072 M3:0.072 M4:0.072 M5:0.072 M6:0.072 M7:0.072}
+}
 set ::widened {}
 proc widen_slew_violators {} {
   with_output_to_variable violators { report_check_types -max_slew -violators }

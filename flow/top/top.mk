@@ -159,11 +159,18 @@ TOP_ECO_SIGNOFF ?= $(BUILD)/signoff/lzd_top
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_4_eco.odb
 
+top_eco_round = @test -f $(TOP_ECO_SIGNOFF)/parasitics/SS.spef || { echo "top eco: no extraction in $(TOP_ECO_SIGNOFF)/parasitics"; exit 1; }; \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco LZD_ECO_FROM=$(1) \
+	  LZD_ECO_PARASITICS="slow $(TOP_ECO_SIGNOFF)/parasitics/SS.spef fast $(TOP_ECO_SIGNOFF)/parasitics/FF.spef" \
+	  && grep -E "^eco:|Number of violations" $(TOP)/orfs/logs/asap7/$(TOP_NAME)/base/5_4_eco.log | tail -2
+
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_budgets.tcl $(TOP_FLOW)/regions.tcl
-	@test -f $(TOP_ECO_SIGNOFF)/parasitics/SS.spef || { echo "top eco: no extraction in $(TOP_ECO_SIGNOFF)/parasitics"; exit 1; }
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  LZD_ECO_PARASITICS="slow $(TOP_ECO_SIGNOFF)/parasitics/SS.spef fast $(TOP_ECO_SIGNOFF)/parasitics/FF.spef"
-	@grep -E "^eco:|Number of violations" $(TOP)/orfs/logs/asap7/$(TOP_NAME)/base/5_4_eco.log | tail -2
+	$(call top_eco_round,5_route)
+
+# A further round of the ECO on the last round's database, timed on sign-off's extraction of the layout that it gave
+.PHONY: top-eco-again
+top-eco-again:
+	$(call top_eco_round,5_4_eco)
 
 # The final step starts from the ECO's database when TOP_ECO is 1
 ifeq ($(TOP_ECO),1)
