@@ -144,7 +144,8 @@ top-extracted: $(LANE_FINAL_FILES) top-lane-views
 	  if [ $$round -eq 1 ]; then \
 	    $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$$out top-final || exit 1; \
 	  else \
-	    $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$$out top-eco-again top-final || exit 1; \
+	    $(MAKE) --no-print-directory TOP_ECO=1 TOP_ECO_SIGNOFF=$$out top-eco-again || exit 1; \
+	    $(MAKE) --no-print-directory TOP_ECO=1 top-final || exit 1; \
 	  fi; \
 	  out=$(SIGNOFF_TOP_EXTRACTION)-$$round; round=$$((round + 1)); \
 	done
