@@ -287,6 +287,8 @@ ECO
     make top-eco
     make top-final TOP_ECO=1
 
+``make signoff`` does this itself: it builds the top without the ECO, runs sign-off's extraction and electrical groups on it (``build/signoff/lzd_top-extraction``), and while they fail it runs a round of the ECO and builds the final layout again, at most ``TOP_ECO_ROUNDS`` (3) rounds. The first round starts from ``5_route.odb``, and each later one (``make top-eco-again``) from the last round's ``5_4_eco.odb``, timed on sign-off's extraction of the layout that the round before gave (``lzd_top-extraction-1`` and on). In run ``signoff-9`` the first round mended the eleven pins over their slew limit, and routing the widened nets again pushed ``u_lane_2/bwr_data[48]``, which had met its limit, to 0.3269 ns against 0.3126 ns, so one round was not enough. After the last round the whole sign-off run judges the layout as it stands.
+
 Stage margins
 -------------
 

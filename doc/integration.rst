@@ -3,6 +3,11 @@ Piopio-LZD integration
 
 Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-2``, which rebuilt the top with its routing layers kept on the stages of the clean run ``signoff-clean-1`` and gave SIGNOFF PASS at both levels, and from the project's own checks in that run, unless another run is named.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both levels from release 1.5's RTL and constraints, and it keeps release 1.5's programming model, ports, outline, clocks, resets and ID value. Only the lane's flow changed: its hold repair keeps off the nets from its input ports to their port buffers, its scan chain is stitched again by clock arrival once the tree is built, its clock trunks and the nets into its SRAMs keep their layers in both routers, and its global routes are priced with layer rows of its own. The lane's scan chain holds the same 6,541 flops in another order, so any test patterns that you generated from release 1.5's netlist must be generated again from release 1.6's (see Scan). The top's flow is release 1.5's, on the new lane's views.
+
 Release 1.5
 -----------
 
@@ -203,16 +208,16 @@ Manifest        The SHA-256 of every file, and the run and commit that built the
 
 The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V and 0 C. Each Liberty file is written without the other corners, because a session with several corners gives every model the slow clock-to-output. The drive of the ports is left out of the models, so you add your own driver.
 
-The kit's SRAM has no layout, so the 48 SRAMs stay empty cells in the GDS. The top's LVS traces each lane to its pins, and the lane's own LVS checks inside it, with each SRAM as a black box of its LEF pins. The SRAM's timing view is typical only. The lane's constraints scale its delays to SS and FF by the corner spread of the kit's flip-flop, 1.60 late and 0.67 early with the 5% on-chip variation included, and its setup check by 1.52, while its hold check keeps its typical 50 ps (derived in :doc:`technology`). Sign-off times every corner with these factors, so the SRAM paths are estimates. In run ``signoff-8`` (``make sram-paths``) they gave:
+The kit's SRAM has no layout, so the 48 SRAMs stay empty cells in the GDS. The top's LVS traces each lane to its pins, and the lane's own LVS checks inside it, with each SRAM as a black box of its LEF pins. The SRAM's timing view is typical only. The lane's constraints scale its delays to SS and FF by the corner spread of the kit's flip-flop, 1.60 late and 0.67 early with the 5% on-chip variation included, and its setup check by 1.52, while its hold check keeps its typical 50 ps (derived in :doc:`technology`). Sign-off times every corner with these factors, so the SRAM paths are estimates. In run ``signoff-11`` (``make sram-paths``) they gave:
 
 =============================== =============== ===============
 Worst slack of the SRAM paths   Into the SRAMs  Out of them
 =============================== =============== ===============
-Setup at SS                     +140.7 ps       +455.2 ps
-Hold at FF                      +17.8 ps        +83.7 ps
+Setup at SS                     +155.4 ps       +472.8 ps
+Hold at FF                      +17.2 ps        +82.2 ps
 =============================== =============== ===============
 
-The lane's worst paths lie elsewhere, +36.5 ps of setup at SS and +16.1 ps of hold at FF. The SRAM paths lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
+The lane's worst paths lie elsewhere, +109.1 ps of setup at SS and +17.0 ps of hold at FF (run ``signoff-11``). The SRAM paths lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
 
 Check the README's table of targets before you take the views. It says whether the block is signed off.
 
