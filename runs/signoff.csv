@@ -4,37 +4,37 @@ lzd_lane,bench_free_profile_cycles,330547
 lzd_lane,bench_free_profile_output_bytes,32768
 lzd_lane,bench_input_bytes,64928
 lzd_lane,bench_output_bytes,163840
-lzd_lane,cell_area_um2,4397.97
+lzd_lane,cell_area_um2,4338.35
 lzd_lane,core_area_um2,23942.4
 lzd_lane,die_area_um2,24616.7
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,1
-lzd_lane,hold_slack_ns,0.016071
+lzd_lane,hold_slack_ns,0.016989
 lzd_lane,period_ns,1.25
-lzd_lane,power_mw,31.5395
-lzd_lane,setup_slack_ns,0.03647
+lzd_lane,power_mw,31.5619
+lzd_lane,setup_slack_ns,0.109068
 lzd_lane,synth_cells,25764
 lzd_lane,timed_endpoints,34824
-lzd_lane,wire_length_um,219637
+lzd_lane,wire_length_um,221156
 lzd_top,bench_cycles,243557
 lzd_top,bench_free_profile_cycles,330547
 lzd_top,bench_free_profile_output_bytes,32768
 lzd_top,bench_input_bytes,64928
 lzd_top,bench_output_bytes,163840
-lzd_top,cell_area_um2,9768.29
+lzd_top,cell_area_um2,9709.51
 lzd_top,core_area_um2,415487
 lzd_top,die_area_um2,418322
 lzd_top,excepted_endpoints,16
 lzd_top,exceptions,5
-lzd_top,hold_slack_ns,0.019555
+lzd_top,hold_slack_ns,0.018937
 lzd_top,max_delays_ns,0.625
 lzd_top,period_ns,1.25
-lzd_top,power_mw,268.688
-lzd_top,setup_slack_ns,0.138769
+lzd_top,power_mw,268.685
+lzd_top,setup_slack_ns,0.092113
 lzd_top,synth_cells,53642
 lzd_top,throughput_bytes_per_cycle,0.672697
 lzd_top,timed_endpoints,70492
-lzd_top,wire_length_um,1.4758e+06
+lzd_top,wire_length_um,1.47656e+06
 lzd_top,workload_ratio,2.52341
 lzd_top_eco1,bench_cycles,243557
 lzd_top_eco1,bench_free_profile_cycles,330547
