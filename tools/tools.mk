@@ -16,6 +16,9 @@ PLACE_ROUTE_NET_LAYERS := $(TOOLS_DIR)/net_layers.tcl
 # The tree builder's option that builds a clock pin's set latency as skew, which the top's clock tree stage adds
 PLACE_ROUTE_CTS_FLAGS := -latency_as_skew
 
+# The repair's option that mends the ends that miss hold and pads none that meet it, which the top's ECO adds
+PLACE_ROUTE_ECO_HOLD_FLAGS := -hold_missed_only
+
 # synthesize(top, files, sdc, out, black boxes, threads)
 define synthesize
 	@echo "synthesis: $(1)"
