@@ -38,7 +38,7 @@ export TOP_TAP_DISTANCE = 25
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(LZD_ROOT)/flow/hooks/scan_free.tcl
 export POST_FLOORPLAN_TCL = $(LZD_ROOT)/flow/top/floorplan.tcl
-export TOP_TOOL_SETTINGS TOP_TOOL_NET_LAYERS TOP_TOOL_CTS_FLAGS
+export TOP_TOOL_SETTINGS TOP_TOOL_NET_LAYERS TOP_TOOL_CTS_FLAGS TOP_TOOL_ECO_HOLD_FLAGS
 
 # Power grid
 export PDN_TCL = $(LZD_ROOT)/flow/top/pdn.tcl

@@ -47,13 +47,43 @@ proc widen_slew_violators {} {
 }
 widen_slew_violators
 
+# Repair only the nets that break a limit, and of their cells only the drivers. The repair then buffers such a net or
+# sizes up its driver, and leaves every other net and cell as global route judged them. Left free, it also repaired
+# nets within its margin and sized down the loads of slow nets (INVx13 to INVx1), which slowed the drain's skid paths
+# from m_axis_tready by 140 ps after global route (run signoff-11, record top-trials-1).
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set repaired {}
+set drivers {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set object [get_pins -quiet $name]
+  if {$object eq ""} { set object [get_ports $name] }
+  set net [get_nets -of_objects $object]
+  lappend repaired [get_full_name $net]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set repaired [lsort -unique $repaired]
+set drivers [lsort -unique $drivers]
+set kept_cells [get_cells *]
+set kept_nets [get_nets *]
+set_dont_touch $kept_cells
+set_dont_touch $kept_nets
+if {[llength $drivers]} { unset_dont_touch [get_cells $drivers] }
+if {[llength $repaired]} { unset_dont_touch [get_nets $repaired] }
+puts "eco: [llength $repaired] nets over a limit and [llength $drivers] drivers may change, every other net and cell is kept"
+
 # Repair slew and load with a margin, then setup and hold to the route stage's margins, and legalize
 global_route -start_incremental
 repair_design -slew_margin $::env(LZD_ECO_SLEW_MARGIN) -cap_margin $::env(LZD_ECO_SLEW_MARGIN)
+unset_dont_touch $kept_cells
+unset_dont_touch $kept_nets
 widen_slew_violators
 puts "eco: [llength $::widened] nets widened: $::widened"
 repair_timing -setup -setup_margin $::env(LZD_ROUTE_MARGIN)
-repair_timing -hold -hold_margin $::env(LZD_ECO_HOLD_MARGIN)
+# Repair the ends that miss hold on sign-off's extraction, and pad none that meet it
+repair_timing -hold -hold_margin $::env(LZD_ECO_HOLD_MARGIN) {*}$::env(TOP_TOOL_ECO_HOLD_FLAGS)
 detailed_placement
 
 # Drop the wires of every net whose pins changed or moved, and route those nets again

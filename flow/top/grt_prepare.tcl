@@ -24,3 +24,16 @@ if {[info commands ::estimate_parasitics_from_layout] eq ""} {
     report_lane_clocks "global route"
   }
 }
+
+# Repair setup alone at global route, and leave hold to the tree stage before it and to the ECO on sign-off's
+# extraction after it. The estimate from global route reads the drain's clock branch 30 to 40 ps late against
+# sign-off (its trunks' global routes drop to M2 where the router keeps them on M6), where the tree stage's reads it
+# within 5 ps. Hold repair here padded 408 ends against that skew, three buffers of them on the path that then had
+# sign-off's worst setup slack, and sign-off's hold stays met without them (record top-trials-1).
+if {[info commands ::repair_timing_all] eq ""} {
+  rename ::repair_timing ::repair_timing_all
+  proc ::repair_timing {args} {
+    if {"-setup" ni $args && "-hold" ni $args && "-recover_power" ni $args} { set args [linsert $args 0 -setup] }
+    repair_timing_all {*}$args
+  }
+}
