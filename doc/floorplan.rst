@@ -174,7 +174,7 @@ Target             Result                                           What it does
 ``top-place``      ``3_place.odb``, ``build/top/place/``            Rough placement, scan chain, timing-driven placement, repair, the check with regions, then timing of both modes at the slow corner
 ``top-groute``     ``build/top/groute/``                            Global route of the placed database before the clock tree, overflow and timing
 ``top-cts``        ``4_cts.odb``                                    Clock trees of ``clk`` and ``ctl_clk``, slew mending, the control tree's delay, scan order, setup and hold repair
-``top-grt``        ``5_1_grt.odb``                                  Global route, repair on its wires
+``top-grt``        ``5_1_grt.odb``                                  Global route, setup repair on its wires
 ``top-route``      ``5_route.odb``                                  Detailed route and fill cells
 ``top-eco``        ``5_4_eco.odb``                                  Repair of the routed top on sign-off's extraction, then routing of the changed nets
 ``top-final``      ``build/top/final/``                             Extraction, final DEF and netlist, GDS with the eight lanes merged in, and a picture
@@ -245,7 +245,7 @@ The repair hook refuses any buffer or inverter on either tree that is not on the
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity. Clock nets that drive only tree cells, the trunks, are kept on M6 and M7 (``LZD_CLOCK_TRUNK_LAYERS``) by ``flow/top/net_layers.tcl``, in both routers. The router lays most trunks there anyway, and global route laid them on M4 and M5, so its clock latency was 10 to 20 ps late against sign-off (record ``endpoint-split-1``). Global routing repairs setup to ``LZD_GRT_MARGIN`` and hold to the hold margin on the wires that it estimates. You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the platform's 25% cut of every layer's capacity. Clock nets that drive only tree cells, the trunks, are kept on M6 and M7 (``LZD_CLOCK_TRUNK_LAYERS``) by ``flow/top/net_layers.tcl``, in both routers. The router lays most trunks there anyway, and global route laid them on M4 and M5, so its clock latency was 10 to 20 ps late against sign-off (record ``endpoint-split-1``). Global routing repairs setup to ``LZD_GRT_MARGIN`` on the wires that it estimates, and no hold (``flow/top/grt_prepare.tcl``). Its estimate reads the drain's clock branch 30 to 40 ps late against sign-off, where the tree stage's reads it within 5 ps: several trunks lie partly on M2 in the global route where the router keeps them on M6, and one is priced at 45 fF against 24 fF extracted. Hold repair there padded 408 ends against that skew, three buffers of them on the path with sign-off's worst setup slack. Hold is repaired at the tree stage and by the ECO on sign-off's extraction, and sign-off's hold stays met (record ``top-trials-1``). You judge the top here: no gcell edge may be over its real capacity, and setup should hold the stage's margin. ``make top-grt`` stops at this stage, and a run that overflows stops with the router's congestion report in ``build/top/orfs/reports/asap7/lzd_top/base/congestion.rpt``.
 
 The interface buses get their layer pair before global route, from the plan below (``LZD_BUS_LAYERS``), so that global route, its estimate and the detailed router see one pair for every bit of a bus. ``flow/top/net_layers.tcl`` finds the bits by query: it follows each net from a lane pin, a stream port or a unit's pin through repair buffers and inverters to the first logic cell at each end, and keeps every net of the chain of 50 um or more (``LZD_BUS_LENGTH``) on the bus's pair. Chains with more than 64 ends (``LZD_BUS_MAX_ENDS``) are broadcast trees, such as ``scan_en``, and stay free. Left to global route's congestion, net by net, a third to a half of the near lanes' bits lay on one pair at global route and on another routed (record ``bus-layers-1``), and the estimate followed guides that the router did not keep.
 
@@ -279,7 +279,7 @@ Final layout
 ECO
 ---
 
-``make top-eco`` runs ``flow/top/eco.tcl`` on the routed database (``5_route.odb``) and saves ``5_4_eco.odb``. It times the top on sign-off's own extraction of the final top (``SS.spef`` and ``FF.spef`` in ``TOP_ECO_SIGNOFF``, by default ``build/signoff/lzd_top/parasitics``), because sign-off found slews there that the flow's extraction did not. It takes the fillers out, repairs slew and load with a 10% margin, gives the nets that the repair could not mend the technology's wide widths (``eco_wide``), repairs setup to the route stage's margin and hold, legalizes, routes again every net whose pins changed or moved and the widened ones, and fills again. With ``TOP_ECO=1``, ``top-final`` then starts from the ECO's database:
+``make top-eco`` runs ``flow/top/eco.tcl`` on the routed database (``5_route.odb``) and saves ``5_4_eco.odb``. It times the top on sign-off's own extraction of the final top (``SS.spef`` and ``FF.spef`` in ``TOP_ECO_SIGNOFF``, by default ``build/signoff/lzd_top/parasitics``), because sign-off found slews there that the flow's extraction did not. It takes the fillers out and repairs the nets that break a slew or load limit, with a 10% margin on them. Every other net and every cell but those nets' drivers are kept (``set_dont_touch``) during that repair, so that it buffers such a net or sizes up its driver and leaves the paths that global route timed as they were: free, it also repaired the nets within its margin and sized down the loads of slow nets (an INVx13 to an INVx1), which slowed the drain's skid paths by 140 ps after global route (run ``signoff-11``, record ``top-trials-1``). It then gives the nets that the repair could not mend the technology's wide widths (``eco_wide``), repairs setup to the route stage's margin and the ends that miss hold, padding none that meet it, legalizes, routes again every net whose pins changed or moved and the widened ones, and fills again. With ``TOP_ECO=1``, ``top-final`` then starts from the ECO's database:
 
 .. code-block:: text
 
