@@ -21,20 +21,20 @@ lzd_top,bench_free_profile_cycles,330547
 lzd_top,bench_free_profile_output_bytes,32768
 lzd_top,bench_input_bytes,64928
 lzd_top,bench_output_bytes,163840
-lzd_top,cell_area_um2,9709.51
+lzd_top,cell_area_um2,9678.04
 lzd_top,core_area_um2,415487
 lzd_top,die_area_um2,418322
 lzd_top,excepted_endpoints,16
 lzd_top,exceptions,5
-lzd_top,hold_slack_ns,0.018937
+lzd_top,hold_slack_ns,0.0169
 lzd_top,max_delays_ns,0.625
 lzd_top,period_ns,1.25
 lzd_top,power_mw,268.685
-lzd_top,setup_slack_ns,0.092113
+lzd_top,setup_slack_ns,0.124818
 lzd_top,synth_cells,53642
 lzd_top,throughput_bytes_per_cycle,0.672697
 lzd_top,timed_endpoints,70492
-lzd_top,wire_length_um,1.47656e+06
+lzd_top,wire_length_um,1.47643e+06
 lzd_top,workload_ratio,2.52341
 lzd_top_eco1,bench_cycles,243557
 lzd_top_eco1,bench_free_profile_cycles,330547
