@@ -129,7 +129,7 @@ The margins are read from ``flow/lane/config.mk`` and ``flow/top/config.mk``. A 
 Results
 -------
 
-``make own-checks`` in run ``signoff-11``, the layouts of release 1.6, ran 14 checks, and three of them failed:
+``make own-checks`` in run ``signoff-12``, the layouts of release 1.7, ran 14 checks, and two of them failed:
 
 =================== ============================================================================================== ========
 Check               Figures                                                                                        Result
@@ -137,20 +137,20 @@ Check               Figures                                                     
 Scan shift, lane    6,605 bits out of ``scan_out``, inverted, after exactly 6,541 cycles                           PASS
 Scan shift, top     65,627 bits out, after exactly 65,563 cycles (eight lanes and the top's own flops)             PASS
 Four-state, top     12 control outputs known from the release of reset to cycle 759                                PASS
-Flat timing         Worst setup +90.9 ps (func, SS), worst hold +17.2 ps (func, FF), 8 checks                      PASS
-Clock levels        Insertion on clk 461.3 to 520.3 ps at SS, skew 59.0 ps over 65,498 registers of both levels.   PASS
-                    Lanes up to 30.3 ps after the top's mean arrival (``u_lane_5``, SS), ``ctl_clk`` 20.2 ps
-                    after it at SS and 21.3 ps before it at FF, against 62.5 ps
-SLVT share          Lane 3.6% of 29,166 cells, top 4.2% of 70,420 cells (cap 35%)                                  PASS
+Flat timing         Worst setup +114.9 ps (func, SS), worst hold +16.9 ps (func, FF), 8 checks                     PASS
+Clock levels        Insertion on clk 462.4 to 517.7 ps at SS, skew 55.3 ps over 65,498 registers of both levels.   PASS
+                    Lanes up to 29.6 ps after the top's mean arrival (``u_lane_5``, SS), ``ctl_clk`` 22.3 ps
+                    after it at SS and 19.8 ps before it at FF, against 62.5 ps
+SLVT share          Lane 3.6% of 29,166 cells, top 4.2% of 70,031 cells (cap 35%)                                  PASS
 Top floorplan       Widest channel 10.37 um, 66.5% of the core on the placed top                                   PASS
-Wire capacitance    Lane -0.11%, top -1.63% (236.8 pF estimated against 240.8 pF extracted, limit 5%)              PASS
-Endpoints           Lane 29.1 ps at most (3 of 111 over 25 ps), top 146.0 ps at most (71 of 157)                   FAIL
-Stage slack         Lane gains at every stage; top placement lost 62.7 ps of 60 and the tree 61.2 ps of 40         FAIL at the top
+Wire capacitance    Lane -0.11%, top -2.03% (236.7 pF estimated against 241.6 pF extracted, limit 5%)              PASS
+Endpoints           Lane 29.1 ps at most (3 of 111 over 25 ps), top 129.7 ps at most (53 of 157)                   FAIL
+Stage slack         Lane gains at every stage; top placement lost 30.0 ps of 60 and the tree 28.5 ps of 40         PASS
 =================== ============================================================================================== ========
 
-``signoff/pending`` gives the causes. The lane's three endpoints are copy-unit paths that global route times 25.5 to 29.1 ps slower than sign-off, mostly on short M2 and M3 nets that it prices high; the SRAM inputs of release 1.5's miss are within 25 ps. The top's endpoints are mostly the drain's skid registers behind ``m_axis_tready``: the top's ECO, which runs after global route, changed ``rebuffer8666`` from ``INVx13`` to ``INVx1`` with a new ``BUFx3`` behind it while it mended slews, and those paths read +271.6 ps at global route and +132.1 ps at sign-off. The top's placement and tree stage read +154.8 and +153.4 ps against +92.1 ps at sign-off, whose worst path (``u_xbar.copy_head[3][18]`` to ``u_drain.read_word[2]``) the placed database estimated at +275 ps. The lane's stage slack check, which failed in release 1.5, passes, and the top's endpoint check, which passed there, fails. The Correlation section of :doc:`technology` gives the earlier figures.
+``signoff/pending`` gives the causes and the attempts that missed them. The lane's three endpoints are copy-unit paths that global route times 25.5 to 29.1 ps slower than sign-off, mostly on short M2 and M3 nets that it prices high. The top's misses are the drain's skid registers behind ``m_axis_tready``, which global route reads up to 110 ps better than sign-off, and the drain's outputs ``m_axis_tdata`` and ``m_axis_tkeep``, which it reads up to 130 ps worse. Global route's estimate reads the drain's clock branch about 31 ps late, and the router keeps the skid registers' fanout net on M2-M3 where its global route used M6. The Correlation section of :doc:`technology` gives the earlier figures.
 
-``make sram-paths`` is no check of a target. It runs ``checks/sram_paths.tcl`` in one session for each corner on the lane's layout from sign-off and prints the worst setup and hold slack of the paths into the SRAMs' inputs and out of their outputs, beside the lane's worst, with a full report of each. In run ``signoff-11`` the paths into the SRAMs kept +155.4 ps of setup at SS and +17.2 ps of hold at FF, and the paths out of them +472.8 ps and +82.2 ps.
+``make sram-paths`` is no check of a target. It runs ``checks/sram_paths.tcl`` in one session for each corner on the lane's layout from sign-off and prints the worst setup and hold slack of the paths into the SRAMs' inputs and out of their outputs, beside the lane's worst, with a full report of each. In run ``signoff-12`` the paths into the SRAMs kept +155.4 ps of setup at SS and +17.2 ps of hold at FF, and the paths out of them +472.8 ps and +82.2 ps.
 
 Failures on bad inputs
 ----------------------

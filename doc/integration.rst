@@ -3,6 +3,11 @@ Piopio-LZD integration
 
 Piopio-LZD is delivered as one hard block, ``lzd_top``, which contains its eight lane partitions and their 48 SRAMs. The accelerator carries four of these engines. Each one takes LZMA2 streams of the storage format on one AXI4-Stream port and returns the decompressed bytes on another, under the control of an AXI4-Lite port. The ports and registers are specified in :doc:`the interface specification <interface>`, and the design in :doc:`specification`. The figures below come from run ``signoff-2``, which rebuilt the top with its routing layers kept on the stages of the clean run ``signoff-clean-1`` and gave SIGNOFF PASS at both levels, and from the project's own checks in that run, unless another run is named.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of both levels from release 1.6's RTL and constraints, and it keeps release 1.6's programming model, ports, outline, clocks, resets, ID value and lane layout. Only the top's flow after its clock tree changed: its global route repairs setup alone, and its ECO on sign-off's extraction changes only the nets over a slew or load limit and mends only the ends that miss hold. The top's setup at sign-off is +124.8 ps at SS (+92.1 ps in release 1.6) and its hold +16.9 ps at FF. The scan chains are stitched at the tree stage, whose flow did not change, but the netlist was not compared with release 1.6's, so generate any test patterns again from release 1.7's netlist (see Scan). The top's routed wires and cells differ, so its hand-off views are new.
+
 Release 1.6
 -----------
 
@@ -217,7 +222,7 @@ Setup at SS                     +155.4 ps       +472.8 ps
 Hold at FF                      +17.2 ps        +82.2 ps
 =============================== =============== ===============
 
-The lane's worst paths lie elsewhere, +109.1 ps of setup at SS and +17.0 ps of hold at FF (run ``signoff-11``). The SRAM paths lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
+The lane's worst paths lie elsewhere, +109.1 ps of setup at SS and +17.0 ps of hold at FF (run ``signoff-12``). The SRAM paths lie inside the lanes, whose every port is registered next to its pin, so no arc of either level's Liberty view passes through an SRAM.
 
 Check the README's table of targets before you take the views. It says whether the block is signed off.
 

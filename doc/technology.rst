@@ -166,6 +166,8 @@ The Technology set-up and margins section of :doc:`specification` holds the esti
 ============ ======================== =================== ======================= ============= ========== ===================
 Level        Layout and table         Wire capacitance    Endpoints over 25 ps    Largest       Mean       Result
 ============ ======================== =================== ======================= ============= ========== ===================
+Lane         ``signoff-12``, own rows -0.11%              3 of 111                29.1 ps       9.2 ps     Fail on endpoints
+Top          ``signoff-12``, measured -2.03%              53 of 157               129.7 ps      34.3 ps    Fail on endpoints
 Lane         ``signoff-5``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
 Top          ``signoff-5``, measured  -1.90%              32 of 128               54.5 ps       17.5 ps    Fail on endpoints
 Lane         ``signoff-4``, measured  -0.92%              0 of 105                19.3 ps       3.6 ps     Pass
