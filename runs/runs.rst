@@ -58,6 +58,7 @@ Run                    Stage         WNS (ps)   TNS (ps)  Hold (ps)             
 ``top-trials-1``       Trial top     +124.8     0         +16.9 FF               not read   not run trial C, sign-off's slack run only     70,031
 ``signoff-12``         Sign-off lane +109.1     0         +17.0 FF               not read   0       23,942 core, 12,853 placed (53.7%)    29,166
 ``signoff-12``         Sign-off top  +124.8     0         +16.9 FF               not read   0       310,906 core, 9,678 cells (66.5%)     70,031
+``release-1.7``        Release bars  +124.8     0         +16.9 FF               not read   0       the layouts of ``signoff-12``         70,031
 ====================== ============= ========== ========= ====================== ========== ======= ===================================== ========
 
 Overflow is that of the final global placement for the placement runs, and that of the global route over the real capacity of its edges for the others. DRC counts the router's markers and the items of sign-off's deck, which leaves out the rules that stock blocks of this kit break too. The ``lane-rc`` runs, which test the fitted layer RC table (record ``rc-fit-1``), were timed by sign-off without its layout and deck groups, so their DRC count is the router's alone.
@@ -66,4 +67,4 @@ The top's rows are a trial of its back end on a stand-in for the crossbar and th
 
 The two rows of ``signoff-clean-1`` are one ``make signoff`` from a clean checkout, both levels from RTL (record ``signoff-clean-1``). Its global-route overflow was not read off. The trials before it are in record ``closure-trials-1``. Run ``release-1.0`` applies sign-off's release bars to the layouts of ``signoff-clean-1`` at both levels (record ``release-1.0``), and its row gives the top's figures.
 
-The two rows of ``signoff-2`` rebuild the top with its routing layers kept (record ``signoff-2``), after the split of record ``endpoint-split-1`` and the trials of record ``correlation-trials-2``, which were judged by sign-off's extraction alone and have no row. The lane's row is the same layout as in ``signoff-clean-1``, signed off again. Run ``release-1.1`` applies the release bars to the layouts of ``signoff-2`` (record ``release-1.1``). The two rows of ``signoff-3`` are one ``make signoff`` of commit ``8cb24c1`` from a clean checkout (record ``signoff-3``), made for release 1.2, which it did not reach. Its overflow is that of the top's global route over the real capacity of its edges, and the lane's was not read off. The two rows of ``signoff-4`` are one ``make signoff`` of commit ``f4b1ad6`` from a clean checkout (record ``signoff-4``), with the port budgets' reference taken on the finished tree; the lane's layout is that of ``signoff-3``. Run ``release-1.2`` applies the release bars to its layouts (record ``release-1.2``). The row of ``ctl-drift-1`` is a trial route of the top from the placed database of ``signoff-4`` with ``ctl_clk``'s new drift allowances, timed by sign-off's extraction run alone (record ``ctl-drift-1``); its cell count was not read and is that of ``signoff-4``. The row of ``unit-regions-1`` is variant 1 of its record, a trial of the units' regions taken to global route, with the flow's slacks there and its overflow over the real capacity of the edges. The rows of ``placement-rc-1`` and ``scan-order-1`` are trials of the top to global route at 4 threads, with the top's own placement wire rows and with the scan order by clock arrival (its reach and repair), each on main's other settings, with the flow's slacks there; their overflow is over the real capacity of the edges. The two rows of ``signoff-5`` are one ``make signoff`` of commit ``33c57ba`` from a clean checkout (record ``signoff-5``), whose top's sign-off was run a second time in the same build after the disk had filled; the lane's layout equals that of ``signoff-4``. Run ``release-1.3`` applies the release bars to its layouts (record ``release-1.3``). The row of ``eco1-trial-1`` is ECO 1 on the layouts of ``signoff-5``, whose sign-off failed only its own fault entry of the unit bench, mended after it (record ``eco1-trial-1``). The three rows of ``signoff-6`` are one ``make signoff`` of commit ``683612a`` from a clean checkout (record ``signoff-6``), which rebuilt the lane and the top of ``signoff-5`` bit for bit and made ECO 1 on that top, the layouts of release 1.4. Run ``release-1.4`` applies the release bars to the ECO's top (record ``release-1.4``). The row of ``signoff-7`` is one ``make signoff`` of commit ``495eed2`` for release 1.5, whose lane failed sign-off's goal on the die area and whose top was not signed off (record ``signoff-7``). The two rows of ``signoff-8`` are one ``make signoff`` of commit ``ccbfdca`` from a clean checkout (record ``signoff-8``), the layouts of release 1.5, whose overflow was not read off. Run ``release-1.5`` applies the release bars to its layouts at both levels (record ``release-1.5``), and its row gives the top's figures. The row of ``lane-correlation-1`` is its trial 7, the lane's flow of release 1.6 from ``signoff-8``'s placement, timed by sign-off's slack run alone, and the row of ``top-cells-3`` its trial F, the top with placement that keeps no buffering of its own, on trial 7's lane views, timed the same way (cells at global route). The rows of ``signoff-9`` are one ``make signoff`` of commit ``5b3ce77`` from a clean checkout (record ``signoff-9``): its lane passed sign-off, and its top's run was stopped after its electrical check failed on one pin's slew after the ECO. Run ``signoff-10`` repeated it with the ECO in rounds and was stopped before the top's sign-off (same record). The two rows of ``signoff-11`` are one ``make signoff`` of commit ``8649188`` from a clean checkout (record ``signoff-11``), the layouts of release 1.6, whose overflow was not read off; its top took two rounds of the ECO. The row of ``bus-plan-trials-1`` is its trial 3, a route of the top's clock tree database of ``signoff-2`` with the buses' layer plan and the measured table, whose slack is that of its global route, and the other trials of its record have no row. The row of ``top-trials-1`` is its trial C, the top of ``signoff-11``'s tree stage routed again with the flow of commit ``9558489`` and timed by sign-off's extraction, electrical and slack runs alone; trials A and B have no row. The two rows of ``signoff-12`` are one ``make signoff`` of commit ``9558489`` from a clean checkout (record ``signoff-12``), the layouts of release 1.7, whose overflow was not read off; its top took two rounds of the ECO and its lane's figures equal those of ``signoff-11``.
+The two rows of ``signoff-2`` rebuild the top with its routing layers kept (record ``signoff-2``), after the split of record ``endpoint-split-1`` and the trials of record ``correlation-trials-2``, which were judged by sign-off's extraction alone and have no row. The lane's row is the same layout as in ``signoff-clean-1``, signed off again. Run ``release-1.1`` applies the release bars to the layouts of ``signoff-2`` (record ``release-1.1``). The two rows of ``signoff-3`` are one ``make signoff`` of commit ``8cb24c1`` from a clean checkout (record ``signoff-3``), made for release 1.2, which it did not reach. Its overflow is that of the top's global route over the real capacity of its edges, and the lane's was not read off. The two rows of ``signoff-4`` are one ``make signoff`` of commit ``f4b1ad6`` from a clean checkout (record ``signoff-4``), with the port budgets' reference taken on the finished tree; the lane's layout is that of ``signoff-3``. Run ``release-1.2`` applies the release bars to its layouts (record ``release-1.2``). The row of ``ctl-drift-1`` is a trial route of the top from the placed database of ``signoff-4`` with ``ctl_clk``'s new drift allowances, timed by sign-off's extraction run alone (record ``ctl-drift-1``); its cell count was not read and is that of ``signoff-4``. The row of ``unit-regions-1`` is variant 1 of its record, a trial of the units' regions taken to global route, with the flow's slacks there and its overflow over the real capacity of the edges. The rows of ``placement-rc-1`` and ``scan-order-1`` are trials of the top to global route at 4 threads, with the top's own placement wire rows and with the scan order by clock arrival (its reach and repair), each on main's other settings, with the flow's slacks there; their overflow is over the real capacity of the edges. The two rows of ``signoff-5`` are one ``make signoff`` of commit ``33c57ba`` from a clean checkout (record ``signoff-5``), whose top's sign-off was run a second time in the same build after the disk had filled; the lane's layout equals that of ``signoff-4``. Run ``release-1.3`` applies the release bars to its layouts (record ``release-1.3``). The row of ``eco1-trial-1`` is ECO 1 on the layouts of ``signoff-5``, whose sign-off failed only its own fault entry of the unit bench, mended after it (record ``eco1-trial-1``). The three rows of ``signoff-6`` are one ``make signoff`` of commit ``683612a`` from a clean checkout (record ``signoff-6``), which rebuilt the lane and the top of ``signoff-5`` bit for bit and made ECO 1 on that top, the layouts of release 1.4. Run ``release-1.4`` applies the release bars to the ECO's top (record ``release-1.4``). The row of ``signoff-7`` is one ``make signoff`` of commit ``495eed2`` for release 1.5, whose lane failed sign-off's goal on the die area and whose top was not signed off (record ``signoff-7``). The two rows of ``signoff-8`` are one ``make signoff`` of commit ``ccbfdca`` from a clean checkout (record ``signoff-8``), the layouts of release 1.5, whose overflow was not read off. Run ``release-1.5`` applies the release bars to its layouts at both levels (record ``release-1.5``), and its row gives the top's figures. The row of ``lane-correlation-1`` is its trial 7, the lane's flow of release 1.6 from ``signoff-8``'s placement, timed by sign-off's slack run alone, and the row of ``top-cells-3`` its trial F, the top with placement that keeps no buffering of its own, on trial 7's lane views, timed the same way (cells at global route). The rows of ``signoff-9`` are one ``make signoff`` of commit ``5b3ce77`` from a clean checkout (record ``signoff-9``): its lane passed sign-off, and its top's run was stopped after its electrical check failed on one pin's slew after the ECO. Run ``signoff-10`` repeated it with the ECO in rounds and was stopped before the top's sign-off (same record). The two rows of ``signoff-11`` are one ``make signoff`` of commit ``8649188`` from a clean checkout (record ``signoff-11``), the layouts of release 1.6, whose overflow was not read off; its top took two rounds of the ECO. The row of ``bus-plan-trials-1`` is its trial 3, a route of the top's clock tree database of ``signoff-2`` with the buses' layer plan and the measured table, whose slack is that of its global route, and the other trials of its record have no row. The row of ``top-trials-1`` is its trial C, the top of ``signoff-11``'s tree stage routed again with the flow of commit ``9558489`` and timed by sign-off's extraction, electrical and slack runs alone; trials A and B have no row. The two rows of ``signoff-12`` are one ``make signoff`` of commit ``9558489`` from a clean checkout (record ``signoff-12``), the layouts of release 1.7, whose overflow was not read off; its top took two rounds of the ECO and its lane's figures equal those of ``signoff-11``. Run ``release-1.7`` applies the release bars to its layouts at both levels (record ``release-1.7``), and its row gives the top's figures.

@@ -15,7 +15,7 @@ Both sign-off runs passed, and ``make signoff`` ended with exit 2 at 05:18 becau
     SIGNOFF PASS lzd_top: 31 passed; not applicable: frozen, antenna, record
     own checks: 14 run, failed: check-endpoints-lane check-endpoints-top
 
-The top's two fault entries were caught. Release 1.7 is commit ``34143e7``, which adds this run's recorded figures and the pending list to ``989210f`` (``9558489`` with record ``top-trials-1``).
+The top's two fault entries were caught. Release 1.7 is commit ``34143e7``, which adds this run's recorded figures and the pending list to ``989210f`` (``9558489`` with record ``top-trials-1``), and record ``release-1.7`` applies the release bars to its layouts.
 
 Figures
 -------
